@@ -15,3 +15,8 @@ proc repair_routed {setup_margin hold_margin drc_report} {
   repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args [list -output_drc $drc_report]
 }
+
+# Keep a net's wires within a range of routing layers, as far as the routers can
+proc keep_net_layers {net_name layers} {
+  set_net_routing -layers $layers [get_nets $net_name]
+}
