@@ -1,6 +1,7 @@
 # Clock trees
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_HOOKS)
 load_stage
 set_routing_layers -signal M2-M7
 set block [ord::get_db_block]
@@ -318,6 +319,38 @@ foreach domain {core_clk phy_clk} {
 }
 puts "cts: $gate_copies clock gate copies added"
 
+# Give each clock controller's own registers a buffer of their own on the clock port
+# The controller clocks its mode, pulse and synchronizer registers from the functional
+# clock ahead of its mux. A buffer at their centre drives them, so that no register
+# hangs on the port, and the port still drives the mux and the pulse gate directly.
+set controller_lines {}
+foreach domain {core_clk phy_clk} {
+  set port_net [$block findNet $domain]
+  set registers {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [loads_of $port_net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm Y] ne "NULL" || [is_gate $inst]} {
+      continue
+    }
+    lappend registers $iterm
+    lassign [pin_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {[llength $registers] == 0} {
+    error "cts: no controller register hangs on $domain"
+  }
+  set count [llength $registers]
+  add_buffer ${domain}_controller [$db findMaster BUFx4_ASAP7_75t_SL] \
+    [expr {$sum_x / $count}] [expr {$sum_y / $count}] $port_net $registers
+  # The net is short and local, so it takes no trunk rule
+  set tree_nets [lrange $tree_nets 0 end-1]
+  lappend controller_lines [format "%-8s %d controller registers on their own buffer" $domain $count]
+  puts "cts: [lindex $controller_lines end]"
+}
+
 # Legalize the trunk, H-tree and clock gate cells, then hold them in place
 detailed_placement
 foreach inst $tree_buffers {
@@ -328,7 +361,7 @@ foreach inst $tree_buffers {
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net [concat $tree_nets [lmap domain {core_clk phy_clk} {dict get $root_of $domain}]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+  keep_net_layers [$net getName] M6-M7
 }
 
 # Build the local trees below the taps and the clock gates, and the stock tree of hclk
@@ -403,6 +436,124 @@ foreach entry $macro_pins {
 }
 detailed_placement
 global_connect
+
+# Balance the branches of each fast tree in func at SS
+# The local trees below separate taps are built one by one and not balanced against each
+# other, so a tap with few sinks runs early, and a macro pin hung on a leaf makes that leaf
+# late. A branch is the set of registers and macro pins on one clock net. Each branch is
+# brought within a window around its domain's median arrival: an early branch gets a copy
+# of its driver ahead of its loads, round by round, and a late macro pin moves one level up
+# the tree, onto a buffer of its own.
+proc branch_arrivals {clock} {
+  set branches {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+    if {[string match u_occ_* [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      dict lappend branches [get_full_name [get_nets -of_objects $pin]] $arrival
+    }
+  }
+  return $branches
+}
+
+proc median_of {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+# The net one level up from a net driven by a buffer, or empty at a gate or the root
+proc net_above {net} {
+  set driver [[$net getFirstOutput] getInst]
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [string match AO22* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  $input getNet
+}
+
+proc balance_branches {clocks window rounds} {
+  set lines {}
+  set added 0
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set actions 0
+    foreach clock $clocks {
+      set branches [branch_arrivals $clock]
+      set median [median_of [concat {*}[dict values $branches]]]
+      dict for {net_name arrivals} $branches {
+        set net [$::block findNet $net_name]
+        set early [tcl::mathfunc::min {*}$arrivals]
+        set late [tcl::mathfunc::max {*}$arrivals]
+        set driver [[$net getFirstOutput] getInst]
+        if {$early < $median - $window} {
+          # Delay the whole branch by one copy of its driver
+          set master [$driver getMaster]
+          if {[is_gate $driver]} {
+            set master [$::db findMaster BUFx4_ASAP7_75t_SL]
+          }
+          lassign [pin_xy [$driver findITerm [expr {[is_gate $driver] ? "GCLK" : "Y"}]]] x y
+          incr ::balance_count
+          set buffer [add_buffer ${clock}_balance$::balance_count $master $x $y $net [loads_of $net]]
+          incr added
+          incr actions
+        } elseif {$late > $median + $window} {
+          # Move the branch's macro pins one level up, each onto a buffer of its own
+          set above [net_above $net]
+          if {$above eq ""} {
+            continue
+          }
+          set macro_pins [lmap iterm [loads_of $net] {expr {[[$iterm getInst] isBlock] ? $iterm : [continue]}}]
+          if {[llength $macro_pins] == 0} {
+            continue
+          }
+          if {[llength [loads_of $net]] == [llength $macro_pins]} {
+            # A macro's own buffer: feed it from one level further up
+            set higher [net_above $above]
+            if {$higher eq ""} {
+              continue
+            }
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $higher
+          } else {
+            foreach iterm $macro_pins {
+              lassign [pin_xy $iterm] x y
+              incr ::balance_count
+              $iterm disconnect
+              set output [add_buffer ${clock}_balance$::balance_count [$driver getMaster] $x $y $above {}]
+              $iterm connect $output
+            }
+          }
+          incr moved [llength $macro_pins]
+          incr actions
+        }
+      }
+      lappend lines [format "round %d %-8s median %.1f ps, %d branches" $round $clock $median [dict size $branches]]
+    }
+    if {$actions == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  lappend lines [format "balancing: %d driver copies added, %d macro pins moved up" $added $moved]
+  foreach clock $clocks {
+    set all [concat {*}[dict values [branch_arrivals $clock]]]
+    lappend lines [format "%-8s register and macro arrivals %.1f to %.1f ps, skew %.1f ps, at SS from the placement" \
+      $clock [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+      [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+  }
+  return $lines
+}
+
+set_propagated_clock [all_clocks]
+set balance_count 0
+set branch_lines [balance_branches {core_clk phy_clk} 20.0 8]
+detailed_placement
+foreach line $branch_lines {
+  puts "cts: $line"
+}
 
 # Balance the three trees for shift, where scan_clk drives them all
 # Each tree's mean scan_clk arrival is brought within half a delay cell of the latest by
@@ -518,7 +669,7 @@ set report [file join $report_dir cts_timing.rpt]
 report_clock_slack $report cts
 set channel_id [open $report a]
 puts $channel_id ""
-foreach line [concat $tree_plan $balance_lines] {
+foreach line [concat $tree_plan $controller_lines $branch_lines $balance_lines] {
   puts $channel_id $line
 }
 close $channel_id

@@ -34,6 +34,10 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $markers == 0} {
   # Extraction has dropped the router's patches from this session's copy, so the files are copied.
   file copy -force $::env(FLOW_IN) $::env(FLOW_ODB)
   file copy -force [file rootname $::env(FLOW_IN)].def $::env(FLOW_DEF)
+  # A copy keeps the routed stage's date, so date the copies now, after the stage's stamp
+  foreach path [list $::env(FLOW_ODB) $::env(FLOW_DEF)] {
+    file mtime $path [clock seconds]
+  }
   puts "eco: nothing fails, so $::env(FLOW_ODB) is the routed design unchanged"
   exit 0
 }

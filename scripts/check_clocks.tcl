@@ -64,7 +64,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 
 # Collect the sinks of every clock with their late rising arrival: register clock pins
 # and the clock pins of macros. Clock gates are no sinks. The clock controllers' own
-# registers run on the clock port ahead of the tree and are left out too.
+# registers run on a buffer of their own ahead of the tree, with no data path to the
+# domain's registers, and are left out too.
 set controller_pattern {u_occ_*}
 set side [expr {$corner eq "ss" ? "max" : "min"}]
 set candidates [all_registers -clock_pins -edge_triggered]
