@@ -18,7 +18,7 @@ RTL := rtl/fxs_pkg.sv $(filter-out rtl/fxs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODE_SDC := constraints/func.sdc
 
-.PHONY: all synth floorplan scan place route eco final eqcheck bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
+.PHONY: all synth floorplan scan place route eco final views eqcheck bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
 
@@ -52,7 +52,7 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
-FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl,$(wildcard flow/*.tcl))
+FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -110,6 +110,20 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.sha256
 
 $(PNR_DIR)/7_final.gds $(PNR_DIR)/7_final.spef: $(PNR_DIR)/7_final.odb
 	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# Hand-off views of the final design: a timing model for each corner, each in a
+# session of its own, and the abstract
+VIEW_DIR := $(PNR_DIR)/views
+VIEW_CORNERS := ss ff
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+
+$(VIEW_DIR)/inputs.sha256: $(PNR_DIR)/7_final.odb FORCE
+	$(call stamp,$< $(PNR_DIR)/7_final.spef flow/views.tcl flow/setup.tcl $(SDC),$(PNR) flow/views.tcl)
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
+	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_CORNER=$$(echo $* | tr a-z A-Z) \
+		$(PNR) -log $(VIEW_DIR)/$*.log flow/views.tcl
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call stage_env,3_place,4_cts) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
@@ -333,7 +347,10 @@ OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad 
 FINAL_CHECK_VARS := CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(PNR_DIR)/7_final.spef SLVT_DEF=$(FINAL_DEF) \
 	CHECK_NETLIST=$(PNR_DIR)/7_final.v
 
-signoff: $(PNR_DIR)/7_final.odb
+# SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: $(PNR_DIR)/7_final.odb views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
@@ -347,7 +364,7 @@ signoff: $(PNR_DIR)/7_final.odb
 		fi; \
 	done; \
 	echo "signoff: running the sign-off command on $(FINAL_DEF)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"

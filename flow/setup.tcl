@@ -18,12 +18,17 @@ foreach macro $macro_masters {
   read_lef [file join $lef_dir $macro.lef]
 }
 
-# Read the slow corner (SS, 0.63 V, 100 C) for every threshold flavour
+# Read the slow corner (SS, 0.63 V, 100 C) for every threshold flavour, or the corner
+# that FLOW_CORNER names (FF for the fast views)
+set flow_corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+  set flow_corner $::env(FLOW_CORNER)
+}
 set lib_dir [file join $platform_dir lib NLDM]
 foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt] $group]]
+  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                 SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt @ $flow_corner] $group]]
   }
 }
 foreach macro $macro_masters {
