@@ -85,31 +85,41 @@ bumps 50 um apart and pads 16 um wide, feeding the M9 straps under each pad. The
 Hand-off views
 --------------
 
+``make final`` writes the layout views and ``make views`` the abstract and timing models, all under
+``build/pnr``. None of them is committed; each rebuilds from the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 22 48 30
 
    * - View
      - Content
-     - State
+     - File
    * - GDS
-     - Layout with the macros merged
-     - planned
+     - Layout with the standard cells' layouts merged. The SRAM macros stay empty cells of their own
+       name, since the kit has no layout for them, and the chip merges their layouts.
+     - ``7_final.gds``
+   * - DEF
+     - Placed and routed block with its power grid
+     - ``7_final.def``
    * - LEF
-     - Abstract with pins and blockages, M8 and M9 power
-     - planned
+     - Abstract with pins, the power straps on M8 and M9 and every used layer blocked over the block
+     - ``views/caph_fxs.lef``
    * - Liberty
-     - Timing model at SS and FF. Macro timing rests on a typical-only model, so it is an estimate.
-     - planned
+     - Timing models at SS and FF in func mode, each written in a session with only that corner's
+       cells loaded. The ports carry no driving cell, so the chip's own drive adds to the arcs. Macro
+       timing rests on a typical-only model, so paths through the macros are estimates.
+     - ``views/caph_fxs_ss.lib``, ``views/caph_fxs_ff.lib``
    * - Netlist
-     - Routed netlist with scan
-     - planned
+     - Routed netlist with scan; a second one keeps taps, fill and supply pins for layout checks
+     - ``7_final.v``, ``7_final_physical.v``
    * - SPEF
-     - Extracted parasitics of the routed block
-     - planned
+     - Extracted parasitics of the routed block. The kit has one set of extraction rules, so one file
+       serves both corners.
+     - ``7_final.spef``
    * - SDC
      - Constraints for func, shift and capture
-     - planned
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` in the repository
    * - Scan chain description
      - Chains, their domain, length and order
-     - planned
+     - ``scan_chains.json``
