@@ -189,13 +189,15 @@ check-clocks-bad: $(CLOCK_LAYOUT)
 		&& echo "check-clocks-bad: the tightened limit fails core_clk and phy_clk" \
 		|| { echo "check-clocks-bad: exit $$status without the expected failures"; exit 1; }
 
-# Small placement picture for the README, scaled down from the stage's own picture
+# Small placement and routing pictures for the README, scaled down from the stages' own pictures
 PICTURE := doc/images/caph_fxs_place.png
+ROUTED_PICTURE := doc/images/caph_fxs_routed.png
 
-picture: $(PNR_DIR)/3_place.odb
+picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 	@mkdir -p $(dir $(PICTURE))
 	convert $(PNR_DIR)/3_place.png -resize 560x -colors 32 $(PICTURE)
-	@echo "picture: $(PICTURE) written from $(PNR_DIR)/3_place.png"
+	convert $(PNR_DIR)/7_final.png -resize 700x -colors 64 $(ROUTED_PICTURE)
+	@echo "picture: $(PICTURE) and $(ROUTED_PICTURE) written from the stages' pictures"
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
