@@ -65,8 +65,21 @@ the figure.
      - 0
      - 10,362
 
+   * - signoff_pass
+     - final views
+     - 23
+     - +161.0 / +41.0 / +977.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,354
+
 Records
 -------
+
+* signoff_pass.rst: the OCC register buffer and the balanced tree branches, the routed design and
+  the first full sign-off that passed, with its figures recorded in signoff.csv.
 
 * signoff_first.rst: the first full sign-off on the routed design, which failed only clocks (the OCC
   control registers have no tree) and record.
