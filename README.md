@@ -8,41 +8,47 @@ blocks and packs the kept blocks into full eight-block rows for the client demux
 holds configuration, status, alarms, counters and the two slot-mask memories. The block is one flat
 level, `caph_fxs`, in ASAP7 at 1.0 GHz, with eleven SRAM macros.
 
-![Placed caph_fxs](doc/images/caph_fxs_place.png)
+![Routed caph_fxs](doc/images/caph_fxs_routed.png)
 
-The picture is the placed design of run place_first (`make picture`): the row buffer in two rows of facing pairs on
-the north side, the mask macros in the east compactor strip.
+The picture is the routed design of run signoff_pass (`make picture`): the nine row-buffer macros in
+two rows of facing pairs on the north side, the two mask macros in the east compactor strip.
+`doc/images/caph_fxs_place.png` shows the same run's placement.
 
-**The design is not signed off.** The first full run of the sign-off command on the routed
-design (run signoff_first, at commit b1ead9e) passed 27 checks and failed two: `clocks`, because
-each OCC's eight control registers hang on the functional clock port with no tree, and `record`,
-which waits for a passing run. The open items, with their reasons, are in `signoff/pending`. The
-RTL is not frozen yet.
+**Sign-off: SIGNOFF PASS.** `make signoff` rebuilt the design to GDS and ran the sign-off command
+`signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_pass): 28
+checks passed, and their figures are recorded in `runs/signoff.csv`. The project's own checks all
+passed except one sequence of the four-state check, which stands open in `signoff/pending` with its
+reason.
+
+**RTL freeze.** The RTL in `rtl/` is frozen as of commit d70d870, the last commit that changed it.
+The passing sign-off (run signoff_pass, at commit 0304a01) ran on this RTL. From here an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +50.5 ps func, +47.5 ps capture | route_first |
-| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +49.0 ps | route_first |
-| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +979.9 ps | route_first |
-| Worst setup and hold over every mode and corner | 0 ps | +49.7 ps, +6.9 ps | signoff_first |
-| Port budgets (PHY 550 ps, client 500/450 ps, AHB 1.8/1.6 ns) | from mean clock arrival | sdc, constrained, exceptions pass | signoff_first |
-| Skew per domain, macro pins included | 80 ps | 58.1 ps core_clk, 31.9 ps phy_clk (placement parasitics) | cts_first |
-| Insertion delay, OCC included | 350 ps | 332.3 ps worst (capture, core_clk, SS) | cts_first |
-| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | signoff_first |
-| OCC pulse count and 45% phase | exact, 45% | exact, shortest phase 50.0% | make occ-sim |
-| SLVT share of cells | 32% | 4.6% | route_first |
-| Static IR drop per rail | 3% | ir check passed; 1.17% VDD at the floorplan (estimate) | signoff_first, place_first |
-| DRC, LVS, routing | no marker | passed | signoff_first |
-| Scan chains, one domain each | 400 flops | 28 chains, longest 393; flushed in simulation | place_first, make scan-sim |
-| Sustained input | 8 blocks per phy_clk cycle | 8.000 | bench test=workload |
-| Instances | about 50,000 | 45,636 routed (37,376 synthesized) | route_first |
-| Starting utilization, outline | 48%, 1.3:1 | 48.0%, 166.0 x 127.4 um | place_first |
+| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +161.0 ps func and capture | signoff_pass (flow) |
+| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +41.0 ps (flow), +50.0 ps (sign-off) | signoff_pass |
+| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +977.9 ps | signoff_pass (flow) |
+| Worst setup and hold over every mode and corner | 0 ps | +50.0 ps, +6.1 ps | signoff_pass |
+| Port budgets (PHY 550 ps, client 500/450 ps, AHB 1.8/1.6 ns) | from mean clock arrival | sdc, constrained, exceptions pass | signoff_pass |
+| Skew per domain, macro pins included | 80 ps | 31.8 ps core_clk, 26.5 ps phy_clk (extracted, SS) | signoff_pass, make check-clocks |
+| Insertion delay, OCC included | 350 ps | 300.6 ps worst (capture, core_clk, SS) | signoff_pass, make check-clocks |
+| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | signoff_pass |
+| OCC pulse count and 45% phase | exact, 45% | exact, shortest phase 50.0% (RTL and final netlist) | signoff_pass, make occ-sim |
+| SLVT share of cells | 32% | 4.8% | signoff_pass |
+| Static IR drop per rail | 3% | 2.10% | signoff_pass |
+| DRC, LVS, routing | no marker | passed | signoff_pass |
+| Scan chains, one domain each | 400 flops | 28 chains, longest 393; flushed in simulation on the final netlist | signoff_pass, make scan-sim |
+| Sustained input | 8 blocks per phy_clk cycle | 8.000 | signoff_pass (bench test=workload) |
+| Instances | about 50,000 | 46,117 placed (37,376 synthesized) | signoff_pass |
+| Starting utilization, outline | 48%, 1.3:1 | 48.0%, 166.0 x 127.4 um | signoff_pass, make check-floorplan |
 
 Each run is recorded in `runs/`. The macros have a typical-only timing view, so every figure on a
-path through them, and the macro power, is an estimate. The measured power (97.7 mW at TT) is above
-the specification's estimate of 60 mW.
+path through them, and the macro power, is an estimate. The measured power, 97.8 mW at TT of which
+73.9 mW is the macros' at the specification's estimate, is above the specification's estimate of
+60 mW for the block.
 
 ## Using the repository
 
@@ -63,10 +69,11 @@ sign-off's early checks on the placed design. Other targets:
 | `make bench` | Runs every testbench run in the simulator |
 | `make early` | The sign-off's early checks on the placed DEF |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make picture` | Writes the small placement picture of this page |
+| `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
+| `make views` | The abstract LEF and the Liberty models at SS and FF of the routed block |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
-| `make signoff` | Rebuilds everything to GDS and runs the full sign-off and the project's own checks |
+| `make signoff` | Rebuilds everything to GDS and the views and runs the full sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
