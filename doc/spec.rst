@@ -455,7 +455,12 @@ The tree builder does not balance a branch behind a clock gate against the free 
 gate is copied once for every cluster of at most 20 of its registers, and each copy drives its
 cluster directly at the depth of a leaf buffer. The macros' clock pins join the register tree after
 it is built, at the nearest leaf, or through a buffer of their own where the leaf is far, because
-the west row-buffer macros lie far from the core registers in the compactor strip. In shift mode
+the west row-buffer macros lie far from the core registers in the compactor strip. The local trees
+below the taps are built one by one and not balanced against each other, and a macro pin on a leaf
+slows that leaf, so every branch (the registers and macro pins on one clock net) is then brought
+within 20 ps of its domain's median arrival: an early branch gets a copy of its driver ahead of its
+loads, and a late macro pin moves one level up the tree. Each OCC's own control registers run on a
+buffer of their own from the clock pin, ahead of the OCC's mux. In shift mode
 delay cells on the scan_clk branch of the phy_clk and hclk controllers bring all three trees to the
 insertion of the core_clk tree.
 
