@@ -113,8 +113,10 @@ Sign-off report lines
 Coverage was 99.6% of lines and 99.2% of branches with both benches (98.6% and 96.4% by the main
 bench alone), mutants 29 of 30 (27 of 30 by the main bench alone) and 20 of 20 in control logic.
 The surviving mutant is bit 27 of a 32-bit core counter, which only 2^27 counted events reach;
-no run of the bench is that long. The static drop was 2.10% (limit 3%) and the power 97.8 mW at TT,
-of which 73.9 mW is the macros' power at the specification's estimate.
+no run of the bench is that long. The static drop was 2.10% (limit 3%) and the power 97.8 mW at TT.
+By the sign-off's power table (``power/instances.tsv``) the eleven macros' own models give 50.2 mW
+and the standard cells 23.9 mW; the limits add the specification's 23.7 mW for the macros on top
+of their models' figure, so the macros count twice.
 
 Own checks on the final layout
 ------------------------------

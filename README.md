@@ -46,9 +46,10 @@ failing test.
 | Starting utilization, outline | 48%, 1.3:1 | 48.0%, 166.0 x 127.4 um | signoff_pass, make check-floorplan |
 
 Each run is recorded in `runs/`. The macros have a typical-only timing view, so every figure on a
-path through them, and the macro power, is an estimate. The measured power, 97.8 mW at TT of which
-73.9 mW is the macros' at the specification's estimate, is above the specification's estimate of
-60 mW for the block.
+path through them, and the macro power, is an estimate. The measured power, 97.8 mW at TT, counts
+the macros twice: 50.2 mW comes from the macros' own models, and the limits add the specification's
+23.7 mW for them on top (listed in `signoff/pending`). The standard cells draw 23.9 mW, against the
+specification's estimate of 60 mW for the block with 24 mW in the macros.
 
 ## Using the repository
 
