@@ -13,7 +13,13 @@ parasitics. The sign-off took 16 minutes and its verdict was::
             excepted_endpoints=17222 max_delays_ns=6.28
 
 The run wrote those figures to ``runs/signoff.csv`` (the record check compares later runs with
-them). Of the project's own checks every one passed, and each bad case failed as it must, except
+them). A fresh clone of commit 1405afe, with an empty build folder, then ran ``make signoff
+THREADS=8``: it rebuilt synthesis, layout and views from the committed files and gave the same
+verdict with the record check passing::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS caph_fxs: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ Of the project's own checks every one passed, and each bad case failed as it must, except
 the four-state check, which failed one of its four sequences as listed in ``signoff/pending``.
 
 What changed since signoff_first
