@@ -108,7 +108,9 @@ Hand-off views
    * - Liberty
      - Timing models at SS and FF in func mode, each written in a session with only that corner's
        cells loaded. The ports carry no driving cell, so the chip's own drive adds to the arcs. Macro
-       timing rests on a typical-only model, so paths through the macros are estimates.
+       timing rests on a typical-only model, so paths through the macros are estimates. The models
+       leave out the path exceptions that name -through or -to points, so they are tighter than the
+       block on those paths.
      - ``views/caph_fxs_ss.lib``, ``views/caph_fxs_ff.lib``
    * - Netlist
      - Routed netlist with scan; a second one keeps taps, fill and supply pins for layout checks
@@ -118,8 +120,10 @@ Hand-off views
        serves both corners.
      - ``7_final.spef``
    * - SDC
-     - Constraints for func, shift and capture
-     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc`` in the repository
+     - Constraints for func, shift and capture, as written in ``constraints/`` and resolved on the
+       final netlist: each port budget counts from a register near the mean clock arrival of its
+       domain
+     - ``views/caph_fxs_func.sdc``, ``caph_fxs_shift.sdc``, ``caph_fxs_capture.sdc``
    * - Scan chain description
      - Chains, their domain, length and order
      - ``scan_chains.json``

@@ -29,4 +29,15 @@ if {$corner eq "ss"} {
   set abstract [file join $view_dir $::env(FLOW_TOP).lef]
   write_abstract_lef -bloat_occupied_layers $abstract
   puts "views: abstract in $abstract"
+
+  # Write each mode's constraints as resolved on the final netlist, driving cells
+  # included, each mode read into a mode of its own
+  set constraint_dir [file dirname $::env(FLOW_SDC)]
+  foreach mode {func shift capture} {
+    read_sdc -mode handoff_$mode [file join $constraint_dir $mode.sdc]
+    set_mode handoff_$mode
+    set sdc [file join $view_dir $::env(FLOW_TOP)_$mode.sdc]
+    write_sdc $sdc
+    puts "views: $mode constraints in $sdc"
+  }
 }

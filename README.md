@@ -73,7 +73,7 @@ sign-off's early checks on the placed design. Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | The abstract LEF and the Liberty models at SS and FF of the routed block |
+| `make views` | The abstract LEF, the Liberty models at SS and FF and the resolved constraints of each mode of the routed block |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
 | `make signoff` | Rebuilds everything to GDS and the views and runs the full sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
