@@ -1,7 +1,7 @@
 # Tool commands
 
-# Pin every tool to four threads on the shared machine
-THREADS ?= 4
+# Pin every tool to eight threads, the count at which the recorded runs were made
+THREADS ?= 8
 
 # Synthesis
 SYNTH = gatesyn tools/synth.tcl
