@@ -311,7 +311,10 @@ early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
+# The quick sign-off checks and the placed design come first, so that CI stops early on
+# a broken bench or floorplan; the full sign-off of the routed design then ends the run.
 ci: signoff-ci check-floorplan-bad place check-floorplan eqcheck early
+	$(MAKE) --no-print-directory signoff
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \

@@ -60,8 +60,9 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the floorplan and scan
-check and its bad case, the flow through placement, the equivalence of the placed netlist with the RTL, and the
-sign-off's early checks on the placed design. Other targets:
+check and its bad case, the flow through placement, the equivalence of the placed netlist with the
+RTL and the sign-off's early checks on the placed design, and then `make signoff`: the flow to GDS,
+the project's own checks on the final layout and the full sign-off of the routed design. Other targets:
 
 | Target | What it does |
 |---|---|
