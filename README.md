@@ -17,7 +17,8 @@ two rows of facing pairs on the north side, the two mask macros in the east comp
 **Sign-off: SIGNOFF PASS.** `make signoff` rebuilt the design to GDS and ran the sign-off command
 `signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_pass): 28
 checks passed, and their figures are recorded in `runs/signoff.csv`. From a fresh clone with an
-empty build folder, `make signoff` rebuilt everything and passed again, the record check included. The project's own checks all
+empty build folder, `make signoff` rebuilt everything and passed again, the record check included,
+and the sign-off's release bars passed on that build too. The project's own checks all
 passed except one sequence of the four-state check, which stands open in `signoff/pending` with its
 reason.
 
