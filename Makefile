@@ -150,13 +150,13 @@ check-floorplan-bad:
 		| diff <(LC_ALL=C sort tests/cases/floorplan_bad/expected.txt) - \
 		&& echo "check-floorplan-bad: the bad case fails each expected check"
 
-# Skew and insertion delay of every clock tree, in each mode at SS and FF
+# Skew and insertion delay of every clock tree, in each mode at SS, TT and FF
 # Each mode and corner is timed in a session of its own. A session that fails, stops
 # early or gives no verdict fails the check. CLOCK_SPEF takes extracted parasitics
 # in place of the estimate from the placement.
 CLOCK_LAYOUT ?= $(PNR_DIR)/4_cts.def
 CLOCK_MODES := func capture shift
-CLOCK_CORNERS := ss ff
+CLOCK_CORNERS := ss tt ff
 clock_env = CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$(CLOCK_SPEF)
 
 check-clocks: $(CLOCK_LAYOUT)

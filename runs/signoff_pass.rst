@@ -71,7 +71,13 @@ and latest arrival, skew, all in ps)::
    shift    ff  scan_clk   10773   20    156.9    170.9    185.4    28.5
 
 The worst insertion delay is 300.6 ps (capture, core_clk, SS) against the limit of 350 ps, and the
-worst skew 31.8 ps against 80 ps.
+worst skew 31.8 ps against 80 ps. The check then gained the TT corner and ran again on the same
+layout, where every session passed as well::
+
+   func     tt  core_clk    6656   11    186.3    198.2    209.7    23.4
+   func     tt  phy_clk     3585    9    140.8    150.7    160.9    20.2
+   capture  tt  core_clk    6656   11    208.2    220.2    231.6    23.4
+   shift    tt  scan_clk   10773   20    186.2    202.5    218.1    31.9
 
 Routed design
 -------------

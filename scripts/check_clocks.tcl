@@ -8,9 +8,9 @@ set report $::env(CLOCK_REPORT)
 set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW) : 80.0}]
 set max_insertion [expr {[info exists ::env(CLOCK_MAX_INSERTION)] ? $::env(CLOCK_MAX_INSERTION) : 350.0}]
 set limited_modes {func capture}
-set corner_names {ss SS ff FF}
+set corner_names {ss SS tt TT ff FF}
 if {![dict exists $corner_names $corner]} {
-  error "check_clocks: corner $corner is neither ss nor ff"
+  error "check_clocks: corner $corner is not ss, tt or ff"
 }
 puts "check_clocks: $mode at $corner on $layout"
 
@@ -67,7 +67,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # registers run on a buffer of their own ahead of the tree, with no data path to the
 # domain's registers, and are left out too.
 set controller_pattern {u_occ_*}
-set side [expr {$corner eq "ss" ? "max" : "min"}]
+set side [expr {$corner eq "ff" ? "min" : "max"}]
 set candidates [all_registers -clock_pins -edge_triggered]
 proc is_macro {inst} {
   expr {[get_property $inst ref_name] in $::macro_masters}
@@ -138,7 +138,7 @@ foreach clock [all_clocks] {
   set mean [expr {$sum / [llength $arrivals]}]
   set skew [expr {$latest - $earliest}]
 
-  # Time the clock's own paths, setup at SS and hold at FF
+  # Time the clock's own paths, setup at SS and TT and hold at FF
   set worst [find_timing_paths -path_group $name -path_delay $side -group_path_count 1 -sort_by_slack]
   if {[llength $worst] == 0} {
     lappend failures "$name has no $side path in $mode"
