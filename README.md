@@ -18,13 +18,12 @@ two rows of facing pairs on the north side, the two mask macros in the east comp
 `signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_pass): 28
 checks passed, and their figures are recorded in `runs/signoff.csv`. From a fresh clone with an
 empty build folder, `make signoff` rebuilt everything and passed again, the record check included,
-and the sign-off's release bars passed on that build too. The project's own checks all
-passed except one sequence of the four-state check, which stands open in `signoff/pending` with its
-reason.
+and the sign-off's release bars passed on that build too. The project's own checks all passed
+except one sequence of the four-state check, which stands open in `signoff/pending` with its reason.
 
 **RTL freeze.** The RTL in `rtl/` is frozen as of commit d70d870, the last commit that changed it.
-The passing sign-off (run signoff_pass, at commit 0304a01) ran on this RTL. From here an RTL change needs a reason from a report, a review or a
-failing test.
+The passing sign-off (run signoff_pass, at commit 0304a01) ran on this RTL. From here an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
