@@ -520,24 +520,54 @@ Configuration registers live in the hclk domain. FORCE_FAIL, AUTO_FAIL and IN_SE
 traffic: each bit reaches the PHY domain through its own synchronizer within 4 phy_clk cycles after
 the data phase that writes it, bits that change together can take effect in different cycles, and
 they apply to the rows written from then on. The other registers that the PHY domain reads
-(MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP) are read there without a synchronizer, so
-you must hold phy_rst_n low while you write them. A change of MEMBER_MODE or OH_PERIOD while aligned
-would move the expected overhead groups, and a change of GROUP_ID, INST_ID or PHY_MAP could meet a
-frame check.
+(MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP) are static: the PHY domain reads them without
+a synchronizer, so the block changes them only while the PHY logic is held in reset.
+
+* Write OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP while phy_rst_n is low. A write is accepted when its
+  address phase is sampled from the fourth hclk edge after phy_rst_n falls until the fourth hclk edge
+  after it rises. Any other write to these registers returns ERROR and changes nothing.
+* MEMBER_MODE changes only in a CTRL write that is accepted in the same window. A CTRL write outside
+  it returns OKAY, updates AUTO_FAIL, IN_SERVICE and FORCE_FAIL, and leaves MEMBER_MODE as it was.
+* The PHY logic leaves reset only after the last accepted write has taken effect, so every row after
+  the reset is handled with the new values.
+
+Reads of these registers are served at any time.
 
 Resets
 ------
 
-Each reset port is captured asynchronously, however short the pulse, and reaches the logic of its
-domain at the third rising edge of that domain's clock after the port falls. Until then the domain
-runs normally. The logic runs normally again from the sixth rising edge of its clock after the port
-rises. The row buffer is emptied by either phy_rst_n or core_rst_n, however short the pulse.
-No port accepts a transfer while the logic behind it is in reset.
+hresetn resets the whole block. phy_rst_n and core_rst_n each reset their own domain and empty the
+row buffer. Each port is asserted asynchronously and is captured however short the pulse.
 
-At power-up all three reset ports must be low together, with every clock running, until at least the
-sixth edge of the slowest clock (hclk). The domains exchange alarms and counter snapshots by a
-handshake whose registers are set only by their own domain's reset, so a domain that has never been
-reset can send unknown alarm bits to ALARM. After power-up each reset may be used alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Port
+     - Reaches the logic
+     - Leaves the logic
+   * - core_rst_n
+     - At the third core_clk edge after the port falls.
+     - From the sixth core_clk edge after the port rises, the core logic runs normally.
+   * - phy_rst_n
+     - At the third phy_clk edge after the port falls.
+     - The register block sees the release within five hclk edges and then lets the PHY logic go,
+       which runs normally from the sixth phy_clk edge after that. In all, the PHY logic runs at most
+       32 ns after the port rises.
+   * - hresetn
+     - The hclk logic at the fifth hclk edge after the port falls, the core and PHY logic within three
+       of their own clock edges after the fourth. If the port falls again within two edges after it
+       rose, each of these comes up to two hclk edges later.
+     - The AHB fabric releases hresetn just after an hclk edge. The hclk logic runs normally from the
+       first hclk edge after the port rises, if the port was low for at least eight hclk edges. After
+       a shorter pulse, which still resets the whole block, it runs from the eighth hclk edge after
+       the port fell. The core and PHY logic follow within six of their own clock edges.
+
+The release of hresetn is timed as an AHB input (1.8 ns after hclk at most). At power-up, hold
+hresetn low, with every clock running, for at least eight hclk edges. phy_rst_n and core_rst_n may
+be high or low meanwhile, since hresetn also resets their domains. The domains exchange alarms and
+counter snapshots by a handshake that each domain's own reset clears, so hresetn alone brings every
+output of the block to a known value.
 
 .. list-table::
    :header-rows: 1
@@ -559,28 +589,36 @@ reset can send unknown alarm bits to ALARM. After power-up each reset may be use
        cleared, every instance is unlocked, the unit searches for alignment and the active calendar is
        A. The row buffer is emptied. Rows already read are delivered, and blocks left in the
        accumulator leave by the bounded flush. AHB accesses to STATUS, PHY counters and SNAPSHOT
-       return ERROR, and a pending SNAPSHOT access ends with ERROR.
+       return ERROR, and a pending SNAPSHOT access ends with ERROR. Writes to the static
+       configuration are accepted (see Configuration changes).
    * - hresetn
-     - Every register returns to its reset value, so the datapath takes the reset configuration.
-       ALARM and every snapshot are cleared. From the second hclk edge after the port falls until the
-       logic leaves reset, ahb_readyout is high and ahb_resp and ahb_irq are low. An access in progress is abandoned. A pending mask write may or may not
-       reach the macro. No new mask or SNAPSHOT access starts in the core or PHY domain until the
-       old request and reply handshake has cleared, so the first such access can wait up to twice
-       the mask wait bound.
+     - Every register returns to its reset value, ALARM and every snapshot are cleared, and the core
+       and PHY domains are reset as by their own ports, so traffic stops, the row buffer is emptied
+       and the PHY searches for alignment again with the reset configuration. From the fourth hclk
+       edge after the port falls until the logic leaves reset, ahb_readyout is high, ahb_resp and
+       ahb_irq are low and ahb_rdata is 0. A transfer whose address phase is sampled in that time is
+       ignored. An access in progress is abandoned, and a pending mask write may or may not reach
+       the macro. No new mask or SNAPSHOT access starts in the core domain until the old request and
+       reply handshake has cleared, so the first such access can wait up to twice the mask wait
+       bound.
 
 After a reset ends, the first transfer at each port behaves as follows.
 
-* PHY input: blocks from the sixth phy_clk edge after phy_rst_n rises are taken. Rows are written
+* PHY input: blocks are taken from the cycle in which the PHY logic leaves reset. Rows are written
   from the first row after alignment, and that row carries the discontinuity flag.
 * Client port: cli_valid stays low until the first row read after the reset reaches the port. The
-  row-buffer reset of each domain is released at most 8 cycles of that domain's clock after the later
-  reset port rises, and the first row written after it carries the discontinuity flag.
-* AHB: a transfer whose address phase is sampled at or after the sixth hclk edge after hresetn rises
-  is served normally. You must not address the block before then, because an earlier transfer is
-  ignored with OKAY and returns no defined data.
-* AHB to the core or PHY domain: an access whose address phase is sampled at or after the eighth hclk
-  edge after that domain's reset port rises is served normally. An earlier access, or one within 3
-  hclk cycles after the port falls, can return ERROR or be served.
+  row-buffer reset of each domain is released at most 8 cycles of that domain's clock after both
+  domains have left reset, and the first row written after it carries the discontinuity flag.
+* AHB after hresetn: a transfer whose address phase is sampled at the first hclk edge after hresetn
+  rises, or later, is served. Registers of the hclk domain answer at once. An access to a core
+  resource returns ERROR at the first and second edge and is served from the third. An access to a
+  PHY resource returns ERROR at the first three edges and is served from the fourth.
+* AHB after core_rst_n or phy_rst_n: an access to that domain's resources returns ERROR at the
+  first four hclk edges after the port rises. It is served from the sixth hclk edge after core_rst_n
+  rises, and from the ninth after phy_rst_n rises, once the PHY logic runs. In between it gets
+  exactly one of ERROR and service, and served data is correct. After the port falls, such an access
+  is served at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
+  the third.
 
 Requests that meet
 ------------------
@@ -610,11 +648,13 @@ Requests that meet
      - The bit stays set.
    * - AHB access and a reset of the domain behind it
      - ERROR. For SNAPSHOT, ERROR when either domain is in reset.
+   * - Write to OH_PERIOD, GROUP_ID, INST_ID or PHY_MAP while the PHY domain runs
+     - ERROR, and the register keeps its value. A CTRL write keeps MEMBER_MODE.
    * - core_rst_n during a pending mask access
      - The access ends with ERROR. A write may or may not reach the macro.
    * - hresetn during a pending mask access
-     - The access is abandoned. No new core access starts until the old request and reply have
-       cleared.
+     - The access is abandoned and the core domain is reset. No new core access starts until the old
+       request and reply have cleared.
    * - Flush and a block that completes the row
      - A block that completes a row is never sent in a flushed row. A flush happens only when the
        oldest accumulated block would otherwise miss the bound.

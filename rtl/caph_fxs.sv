@@ -84,6 +84,7 @@ module caph_fxs
   logic ptr_rst_phy_n;
   logic core_in_reset_h;
   logic phy_in_reset_h;
+  logic phy_allow;
 
   fxs_resets u_resets (
     .clk_core(clk_core),
@@ -101,7 +102,8 @@ module caph_fxs
     .ptr_rst_core_n(ptr_rst_core_n),
     .ptr_rst_phy_n(ptr_rst_phy_n),
     .core_in_reset_h(core_in_reset_h),
-    .phy_in_reset_h(phy_in_reset_h)
+    .phy_in_reset_h(phy_in_reset_h),
+    .phy_allow(phy_allow)
   );
 
   // Configuration from the registers
@@ -395,6 +397,7 @@ module caph_fxs
     .port_en(h_port_en),
     .phy_in_reset(phy_in_reset_h),
     .core_in_reset(core_in_reset_h),
+    .phy_allow(phy_allow),
     .ahb_sel(ahb_sel),
     .ahb_addr(ahb_addr),
     .ahb_trans(ahb_trans),

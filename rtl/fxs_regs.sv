@@ -6,6 +6,7 @@ module fxs_regs (
   input  logic         port_en,
   input  logic         phy_in_reset,
   input  logic         core_in_reset,
+  output logic         phy_allow,
 
   input  logic         ahb_sel,
   input  logic [15:0]  ahb_addr,
@@ -145,6 +146,29 @@ module fxs_regs (
     .q(mask_idle_sync)
   );
 
+  // Domain availability
+  // The reset views above follow the reset ports. A domain that hresetn has
+  // reset, or that waits for phy_allow, is also taken as in reset until it has
+  // had time to leave it.
+
+  logic       phy_down;
+  logic       core_down;
+  logic [1:0] phy_up;
+  logic [1:0] core_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phy_up <= 2'b00;
+      core_up <= 2'b00;
+    end else begin
+      phy_up <= {phy_up[0], phy_allow};
+      core_up <= {core_up[0], 1'b1};
+    end
+  end
+
+  assign phy_down = phy_in_reset | ~phy_up[1];
+  assign core_down = core_in_reset | ~core_up[1];
+
   // Address phase decode
 
   logic [13:0] word;
@@ -165,6 +189,7 @@ module fxs_regs (
   logic        size_ok;
   logic        phy_resource;
   logic        core_resource;
+  logic        static_write;
   logic        bad_access;
 
   assign word = ahb_addr[15:2];
@@ -195,7 +220,11 @@ module fxs_regs (
   // classify the access
   assign phy_resource = hit_status | hit_phy_count | hit_snapshot;
   assign core_resource = hit_core_count | hit_mask | hit_snapshot;
-  assign bad_access = ~size_ok | ~mapped | (phy_resource & phy_in_reset) | (core_resource & core_in_reset);
+  // OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP reach the PHY domain without a
+  // synchronizer, so they are written only while phy_rst_n holds it in reset.
+  assign static_write = ahb_write & (hit_oh_period | hit_group_id | hit_inst_id | hit_phy_map);
+  assign bad_access = ~size_ok | ~mapped | (phy_resource & phy_down) | (core_resource & core_down)
+                    | (static_write & ~phy_in_reset);
 
   // Data phase state
 
@@ -219,6 +248,7 @@ module fxs_regs (
   // Register writes, performed at the end of the one-cycle data phase
 
   logic       write_ctrl;
+  logic       write_member_mode;
   logic       write_oh_period;
   logic       write_group_id;
   logic       write_inst_id;
@@ -233,6 +263,7 @@ module fxs_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ctrl <= 1'b0;
+      write_member_mode <= 1'b0;
       write_oh_period <= 1'b0;
       write_group_id <= 1'b0;
       write_inst_id <= 1'b0;
@@ -242,6 +273,7 @@ module fxs_regs (
       write_irq_enable <= 1'b0;
     end else begin
       write_ctrl <= good_write & hit_ctrl;
+      write_member_mode <= good_write & hit_ctrl & phy_in_reset;
       write_oh_period <= good_write & hit_oh_period;
       write_group_id <= good_write & hit_group_id;
       write_inst_id <= good_write & hit_inst_id;
@@ -281,8 +313,12 @@ module fxs_regs (
     inst_id_next = inst_id_q;
     phy_map_next = phy_map_q;
 
-    if (write_ctrl) begin
+    // MEMBER_MODE keeps its value when CTRL is written in traffic
+    if (write_member_mode) begin
       member_mode_next = ahb_wdata[0];
+    end
+
+    if (write_ctrl) begin
       auto_fail_next = ahb_wdata[1];
       in_service_next = ahb_wdata[7:4];
       force_fail_next = ahb_wdata[11:8];
@@ -307,23 +343,56 @@ module fxs_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      member_mode_q <= 1'b0;
       auto_fail_q <= 1'b0;
       in_service_q <= 4'hF;
       force_fail_q <= 4'h0;
+    end else begin
+      auto_fail_q <= auto_fail_next;
+      in_service_q <= in_service_next;
+      force_fail_q <= force_fail_next;
+    end
+  end
+
+  // Reset the static configuration one edge after the rest. The reset unit
+  // drops the PHY domain's reset input with the hclk logic's, and the PHY
+  // logic is in reset within three phy_clk edges, before these change.
+  logic rst_q_n;
+  logic static_clear;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_n;
+  end
+
+  assign static_clear = ~rst_n & ~rst_q_n;
+
+  always_ff @(posedge clk) begin
+    if (static_clear) begin
+      member_mode_q <= 1'b0;
       oh_period_q <= 10'd1023;
       group_id_q <= '0;
       inst_id_q <= 32'h0302_0100;
       phy_map_q <= '0;
     end else begin
       member_mode_q <= member_mode_next;
-      auto_fail_q <= auto_fail_next;
-      in_service_q <= in_service_next;
-      force_fail_q <= force_fail_next;
       oh_period_q <= oh_period_next;
       group_id_q <= group_id_next;
       inst_id_q <= inst_id_next;
       phy_map_q <= phy_map_next;
+    end
+  end
+
+  // Release the PHY domain once the reset port is high and no write to the
+  // static configuration is in its data phase, so that a write accepted in
+  // reset has landed before the PHY logic runs.
+  logic static_busy;
+
+  assign static_busy = write_member_mode | write_oh_period | write_group_id | write_inst_id | write_phy_map;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phy_allow <= 1'b0;
+    end else begin
+      phy_allow <= ~phy_in_reset & ~static_busy;
     end
   end
 
@@ -351,7 +420,7 @@ module fxs_regs (
     if (!rst_n) begin
       phy_req <= 1'b0;
       phy_snap <= 1'b0;
-    end else if (phy_in_reset) begin
+    end else if (phy_down) begin
       phy_req <= 1'b0;
     end else if (phy_issue) begin
       phy_req <= 1'b1;
@@ -375,7 +444,7 @@ module fxs_regs (
     if (!rst_n) begin
       core_req <= 1'b0;
       core_snap <= 1'b0;
-    end else if (core_in_reset) begin
+    end else if (core_down) begin
       core_req <= 1'b0;
     end else if (core_issue) begin
       core_req <= 1'b1;
@@ -407,13 +476,13 @@ module fxs_regs (
       core_snap_wanted <= 1'b1;
       snapshot_failed <= 1'b0;
     end else begin
-      if (phy_in_reset || (phy_done && phy_snap)) begin
+      if (phy_down || (phy_done && phy_snap)) begin
         phy_snap_wanted <= 1'b0;
       end
-      if (core_in_reset || (core_done && core_snap)) begin
+      if (core_down || (core_done && core_snap)) begin
         core_snap_wanted <= 1'b0;
       end
-      if (state == DATA_SNAPSHOT && (phy_in_reset || core_in_reset)) begin
+      if (state == DATA_SNAPSHOT && (phy_down || core_down)) begin
         snapshot_failed <= 1'b1;
       end
     end
@@ -426,12 +495,12 @@ module fxs_regs (
       phy_counts_valid <= 1'b0;
       core_counts_valid <= 1'b0;
     end else begin
-      if (phy_in_reset) begin
+      if (phy_down) begin
         phy_counts_valid <= 1'b0;
       end else if (phy_done && phy_snap) begin
         phy_counts_valid <= 1'b1;
       end
-      if (core_in_reset) begin
+      if (core_down) begin
         core_counts_valid <= 1'b0;
       end else if (core_done && core_snap) begin
         core_counts_valid <= 1'b1;
@@ -464,12 +533,12 @@ module fxs_regs (
   // drops its reply, and two synchronizers differ by one cycle at most, so
   // the old reply is gone before a new one is looked for.
   assign mask_issue = (state == DATA_MASK) & ~mask_req & mask_idle_sync;
-  assign mask_done = mask_req & mask_ack_sync & ~core_in_reset;
+  assign mask_done = mask_req & mask_ack_sync & ~core_down;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mask_req <= 1'b0;
-    end else if (core_in_reset) begin
+    end else if (core_down) begin
       mask_req <= 1'b0;
     end else if (mask_issue) begin
       mask_req <= 1'b1;
@@ -574,7 +643,7 @@ module fxs_regs (
         state_next = DATA_ERROR_LAST;
       end
       DATA_MASK: begin
-        if (core_in_reset) begin
+        if (core_down) begin
           state_next = DATA_ERROR;
         end else if (mask_done) begin
           state_next = DATA_DONE;
