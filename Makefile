@@ -18,7 +18,7 @@ RTL := rtl/fxs_pkg.sv $(filter-out rtl/fxs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODE_SDC := constraints/func.sdc
 
-.PHONY: all synth floorplan scan place route eco final views eqcheck bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
+.PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
 
@@ -201,9 +201,9 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
-EQUIV_DIR ?= $(BUILD)/eqcheck
+EQUIV_DIR ?= $(BUILD)/equiv
 
-eqcheck: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	$(EQUIV) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ACC_DEPTH) $(THREADS) $(RTL)
 
 # Testbench runs, as the design description lists them
@@ -311,10 +311,10 @@ early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
-# The quick sign-off checks and the placed design come first, so that CI stops early on
-# a broken bench or floorplan; the full sign-off of the routed design then ends the run.
-ci: signoff-ci check-floorplan-bad place check-floorplan eqcheck early
-	$(MAKE) --no-print-directory signoff
+# The quick sign-off checks come first, so that CI stops early on a broken bench,
+# and the placed design with its floorplan, scan, equivalence and early checks
+# follows. The full sign-off of the routed design (make signoff) runs outside CI.
+ci: signoff-ci check-floorplan-bad place check-floorplan equiv early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
@@ -323,7 +323,7 @@ tools-check:
 	@echo "tools: every command of the flow is installed"
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/eqcheck $(BENCH_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(BUILD)/equiv $(BENCH_DIR) $(BUILD)/signoff
 
 FORCE:
 

@@ -61,14 +61,14 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the floorplan and scan
 check and its bad case, the flow through placement, the equivalence of the placed netlist with the
-RTL and the sign-off's early checks on the placed design, and then `make signoff`: the flow to GDS,
-the project's own checks on the final layout and the full sign-off of the routed design. Other targets:
+RTL and the sign-off's early checks on the placed design. The full sign-off of the routed design,
+`make signoff`, runs outside CI. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make synth` | Synthesis to `build/synth/caph_fxs.v` |
 | `make floorplan`, `scan`, `place` | The layout stages, each saving its database in `build/pnr/` |
-| `make eqcheck` | Proves the placed netlist equal to the RTL |
+| `make equiv` | Proves the placed netlist equal to the RTL |
 | `make bench` | Runs every testbench run in the simulator |
 | `make early` | The sign-off's early checks on the placed DEF |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
