@@ -497,8 +497,14 @@ Total (est.)                                                  9,597
 ===================================  ======  ===============  ==========
 
 At 48% the core area is 9,597 / 0.48 = 19,994 um2, about 20,000 um2. At 1.3:1 the width is the square
-root of 1.3 x 20,000, 161 um, and the height 20,000 / 161 = 124 um. The outline is fixed at RTL
-freeze from the measured synthesized area.
+root of 1.3 x 20,000, 161 um, and the height 20,000 / 161 = 124 um.
+
+The outline is fixed from the RTL freeze synthesis (run signoff_pass). Its cells take 5,958.8 um2,
+the scan swap of 10,751 flops adds 782.0 um2, the taps 103.1 um2 and the macros 2,703.6 um2, in all
+9,547.5 um2. At 48% that needs a core of 19,891 um2. With a margin of 2.16 um on every side and an
+outline of 1.3:1, the core is 456 rows of 0.27 um by 2,993 sites of 0.054 um, 161.622 x 123.120 um
+(19,898.9 um2), and the die is 165.942 x 127.440 um, 21,148 um2. The floorplan stage writes these
+figures as they are and reports the starting utilization of each new synthesis against 48%.
 
 The macro band is 2 x 33.6 + 4 = 71.2 um high. The top row, five macros in two facing pairs and one
 single macro with its own channel, is 5 x 8.36 + 3 x 16 = 89.8 um wide. The lower row, two facing

@@ -37,30 +37,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 48 % at an outline of 1.3 to 1
-set target_utilization 0.48
-set aspect 1.3
+# Fixed outline of RTL freeze
+# The outline was sized once from the freeze synthesis for 48 % starting
+# utilization at 1.3 to 1 (Caph-FXS specification, Floorplan). It stays fixed
+# so that a few cells more or less do not move the pins, the macros or the grid.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set tap_distance 25.0
-set tap_area [master_area [$db findMaster TAPCELL_ASAP7_75t_R]]
-
-set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_area [expr {$placed_area / $target_utilization}]
-foreach pass {1 2} {
-  # Solve (w + 2m) = aspect * (h + 2m) with w * h = core area
-  set quad_b [expr {2.0 * $margin * ($aspect - 1.0)}]
-  set height [expr {(-$quad_b + sqrt($quad_b * $quad_b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-  set width [expr {$core_area / $height}]
-  set tap_estimate [expr {int($height / $row_height) * (ceil($width / (2.0 * $tap_distance)) + 4)}]
-  set core_area [expr {($placed_area + $tap_estimate * $tap_area) / $target_utilization}]
-}
-
-# Round the core to whole rows and sites
-set rows [expr {int(round($height / $row_height))}]
+set rows 456
+set sites 2993
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_x0 $margin
 set core_y0 $margin
@@ -179,6 +165,7 @@ foreach {inst x y orient} $placements {
 }
 
 # Cut rows round the macros and place taps, leaving a 1 um keep-out round each macro
+set tap_distance 25.0
 set halo 1.0
 tapcell -distance $tap_distance \
   -tapcell_master TAPCELL_ASAP7_75t_R \
