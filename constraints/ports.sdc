@@ -64,17 +64,24 @@ if {$constraint_mode eq "func"} {
 # Asynchronous inputs must reach every register that reads them within one
 # core_clk period.
 set async_bound 1000
-set reset_inputs [get_ports {core_rst_n phy_rst_n hresetn}]
+set domain_resets [get_ports {core_rst_n phy_rst_n}]
+set bus_reset [get_ports hresetn]
 if {$constraint_mode eq "func"} {
-    # The resets assert asynchronously and are released through synchronizers,
-    # so they are bounded rather than timed against a clock.
-    set_max_delay $async_bound -ignore_clock_latency -from $reset_inputs
+    # The domain resets assert asynchronously and are released through
+    # synchronizers, so they are bounded rather than timed against a clock.
+    set_max_delay $async_bound -ignore_clock_latency -from $domain_resets
+    set_false_path -hold -from $domain_resets
+    # The AHB fabric releases hresetn just after an hclk edge, and the hclk
+    # logic leaves reset at the next one, so hresetn is timed as an AHB input.
+    set_input_delay {*}$ahb_outside -max 1800 $bus_reset
+    set_input_delay {*}$ahb_outside -min 0 $bus_reset
 } else {
     # In both test modes the tester drives each domain reset directly and holds it around the capture.
+    set reset_inputs [get_ports {core_rst_n phy_rst_n hresetn}]
     set_max_delay $held_bound -ignore_clock_latency -from $reset_inputs
+    # A held reset has no hold check against a clock of its own.
+    set_false_path -hold -from $reset_inputs
 }
-# A reset has no hold check against a clock of its own.
-set_false_path -hold -from $reset_inputs
 
 # Test controls
 set static_inputs [get_ports test_pulses_*]

@@ -97,15 +97,23 @@ reason = "a capture pattern pulses one domain only and the tester holds scan_clk
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["core_rst_n", "phy_rst_n"]
+from = ["core_rst_n", "phy_rst_n", "u_resets.h_run"]
 to = ["u_resets.core_applied", "u_resets.phy_applied"]
 reason = "the pointer reset's rst_sync clears each flag asynchronously and releases it on an edge of the flag's own clock, and the other side reads the flag only through a sync_bit"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "phy_rst_n", "hresetn"]
-reason = "each reset port is asserted asynchronously and released through an rst_sync on every clock that uses it, and the row-buffer pointer reset takes the AND of core_rst_n and phy_rst_n ahead of its own two rst_sync"
+from = ["core_rst_n", "phy_rst_n"]
+reason = "each domain reset port is asserted asynchronously and released through an rst_sync on every clock that uses it, and the row-buffer pointer reset takes the AND of core_rst_n and phy_rst_n ahead of its own two rst_sync"
+
+# hresetn is an AHB input of the hclk domain. It reaches the other domains only
+# through these two registers.
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_resets.h_run", "u_regs.phy_allow"]
+reason = "hresetn resets the core and PHY domains and the row-buffer pointers through the hclk register h_run, and the PHY domain is also held by phy_allow until no static configuration write is pending; each is ANDed with the reset ports ahead of the rst_sync of the domain that it resets"
 
 # Row-buffer pointers
 
@@ -189,7 +197,7 @@ reason = "the mask access fields are loaded with the rising request and held unt
 [[crossing]]
 scheme = "static"
 from = ["u_regs.member_mode_q", "u_regs.oh_period_q", "u_regs.group_id_q", "u_regs.inst_id_q", "u_regs.phy_map_q"]
-reason = "MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP are written only while phy_rst_n holds the PHY domain in reset, as the Caph-FXS interface (Configuration changes) requires"
+reason = "MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP change only while the PHY logic is in reset: the register block accepts their writes only while phy_rst_n is low, resets them one hclk edge after it has dropped the PHY domain's reset input, and holds the PHY domain in reset through phy_allow until no such write is pending (Caph-FXS interface, Configuration changes)"
 
 [[crossing]]
 scheme = "synchroniser"
