@@ -46,6 +46,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# hresetn is the AHB-Lite bus reset. Its release is synchronous to hclk, so it
+# takes the specification's AHB input budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.8]
+
 # Scan ports are timed against scan_clk only in shift
 [[timing.port]]
 name = "scan_*"
@@ -77,6 +84,13 @@ scheme = "other"
 modes = ["capture"]
 from = ["core_rst_n", "phy_rst_n", "hresetn"]
 reason = "in test mode each reset port drives its domain's reset directly through the bypass muxes of rst_sync and the reset unit, and the tester holds every reset port steady around the capture pulses"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_resets.h_run", "u_regs.phy_allow"]
+to = ["u_resets.u_phy_sync.stage", "u_resets.phy_pipe"]
+reason = "test_mode is high in capture and masks both registers out of the PHY domain's reset input (phy_rst_n AND (test_mode OR h_run AND phy_allow)), so the PHY reset follows phy_rst_n alone, which the tester holds around the capture"
 
 [[crossing]]
 scheme = "static"
@@ -128,7 +142,8 @@ reason = "eight-bit pointers, Gray coded and registered before they cross, whose
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.phy_req", "u_regs.core_req", "u_regs.mask_req", "u_phy_stat.phy_ack", "u_phy_stat.phy_idle", "u_core_stat.core_ack", "u_core_stat.core_idle", "u_core_stat.mask_ack", "u_core_stat.mask_idle"]
-reason = "request, acknowledge and idle levels of the four-phase handshakes, each a single register bit"
+gated_by = ["u_resets.h_run", "u_resets.h_held", "u_resets.core_pipe", "u_resets.phy_pipe"]
+reason = "request, acknowledge and idle levels of the four-phase handshakes, each a single register bit; the synchronizers are cleared by their own domain's reset, which the reset unit builds from h_run and h_held in the hclk domain and from core_pipe and phy_pipe in the others"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -140,7 +155,8 @@ reason = "single-bit flags that each side of the pointer reset sets once its poi
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_phy_stat.phy_status"]
-reason = "STATUS is synchronized bit by bit, and the Caph-FXS interface (STATUS fields) states that bits changing together can be seen in different reads"
+gated_by = ["u_resets.h_run", "u_resets.h_held"]
+reason = "STATUS is synchronized bit by bit, and the Caph-FXS interface (STATUS fields) states that bits changing together can be seen in different reads; the synchronizers are cleared by the hclk reset, which the reset unit builds from h_run and h_held"
 
 # Data under a handshake
 
@@ -202,7 +218,8 @@ reason = "MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP change only whil
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.auto_fail_q", "u_regs.in_service_q", "u_regs.force_fail_q"]
-reason = "each fail and service control bit is an independent level that crosses through its own two-flop synchronizer in the overhead unit"
+gated_by = ["u_resets.phy_pipe"]
+reason = "each fail and service control bit is an independent level that crosses through its own two-flop synchronizer in the overhead unit, which the PHY domain's reset (phy_pipe) clears"
 
 # OCC controls
 
