@@ -19,11 +19,18 @@ margin of the chip's other blocks.
 Resets
 ------
 
-The block has one asynchronous, active-low reset port per domain: core_rst_n, phy_rst_n and hresetn.
-Each can be asserted alone, at any time and for any length, and the block synchronizes the release.
-After hresetn rises, the AHB fabric must leave the block unaddressed for the first five hclk edges.
-An access to the core or PHY domain returns ERROR until eight hclk edges after that domain's reset
-rises. A reset of either fast domain empties the row buffer, and the blocks held in it are lost.
+The block has one active-low reset port per domain: core_rst_n, phy_rst_n and hresetn. Each is
+asserted asynchronously and can be asserted alone, at any time. core_rst_n and phy_rst_n are also
+released asynchronously, and the block synchronizes their release. hresetn is the AHB-Lite bus
+reset: drive it from the fabric's reset, released just after an hclk edge, and time its release as
+an AHB input (1.8 ns). The block then serves a transfer at the first hclk edge after hresetn rises.
+hresetn resets the whole block, the core and PHY domains included, so at power-up you need only hold
+hresetn low for eight hclk edges with every clock running. A reset of either fast domain, or
+hresetn, empties the row buffer, and the blocks held in it are lost.
+
+Write OH_PERIOD, GROUP_ID, INST_ID, PHY_MAP and CTRL's MEMBER_MODE only while phy_rst_n is low.
+Outside that window the block refuses these writes with ERROR (MEMBER_MODE is left unchanged).
+The Caph-FXS interface, section Resets, gives each reset's outcome at the ports.
 
 Test
 ----
