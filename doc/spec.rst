@@ -350,6 +350,24 @@ reset that asserts and releases on its own clock edge. ASAP7 scan flops have no 
 so only ``rst_sync``, the reset unit and the OCCs hold flops with an asynchronous clear. In test_mode
 the reset port drives the domain reset directly, for scan.
 
+hresetn is the AHB-Lite reset, which the fabric releases just after an hclk edge. Its assertion goes
+the same way as the others', through ``rst_sync`` and two flops, and a run register (h_run) then
+resets the hclk logic. Its release is taken from the port itself, timed as an AHB input, once the
+logic has been held for three edges, so the hclk logic runs from the first edge after the port rises
+and serves a transfer in that cycle. For two edges after a release the synchronizer's old low level
+is ignored. A new fall keeps it low for longer, so that fall is still seen.
+
+hresetn resets the whole block. h_run is ANDed with core_rst_n and with phy_rst_n ahead of the core,
+PHY and pointer ``rst_sync``, so no domain can run behind a register block that has been reset
+without it. This makes every output known after hresetn alone.
+
+MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP reach the PHY domain without a synchronizer,
+so the register block changes them only while the PHY logic is in reset. It accepts their writes only
+while it sees phy_rst_n low, resets them one hclk edge after it has dropped the PHY reset input
+(the PHY logic is in reset within three phy_clk edges, 3.84 ns, well inside the 4 ns hclk period),
+and holds the PHY domain in reset through a second register, phy_allow, until it sees phy_rst_n high
+and no such write is in its data phase.
+
 The row-buffer pointers of both sides have one combined reset. Either core_rst_n or phy_rst_n asserts
 it in both domains, however short the pulse. Each side passes it through its own capture flop and two
 plain flops before use, so its assertion is synchronous too. Each side is released only after its own
@@ -379,9 +397,10 @@ interface, section Resets.
        blocks left in the accumulator leave by the bounded flush. AHB accesses to PHY resources return
        ERROR.
    * - hresetn
-     - Returns every register to its reset value, so the datapath takes the reset configuration, and
-       clears the alarms and snapshots. An access in progress is abandoned, and no new core access
-       starts until the old request and reply handshake with the core half has cleared.
+     - Returns every register to its reset value and clears the alarms and snapshots, and resets
+       the core and PHY domains and the row buffer as their own ports do. An access in progress is
+       abandoned, and no new core access starts until the old request and reply handshake with the
+       core half has cleared.
 
 Timing targets
 ~~~~~~~~~~~~~~
