@@ -29,7 +29,14 @@ puts $channel [format "%-8s %12s %12s %8s %8s %8s" "" "setup (ps)" "hold (ps)" s
 puts $channel [format "%-8s %12.1f %12.1f %8d %8d %8d" before $setup $hold $slews $loads $markers]
 close $channel
 
-if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $markers == 0} {
+# Closure margins on the router's own extraction
+# Sign-off reads setup about 8 ps better and hold about 2 ps worse than this
+# extraction. These margins keep the routed block at least at +50 ps setup and
+# +6 ps hold in sign-off, the margins of the frozen design.
+set setup_margin 45
+set hold_margin 10
+
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $loads == 0 && $markers == 0} {
   # Pass the routed database on unchanged
   # Extraction has dropped the router's patches from this session's copy, so the files are copied.
   file copy -force $::env(FLOW_IN) $::env(FLOW_ODB)
@@ -38,7 +45,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $markers == 0} {
   foreach path [list $::env(FLOW_ODB) $::env(FLOW_DEF)] {
     file mtime $path [clock seconds]
   }
-  puts "eco: nothing fails, so $::env(FLOW_ODB) is the routed design unchanged"
+  puts "eco: every margin is met, so $::env(FLOW_ODB) is the routed design unchanged"
   exit 0
 }
 
@@ -46,7 +53,7 @@ if {$setup >= 0 && $hold >= 0 && $slews == 0 && $loads == 0 && $markers == 0} {
 remove_fillers
 
 # Repair on extracted wires, route the changes and extract again, round by round
-repair_routed 5 5 [file join $report_dir eco_drc.rpt]
+repair_routed $setup_margin $hold_margin [file join $report_dir eco_drc.rpt]
 
 # Fill the rows again and settle the fill against the wires
 filler_placement $fill_masters
