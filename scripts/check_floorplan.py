@@ -484,6 +484,10 @@ def is_first_stage(name, design, cells, drivers, clock_of):
                     if registers.match(master):
                         found.add(component)
                         continue
+                    # A macro's read data is launched by its read port's clock, which is the
+                    # reader's own, so a register behind a macro is no synchronizer
+                    if cells[master]["class"].startswith("BLOCK"):
+                        continue
                     wanted = "INPUT" if direction == "back" else "OUTPUT"
                     following += [pin_net.get((component, p)) for p, d in cells[master]["pins"].items() if d == wanted]
             frontier = [n for n in following if n]
