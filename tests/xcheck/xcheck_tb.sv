@@ -5,7 +5,7 @@ module xcheck_tb;
   localparam real CORE_PERIOD = 1.000;
   localparam real PHY_PERIOD = 1.280;
   localparam real HCLK_PERIOD = 4.000;
-  localparam int  OUTPUTS = 5;
+  localparam int  OUTPUTS = 6;
 
   logic         core_clk = 1'b0;
   logic         phy_clk = 1'b0;
@@ -86,8 +86,8 @@ module xcheck_tb;
   end
 
   // Control outputs, their clocks and the edges counted on each
-  string names [OUTPUTS] = '{"cli_valid", "ahb_readyout", "ahb_resp", "ahb_irq", "scan_out"};
-  string clock_names [OUTPUTS] = '{"core_clk", "hclk", "hclk", "hclk", "core_clk"};
+  string names [OUTPUTS] = '{"cli_valid", "ahb_readyout", "ahb_resp", "ahb_irq", "scan_out", "ahb_rdata"};
+  string clock_names [OUTPUTS] = '{"core_clk", "hclk", "hclk", "hclk", "core_clk", "hclk"};
   logic  [OUTPUTS-1:0] unknown;
   int    edges [OUTPUTS];
   int    known_from [OUTPUTS];
@@ -96,7 +96,7 @@ module xcheck_tb;
   int    core_edges = 0;
   int    h_edges = 0;
 
-  assign unknown = {$isunknown(scan_out), $isunknown(ahb_irq), $isunknown(ahb_resp),
+  assign unknown = {$isunknown(ahb_rdata), $isunknown(scan_out), $isunknown(ahb_irq), $isunknown(ahb_resp),
                     $isunknown(ahb_readyout), $isunknown(cli_valid)};
 
   always @(posedge core_clk) core_edges++;
@@ -144,7 +144,7 @@ module xcheck_tb;
   // Require the outputs of the named domains from now on
   task automatic require(bit core, bit h);
     logic [OUTPUTS-1:0] wanted;
-    wanted = {core, h, h, h, core};
+    wanted = {h, core, h, h, h, core};
     for (int index = 0; index < OUTPUTS; index++) begin
       if (wanted[index] && unknown[index]) begin
         errors++;
