@@ -73,7 +73,7 @@ module fxs_resets (
 
   // drive the ports from a register, one edge ahead of the logic's reset
   always_ff @(posedge clk_h) begin
-    h_port_en_q <= h_logic_n & h_retime[1];
+    h_port_en_q <= h_logic_n & (h_retime[1] | h_release);
   end
 
   assign rst_h_n = test_mode ? hresetn : h_logic_n;
