@@ -525,7 +525,9 @@ a synchronizer, so the block changes them only while the PHY logic is held in re
 
 * Write OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP while phy_rst_n is low. A write is accepted when its
   address phase is sampled from the fourth hclk edge after phy_rst_n falls until the fourth hclk edge
-  after it rises. Any other write to these registers returns ERROR and changes nothing.
+  after it rises. A write at the third edge after the fall or the fifth after the rise gets exactly
+  one of acceptance and ERROR, because the port is synchronized. Any other write to these registers
+  returns ERROR and changes nothing.
 * MEMBER_MODE changes only in a CTRL write that is accepted in the same window. A CTRL write outside
   it returns OKAY, updates AUTO_FAIL, IN_SERVICE and FORCE_FAIL, and leaves MEMBER_MODE as it was.
 * The PHY logic leaves reset only after the last accepted write has taken effect, so every row after
@@ -617,8 +619,9 @@ After a reset ends, the first transfer at each port behaves as follows.
   first four hclk edges after the port rises. It is served from the sixth hclk edge after core_rst_n
   rises, and from the ninth after phy_rst_n rises, once the PHY logic runs. In between it gets
   exactly one of ERROR and service, and served data is correct. After the port falls, such an access
-  is served at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
-  the third.
+  is accepted at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
+  the third. An accepted mask or SNAPSHOT access is then pending when the reset arrives, so it ends
+  with ERROR.
 
 Requests that meet
 ------------------
