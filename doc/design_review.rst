@@ -3,7 +3,8 @@ Caph-FXS design review
 
 The plan of Caph-FXS was reviewed against the requirements before design work, by working concrete
 cases through it and recomputing its budgets. Rows 1 to 11 come from that review and rows 12 to 14
-from a second review of the fixed plan. Every fix is in the Caph-FXS specification. The last column
+from a second review of the fixed plan. Rows 15 to 18 come from a reading of the signed-off design
+after RTL freeze, and each RTL change after freeze names its row. Every fix is in the Caph-FXS specification. The last column
 names the testbench run (test=NAME) or the flow run that shows the case is handled.
 
 .. list-table::
@@ -112,3 +113,38 @@ names the testbench run (test=NAME) or the flow run that shows the case is handl
      - Both halves of the bridge see either reset. After a core reset the pending access ends with
        ERROR. After hresetn no new core access starts until the old request and reply have cleared.
      - test=core_reset, test=hreset
+   * - 15
+     - The fabric starts a NONSEQ write whose address phase is at the first hclk edge after hresetn
+       rises. The register block is still held by the reset synchronizer, answers OKAY with no wait
+       and drops the write, and a read returns no defined data.
+     - serious
+     - hresetn's release is synchronous to hclk by the AHB rule, so it is taken from the port and
+       timed as an AHB input, and the hclk logic runs from the first edge after it. The assertion
+       still goes through ``rst_sync``. Core and PHY resources answer ERROR until their logic runs.
+     - test=hreset (first-edge reads of hclk, core and PHY registers), test=core_reset and
+       test=phy_reset (first-edge and in-reset accesses)
+   * - 16
+     - Software writes OH_PERIOD while the PHY domain is aligned. The register reaches the PHY logic
+       without a synchronizer, so some flops see the old value and some the new one in one cycle.
+     - serious
+     - Writes to OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP return ERROR unless phy_rst_n is low, a
+       CTRL write in traffic keeps MEMBER_MODE, the PHY domain leaves reset only when no such write
+       is pending (phy_allow), and hresetn changes them only after the PHY logic is in reset.
+     - test=registers (window edges), test=member and test=masks (refused writes in traffic),
+       crossings at sign-off
+   * - 17
+     - hresetn is released at power-up while the PHY and core domains were never reset. Their
+       unknown handshake levels set ALARM bits, and ahb_irq is unknown once an interrupt is enabled.
+       In silicon the same path raises a false interrupt.
+     - serious
+     - hresetn resets the whole block through the hclk register h_run, which is ANDed into the core,
+       PHY and row-buffer resets, so no domain runs behind a register block that was reset without
+       it.
+     - make xcheck (all four sequences, ahb_rdata included), test=hreset
+   * - 18
+     - The mutant that holds bit 27 of the FLUSHES counter at 0 survives every testbench run.
+     - minor
+     - None in the design. The bit first rises after 2^27 flushes, and no counter can be loaded
+       through the ports, so no run within the testbench's time reaches it. It is listed in the
+       sign-off's open items.
+     - none (the mutant bars pass with this survivor)
