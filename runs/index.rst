@@ -78,6 +78,9 @@ the figure.
 Records
 -------
 
+* signoff_reset.rst: the reset-entry and static-configuration changes after RTL freeze, the ECO to
+  the closure margins and the sign-off that passed on them, with signoff.csv renewed.
+
 * signoff_pass.rst: the OCC register buffer and the balanced tree branches, the routed design and
   the first full sign-off that passed, with its figures recorded in signoff.csv.
 

@@ -1,15 +1,15 @@
 name,figure,value
 caph_fxs,bench_phy_blocks_per_cycle,8
-caph_fxs,cell_area_um2,7547.53
+caph_fxs,cell_area_um2,7628.68
 caph_fxs,core_area_um2,19898.9
 caph_fxs,die_area_um2,21147.6
-caph_fxs,excepted_endpoints,17222
-caph_fxs,exceptions,37
-caph_fxs,hold_slack_ns,0.006084
+caph_fxs,excepted_endpoints,17341
+caph_fxs,exceptions,38
+caph_fxs,hold_slack_ns,0.011731
 caph_fxs,max_delays_ns,6.28
 caph_fxs,period_ns,1
-caph_fxs,power_mw,97.838
-caph_fxs,setup_slack_ns,0.049972
-caph_fxs,synth_cells,37376
-caph_fxs,timed_endpoints,69343
-caph_fxs,wire_length_um,371346
+caph_fxs,power_mw,97.9255
+caph_fxs,setup_slack_ns,0.073332
+caph_fxs,synth_cells,37745
+caph_fxs,timed_endpoints,69434
+caph_fxs,wire_length_um,369651
