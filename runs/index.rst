@@ -74,6 +74,15 @@ the figure.
      - 0
      - 0
      - 10,354
+   * - signoff_reset
+     - final views
+     - 23
+     - +99.9 / +56.7 / +1074.3
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,435
 
 Records
 -------
