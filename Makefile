@@ -111,19 +111,32 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.sha256
 $(PNR_DIR)/7_final.gds $(PNR_DIR)/7_final.spef: $(PNR_DIR)/7_final.odb
 	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
 
-# Hand-off views of the final design: a timing model for each corner, each in a
-# session of its own, and the abstract
+# Hand-off views of the final design
+# Each mode and corner gets a timing model from a session of its own. The func session
+# at SS also writes the abstract and the constraints of every mode. The layout views are
+# copied beside them, so that the folder holds the whole hand-off.
 VIEW_DIR := $(PNR_DIR)/views
 VIEW_CORNERS := ss ff
+VIEW_MODES := func capture shift
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_WRITTEN := $(VIEW_DIR)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT)
 
 $(VIEW_DIR)/inputs.sha256: $(PNR_DIR)/7_final.odb FORCE
 	$(call stamp,$< $(PNR_DIR)/7_final.spef flow/views.tcl flow/setup.tcl $(SDC),$(PNR) flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
-	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_CORNER=$$(echo $* | tr a-z A-Z) \
+	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_MODE=$(firstword $(subst _, ,$*)) \
+		FLOW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
 		$(PNR) -log $(VIEW_DIR)/$*.log flow/views.tcl
+
+$(VIEW_WRITTEN): $(VIEW_DIR)/$(TOP)_func_ss.lib
+	@test -f $@ || { echo "views: $@ was not written by the func session at SS"; exit 1; }
+
+$(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
+	cp $< $@
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call stage_env,3_place,4_cts) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
