@@ -121,8 +121,9 @@ VIEW_MODES := func capture shift
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_WRITTEN := $(VIEW_DIR)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+VIEW_SCAN := $(VIEW_DIR)/$(TOP)_scan_chains.csv $(VIEW_DIR)/$(TOP)_scan.def
 
-views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT)
+views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT) $(VIEW_SCAN)
 
 $(VIEW_DIR)/inputs.sha256: $(PNR_DIR)/7_final.odb FORCE
 	$(call stamp,$< $(PNR_DIR)/7_final.spef flow/views.tcl flow/setup.tcl $(SDC),$(PNR) flow/views.tcl)
@@ -137,6 +138,11 @@ $(VIEW_WRITTEN): $(VIEW_DIR)/$(TOP)_func_ss.lib
 
 $(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
 	cp $< $@
+
+$(VIEW_SCAN) &: $(PNR_DIR)/scan_chains.json $(PNR_DIR)/7_final.v scripts/scan_chain_table.py
+	@mkdir -p $(VIEW_DIR)
+	python3 scripts/scan_chain_table.py --chains $< --netlist $(PNR_DIR)/7_final.v \
+		--table $(VIEW_DIR)/$(TOP)_scan_chains.csv --def $(VIEW_DIR)/$(TOP)_scan.def
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call stage_env,3_place,4_cts) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
