@@ -120,7 +120,7 @@ VIEW_CORNERS := ss ff
 VIEW_MODES := func capture shift
 VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_WRITTEN := $(VIEW_DIR)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
-VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
 VIEW_SCAN := $(VIEW_DIR)/$(TOP)_scan_chains.csv $(VIEW_DIR)/$(TOP)_scan.def
 
 views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT) $(VIEW_SCAN)
