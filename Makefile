@@ -144,6 +144,30 @@ $(VIEW_SCAN) &: $(PNR_DIR)/scan_chains.json $(PNR_DIR)/7_final.v scripts/scan_ch
 	python3 scripts/scan_chain_table.py --chains $< --netlist $(PNR_DIR)/7_final.v \
 		--table $(VIEW_DIR)/$(TOP)_scan_chains.csv --def $(VIEW_DIR)/$(TOP)_scan.def
 
+# Read-back of the hand-off views in the open tools, as the chip's owner reads them
+# The check reads what make views left and never rebuilds it.
+VIEW_CHECK_DIR := $(BUILD)/views_check
+VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --netlist $(PNR_DIR)/7_final.v \
+	--spef $(PNR_DIR)/7_final.spef --final-def $(PNR_DIR)/7_final.def --chains $(PNR_DIR)/scan_chains.json \
+	--threads $(THREADS)
+
+views-check:
+	$(VIEW_CHECK) --work $(VIEW_CHECK_DIR)
+
+# The bad case is the abstract with its macro renamed, which no model or GDS matches
+views-check-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	sed -f tests/cases/views_renamed_macro.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_CHECK_DIR)/bad/$(TOP).lef
+	@status=0; $(VIEW_CHECK) --work $(VIEW_CHECK_DIR)/bad --lef $(VIEW_CHECK_DIR)/bad/$(TOP).lef --abstract-only \
+		> $(VIEW_CHECK_DIR)/bad/check.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(VIEW_CHECK_DIR)/bad/check.log || true; \
+	test $$status -eq 1 || { echo "views-check-bad: exit $$status, expected 1"; exit 1; }; \
+	grep -q 'FAIL GDS top cell $(TOP) is not a macro of the abstract' $(VIEW_CHECK_DIR)/bad/check.log \
+		&& echo "views-check-bad: the renamed macro fails the read-back" \
+		|| { echo "views-check-bad: exit 1 without the expected failure"; exit 1; }
+
+.PHONY: views-check views-check-bad
+
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call stage_env,3_place,4_cts) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
 
