@@ -136,7 +136,7 @@ $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
 $(VIEW_WRITTEN): $(VIEW_DIR)/$(TOP)_func_ss.lib
 	@test -f $@ || { echo "views: $@ was not written by the func session at SS"; exit 1; }
 
-$(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
+$(VIEW_LAYOUT): $(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
 	cp $< $@
 
 $(VIEW_SCAN) &: $(PNR_DIR)/scan_chains.json $(PNR_DIR)/7_final.v scripts/scan_chain_table.py
