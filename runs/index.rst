@@ -91,3 +91,5 @@ Records
   the macros hung on the register tree.
 * route_first.rst: the first routing, with the layer reserves, the row-buffer pin positions, the
   port buffers and the test control trees that routing and sign-off needed.
+* views_readback.rst: the hand-off views read back in the open tools, with the model arcs against
+  the routed block and the constraint warnings that remain.
