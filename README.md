@@ -74,7 +74,8 @@ the project's own checks on the final layout and the full sign-off of the routed
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | The abstract LEF, the Liberty models at SS and FF and the resolved constraints of each mode of the routed block |
+| `make views` | Every hand-off view in `build/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
+| `make views-check`, `views-check-bad` | Reads every view back in the open tools and compares the models' port arcs with the routed block; the bad case renames the abstract's macro and must fail |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
 | `make signoff` | Rebuilds everything to GDS and the views and runs the full sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
