@@ -111,19 +111,62 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.sha256
 $(PNR_DIR)/7_final.gds $(PNR_DIR)/7_final.spef: $(PNR_DIR)/7_final.odb
 	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
 
-# Hand-off views of the final design: a timing model for each corner, each in a
-# session of its own, and the abstract
+# Hand-off views of the final design
+# Each mode and corner gets a timing model from a session of its own. The func session
+# at SS also writes the abstract and the constraints of every mode. The layout views are
+# copied beside them, so that the folder holds the whole hand-off.
 VIEW_DIR := $(PNR_DIR)/views
 VIEW_CORNERS := ss ff
+VIEW_MODES := func capture shift
+VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_WRITTEN := $(VIEW_DIR)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+VIEW_SCAN := $(VIEW_DIR)/$(TOP)_scan_chains.csv $(VIEW_DIR)/$(TOP)_scan.def
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT) $(VIEW_SCAN)
 
 $(VIEW_DIR)/inputs.sha256: $(PNR_DIR)/7_final.odb FORCE
 	$(call stamp,$< $(PNR_DIR)/7_final.spef flow/views.tcl flow/setup.tcl $(SDC),$(PNR) flow/views.tcl)
 
 $(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
-	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_CORNER=$$(echo $* | tr a-z A-Z) \
+	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_MODE=$(firstword $(subst _, ,$*)) \
+		FLOW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
 		$(PNR) -log $(VIEW_DIR)/$*.log flow/views.tcl
+
+$(VIEW_WRITTEN): $(VIEW_DIR)/$(TOP)_func_ss.lib
+	@test -f $@ || { echo "views: $@ was not written by the func session at SS"; exit 1; }
+
+$(VIEW_LAYOUT): $(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
+	cp $< $@
+
+$(VIEW_SCAN) &: $(PNR_DIR)/scan_chains.json $(PNR_DIR)/7_final.v scripts/scan_chain_table.py
+	@mkdir -p $(VIEW_DIR)
+	python3 scripts/scan_chain_table.py --chains $< --netlist $(PNR_DIR)/7_final.v \
+		--table $(VIEW_DIR)/$(TOP)_scan_chains.csv --def $(VIEW_DIR)/$(TOP)_scan.def
+
+# Read-back of the hand-off views in the open tools, as the chip's owner reads them
+# The check reads what make views left and never rebuilds it.
+VIEW_CHECK_DIR := $(BUILD)/views_check
+VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --netlist $(PNR_DIR)/7_final.v \
+	--spef $(PNR_DIR)/7_final.spef --final-def $(PNR_DIR)/7_final.def --chains $(PNR_DIR)/scan_chains.json \
+	--threads $(THREADS)
+
+views-check:
+	$(VIEW_CHECK) --work $(VIEW_CHECK_DIR)
+
+# The bad case is the abstract with its macro renamed, which no model or GDS matches
+views-check-bad:
+	@mkdir -p $(VIEW_CHECK_DIR)/bad
+	sed -f tests/cases/views_renamed_macro.sed $(VIEW_DIR)/$(TOP).lef > $(VIEW_CHECK_DIR)/bad/$(TOP).lef
+	@status=0; $(VIEW_CHECK) --work $(VIEW_CHECK_DIR)/bad --lef $(VIEW_CHECK_DIR)/bad/$(TOP).lef --abstract-only \
+		> $(VIEW_CHECK_DIR)/bad/check.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(VIEW_CHECK_DIR)/bad/check.log || true; \
+	test $$status -eq 1 || { echo "views-check-bad: exit $$status, expected 1"; exit 1; }; \
+	grep -q 'FAIL GDS top cell $(TOP) is not a macro of the abstract' $(VIEW_CHECK_DIR)/bad/check.log \
+		&& echo "views-check-bad: the renamed macro fails the read-back" \
+		|| { echo "views-check-bad: exit 1 without the expected failure"; exit 1; }
+
+.PHONY: views-check views-check-bad
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call stage_env,3_place,4_cts) $(PNR) -log $(PNR_DIR)/4_cts.log flow/cts.tcl
