@@ -235,12 +235,22 @@ check-clocks-bad: $(CLOCK_LAYOUT)
 # Small placement and routing pictures for the README, scaled down from the stages' own pictures
 PICTURE := doc/images/caph_fxs_place.png
 ROUTED_PICTURE := doc/images/caph_fxs_routed.png
+# The labels stand where the fixed floorplan puts the units
+OVERVIEW_PICTURE := doc/images/caph_fxs_overview.png
 
 picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 	@mkdir -p $(dir $(PICTURE))
 	convert $(PNR_DIR)/3_place.png -resize 560x -colors 32 $(PICTURE)
 	convert $(PNR_DIR)/7_final.png -resize 700x -colors 64 $(ROUTED_PICTURE)
 	@echo "picture: $(PICTURE) and $(ROUTED_PICTURE) written from the stages' pictures"
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(PNR_DIR)/7_final_overview.png \
+		openroad -gui -exit flow/overview_picture.tcl > $(PNR_DIR)/7_final_overview.log 2>&1
+	convert $(PNR_DIR)/7_final_overview.png -resize 700x -colors 64 \
+		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
+		-annotate +95+345 "row buffer (9 macros)" -annotate +520+150 "compactor" -annotate +425+230 "masks" \
+		-annotate +220+520 "AHB registers" -annotate +30+465 "clock entry" \
+		-stroke white -strokewidth 3 -draw "line 40,470 15,525" $(OVERVIEW_PICTURE)
+	@echo "picture: $(OVERVIEW_PICTURE) written from the final layout, with the units labelled"
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
