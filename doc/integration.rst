@@ -14,7 +14,9 @@ to the south-west corner of the block, under the chip's clock spine. The OCCs an
 are inside the block, so you give each pin its plain source clock. The block's insertion delay, OCC
 included, is at most 350 ps in func and capture, and its skew within a domain at most 80 ps. In shift
 mode the three trees share scan_clk, so the top must balance scan_clk to the block within the hold
-margin of the chip's other blocks.
+margin of the chip's other blocks. In run signoff_reset, scan_clk reaches the block's registers 157.6
+to 194.8 ps after its pin at FF (246.1 to 292.4 ps at SS), and the block's own worst shift hold
+slack is +11.7 ps at FF, which is all the skew the block leaves for a chain that crosses into it.
 
 Resets
 ------
@@ -86,16 +88,19 @@ Floorplan and power
 The PHY pins are on the west edge, the client pins on the east, AHB on the south, and clocks, resets
 and test pins at the west end of the south edge and in the south-west corner. The block routes
 signals up to M7. M8 and M9 carry power, and the block expects the chip's bump array with each rail's
-bumps 50 um apart and pads 16 um wide, feeding the M9 straps under each pad. The block uses its whole
-3% static IR budget inside its own grid, so the drop above M9 must be budgeted by the chip.
+bumps 50 um apart and pads 16 um wide, feeding the M9 straps under each pad. The block's own static
+drop, from those straps to the cells, is 2.10% of the supply in run signoff_reset, with the macros'
+power counted twice (from their models and from the specification's 2.5 mW and 0.6 mW a macro). Of
+the 3% that the specification allows, 0.9% is left for the chip's grid above M9 and the bumps.
 
-Hand-off views (draft)
-----------------------
+Hand-off views
+--------------
 
 ``make views`` writes every hand-off view of the routed block into ``build/pnr/views``, and
 ``make views-check`` reads each one back in a fresh session of the open tools. None of them is
 committed, and each rebuilds from the repository. The figures below come from the routed design of
-run signoff_pass.
+run signoff_reset. The chain table and the clock arrivals change with every layout, so take them from
+the views of the release that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +160,10 @@ points, so they are tighter than the block on those paths.
 In capture mode the AHB port is held by the fabric and has no clocked arc. The shift models time
 the scan ports only, against scan_clk.
 
-The written shift constraints are not yet usable in the open static timer. When they are read on
-the final netlist, no path starts at a scan_in port and the SI pins of 14 core chains stay
-unconstrained, although the layout tool finds scan_clk at every register in shift.
+In the written shift constraints the scan ports' delays refer to the clock arrival at a register
+behind the accumulator's clock gate. A timer that passes no edge through a clock gate whose SE pin
+is held at 1, as OpenSTA does, drops those delays and leaves the scan paths unconstrained. In such a
+timer, set the scan ports' delays against scan_clk without the reference pin.
 
 Clock trees
 ~~~~~~~~~~~
@@ -181,45 +187,45 @@ In shift the three trees share scan_clk, so its figures cover every register of 
    * - func
      - core_clk
      - 6656
-     - 239.4 to 271.1, 31.8
-     - 186.3 to 209.7, 23.4
-     - 157.5 to 178.3, 20.8
+     - 243.8 to 283.0, 39.2
+     - 186.9 to 220.0, 33.1
+     - 158.0 to 188.0, 30.0
    * - func
      - phy_clk
      - 3585
-     - 181.3 to 207.8, 26.5
-     - 140.8 to 160.9, 20.2
-     - 120.1 to 137.7, 17.6
+     - 187.1 to 221.9, 34.8
+     - 143.8 to 169.8, 26.0
+     - 121.5 to 142.7, 21.2
    * - func
      - hclk
-     - 532
-     - 123.6 to 128.2, 4.6
-     - 93.9 to 97.9, 4.0
-     - 78.1 to 81.8, 3.8
+     - 545
+     - 125.4 to 129.7, 4.3
+     - 94.5 to 98.0, 3.5
+     - 77.5 to 81.0, 3.5
    * - capture
      - core_clk
      - 6656
-     - 268.9 to 300.6, 31.8
-     - 208.2 to 231.6, 23.4
-     - 175.1 to 195.9, 20.8
+     - 273.2 to 312.4, 39.2
+     - 208.8 to 241.9, 33.1
+     - 175.6 to 205.6, 30.0
    * - capture
      - phy_clk
      - 3585
-     - 211.1 to 237.5, 26.5
-     - 163.0 to 183.1, 20.2
-     - 137.8 to 155.5, 17.6
+     - 217.8 to 252.6, 34.8
+     - 166.7 to 192.7, 26.0
+     - 139.8 to 161.0, 21.2
    * - capture
      - scan_clk
-     - 532
-     - 257.2 to 261.8, 4.6
-     - 193.1 to 197.1, 4.0
-     - 158.1 to 161.9, 3.8
+     - 545
+     - 258.8 to 263.1, 4.3
+     - 193.7 to 197.2, 3.5
+     - 157.6 to 161.1, 3.5
    * - shift
      - scan_clk
-     - 10773
-     - 241.3 to 281.2, 39.9
-     - 186.2 to 218.1, 31.9
-     - 156.9 to 185.4, 28.5
+     - 10786
+     - 246.1 to 292.4, 46.4
+     - 188.6 to 227.9, 39.4
+     - 157.6 to 194.8, 37.2
 
 Scan chains
 ~~~~~~~~~~~
@@ -249,220 +255,220 @@ chain inverts once per flop.
      - scan_out[0]
      - 389
      - ``u_resets.ptr_core_pipe[0]$_DFF_P_``
-     - ``u_core_stat.snapshot[220]$_DFFE_PP_``
+     - ``u_core_stat.mask_rdata[16]$_DFFE_PP_``
    * - 1
      - core_clk
      - core_clk
      - scan_in[1]
      - scan_out[1]
      - 389
-     - ``u_core_stat.snapshot[223]$_DFFE_PP_``
-     - ``u_core_stat.mask_rdata[7]$_DFFE_PP_``
+     - ``u_core_stat.mask_rdata[17]$_DFFE_PP_``
+     - ``u_core_stat.snapshot[27]$_DFFE_PP_``
    * - 2
      - core_clk
      - core_clk
      - scan_in[2]
      - scan_out[2]
      - 389
-     - ``u_core_stat.snapshot[7]$_DFFE_PP_``
-     - ``u_core_stat.snapshot[192]$_DFFE_PP_``
+     - ``u_core_stat.snapshot[25]$_DFFE_PP_``
+     - ``u_core_stat.snapshot[117]$_DFFE_PP_``
    * - 3
      - core_clk
      - core_clk
      - scan_in[3]
      - scan_out[3]
      - 390
-     - ``u_core_stat.core_idle$_DFF_P_``
-     - ``u_compactor.s3_keep[7]$_DFF_P_``
+     - ``u_core_stat.mask_rdata[24]$_DFFE_PP_``
+     - ``u_slot_masks.sw_ack$_DFF_P_``
    * - 4
      - core_clk
      - core_clk
      - scan_in[4]
      - scan_out[4]
      - 389
-     - ``u_core_stat.sw_wdata[25]$_DFFE_PP_``
-     - ``u_client_port.cli_data[34]$_DFF_P_``
+     - ``u_core_stat.sw_wdata[24]$_DFFE_PP_``
+     - ``u_client_port.cli_data[80]$_DFF_P_``
    * - 5
      - core_clk
      - core_clk
      - scan_in[5]
      - scan_out[5]
      - 389
-     - ``u_row_buffer.g_macro[5].rd_word[8]$_DFF_P_``
-     - ``u_client_port.cli_data[315]$_DFF_P_``
+     - ``u_row_buffer.rd_gray[6]$_DFFE_PP_``
+     - ``u_client_port.cli_data[98]$_DFF_P_``
    * - 6
      - core_clk
      - core_clk
      - scan_in[6]
      - scan_out[6]
      - 390
-     - ``u_row_buffer.g_macro[5].rd_word[54]$_DFF_P_``
-     - ``u_client_port.cli_data[9]$_DFF_P_``
+     - ``u_row_buffer.g_macro[4].rd_word[22]$_DFF_P_``
+     - ``u_client_port.cli_data[85]$_DFF_P_``
    * - 7
      - core_clk
      - core_clk
      - scan_in[7]
      - scan_out[7]
      - 389
-     - ``u_row_buffer.g_macro[4].rd_word[51]$_DFF_P_``
-     - ``u_client_port.cli_data[52]$_DFF_P_``
+     - ``u_row_buffer.g_macro[4].rd_word[11]$_DFF_P_``
+     - ``u_client_port.cli_data[121]$_DFF_P_``
    * - 8
      - core_clk
      - core_clk
      - scan_in[8]
      - scan_out[8]
      - 389
-     - ``u_row_buffer.g_macro[4].rd_word[38]$_DFF_P_``
-     - ``u_client_port.cli_data[22]$_DFF_P_``
+     - ``u_row_buffer.g_macro[4].rd_word[62]$_DFF_P_``
+     - ``u_client_port.cli_data[120]$_DFF_P_``
    * - 9
      - core_clk
      - core_clk
      - scan_in[9]
      - scan_out[9]
      - 389
-     - ``u_row_buffer.g_macro[4].rd_word[33]$_DFF_P_``
-     - ``u_client_port.cli_data[90]$_DFF_P_``
+     - ``u_row_buffer.g_macro[4].rd_word[57]$_DFF_P_``
+     - ``u_client_port.g_skid[0].row[38]$_DFF_P_``
    * - 10
      - core_clk
      - core_clk
      - scan_in[10]
      - scan_out[10]
      - 390
-     - ``u_compactor.s2_data[17]$_DFF_P_``
-     - ``u_client_port.cli_data[387]$_DFF_P_``
+     - ``u_compactor.s2_data[8]$_DFF_P_``
+     - ``u_client_port.cli_data[67]$_DFF_P_``
    * - 11
      - core_clk
      - core_clk
      - scan_in[11]
      - scan_out[11]
      - 389
-     - ``u_row_buffer.g_macro[0].rd_word[14]$_DFF_P_``
-     - ``u_client_port.cli_data[375]$_DFF_P_``
+     - ``u_row_buffer.g_macro[1].rd_word[0]$_DFF_P_``
+     - ``u_client_port.cli_data[242]$_DFF_P_``
    * - 12
      - core_clk
      - core_clk
      - scan_in[12]
      - scan_out[12]
      - 389
-     - ``u_row_buffer.g_macro[0].rd_word[24]$_DFF_P_``
-     - ``u_client_port.cli_data[16]$_DFF_P_``
+     - ``u_row_buffer.g_macro[0].rd_word[33]$_DFF_P_``
+     - ``u_client_port.cli_data[77]$_DFF_P_``
    * - 13
      - core_clk
      - core_clk
      - scan_in[13]
      - scan_out[13]
      - 390
-     - ``u_row_buffer.g_macro[0].rd_word[55]$_DFF_P_``
-     - ``u_client_port.cli_data[46]$_DFF_P_``
+     - ``u_row_buffer.g_macro[0].rd_word[44]$_DFF_P_``
+     - ``u_client_port.cli_data[339]$_DFF_P_``
    * - 14
      - core_clk
      - core_clk
      - scan_in[14]
      - scan_out[14]
      - 389
-     - ``u_row_buffer.g_macro[0].rd_word[11]$_DFF_P_``
-     - ``u_client_port.cli_data[192]$_DFF_P_``
+     - ``u_row_buffer.g_macro[1].rd_word[12]$_DFF_P_``
+     - ``u_client_port.cli_data[22]$_DFF_P_``
    * - 15
      - core_clk
      - core_clk
      - scan_in[15]
      - scan_out[15]
      - 389
-     - ``u_row_buffer.g_macro[1].rd_word[34]$_DFF_P_``
-     - ``u_client_port.cli_data[185]$_DFF_P_``
+     - ``u_row_buffer.g_macro[0].rd_word[45]$_DFF_P_``
+     - ``u_client_port.cli_data[125]$_DFF_P_``
    * - 16
      - core_clk
      - core_clk
      - scan_in[16]
      - scan_out[16]
      - 390
-     - ``u_row_buffer.rd_gray[1]$_DFFE_PP_``
-     - ``u_client_port.g_skid[1].row[378]$_DFF_P_``
+     - ``u_row_buffer.g_macro[0].rd_word[31]$_DFF_P_``
+     - ``u_client_port.g_skid[1].row[95]$_DFF_P_``
    * - 17
      - hclk
      - scan_clk
      - scan_in[17]
      - scan_out[17]
-     - 245
+     - 251
      - ``u_resets.phy_stat_pipe[0]$_DFF_P_``
-     - ``u_regs.phy_map_q[105]$_DFF_P_``
+     - ``u_regs.group_id_q[5]$_DFFE_PP_``
    * - 18
      - hclk
      - scan_clk
      - scan_in[18]
      - scan_out[18]
-     - 245
-     - ``u_regs.group_id_q[3]$_DFFE_PP_``
-     - ``u_regs.mask_wdata[5]$_DFFE_PP_``
+     - 252
+     - ``u_regs.group_id_q[6]$_DFFE_PP_``
+     - ``u_regs.phy_map_q[48]$_DFF_P_``
    * - 19
      - phy_clk
      - phy_clk
      - scan_in[19]
      - scan_out[19]
      - 392
-     - ``u_phy_port.in_data[354]$_DFF_P_``
-     - ``u_phy_stat.snapshot[22]$_DFFE_PP_``
+     - ``u_phy_port.in_data[88]$_DFF_P_``
+     - ``u_phy_stat.count_q[13]$_DFF_P_``
    * - 20
      - phy_clk
      - phy_clk
      - scan_in[20]
      - scan_out[20]
      - 393
-     - ``u_phy_port.in_data[89]$_DFF_P_``
-     - ``u_phy_stat.snapshot[17]$_DFFE_PP_``
+     - ``u_phy_port.in_data[413]$_DFF_P_``
+     - ``u_phy_stat.snapshot[31]$_DFFE_PP_``
    * - 21
      - phy_clk
      - phy_clk
      - scan_in[21]
      - scan_out[21]
      - 392
-     - ``u_phy_port.in_data[416]$_DFF_P_``
-     - ``u_phy_port.in_data[224]$_DFF_P_``
+     - ``u_phy_port.in_data[14]$_DFF_P_``
+     - ``u_phy_port.in_data[10]$_DFF_P_``
    * - 22
      - phy_clk
      - phy_clk
      - scan_in[22]
      - scan_out[22]
      - 393
-     - ``u_phy_port.in_data[290]$_DFF_P_``
-     - ``u_phy_port.in_data[425]$_DFF_P_``
+     - ``u_phy_port.in_data[362]$_DFF_P_``
+     - ``u_phy_port.in_data[277]$_DFF_P_``
    * - 23
      - phy_clk
      - phy_clk
      - scan_in[23]
      - scan_out[23]
      - 392
-     - ``u_phy_port.in_data[338]$_DFF_P_``
-     - ``u_row_buffer.wdata_q[493]$_DFF_P_``
+     - ``u_phy_port.in_data[409]$_DFF_P_``
+     - ``u_phy_port.oh_blocks[199]$_DFFE_PP_``
    * - 24
      - phy_clk
      - phy_clk
      - scan_in[24]
      - scan_out[24]
      - 393
-     - ``u_phy_port.in_data[384]$_DFF_P_``
-     - ``u_row_buffer.wdata_q[507]$_DFF_P_``
+     - ``u_phy_port.in_data[396]$_DFF_P_``
+     - ``u_phy_port.row_blocks[517]$_DFFE_PP_``
    * - 25
      - phy_clk
      - phy_clk
      - scan_in[25]
      - scan_out[25]
      - 392
-     - ``u_phy_port.in_data[360]$_DFF_P_``
-     - ``u_phy_port.in_data[195]$_DFF_P_``
+     - ``u_phy_port.in_data[308]$_DFF_P_``
+     - ``u_phy_port.in_data[252]$_DFF_P_``
    * - 26
      - phy_clk
      - phy_clk
      - scan_in[26]
      - scan_out[26]
      - 393
-     - ``u_phy_port.in_data[58]$_DFF_P_``
-     - ``u_row_buffer.wdata_q[555]$_DFF_P_``
+     - ``u_phy_port.in_data[310]$_DFF_P_``
+     - ``u_phy_port.in_data[254]$_DFF_P_``
    * - 27
      - phy_clk
      - phy_clk
      - scan_in[27]
      - scan_out[27]
      - 393
-     - ``u_phy_port.in_data[447]$_DFF_P_``
-     - ``u_row_buffer.wr_gray[6]$_DFF_P_``
+     - ``u_phy_port.in_data[122]$_DFF_P_``
+     - ``u_phy_port.in_data[512]$_DFF_P_``
