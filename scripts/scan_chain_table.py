@@ -128,6 +128,12 @@ def main():
         description = json.load(handle)
     chains = {chain['index']: dict(chain) for chain in description['chains']}
 
+    # Check that each chain's length counts its flops, before a test case edits either
+    for index, chain in sorted(chains.items()):
+        if chain['length'] != len(chain['flops']):
+            print('scan table: chain %d has length %d for %d flops' % (index, chain['length'], len(chain['flops'])))
+            return 1
+
     # Apply the edits of a test case
     if args.override:
         with open(args.override) as handle:
@@ -151,8 +157,8 @@ def main():
             print('scan table: chain %d does not run from scan_in[%d] to scan_out[%d]' % (port, port, port))
             return 1
         length = chain['length']
-        if length <= 0 or length > description['max_length'] or length != len(chain['flops']):
-            print('scan table: chain %d has length %d for %d flops' % (port, length, len(chain['flops'])))
+        if length <= 0 or length > description['max_length']:
+            print('scan table: chain %d has length %d' % (port, length))
             return 1
         inversions = length if description['inverting'] else 0
         rows.append((length, inversions))
