@@ -87,6 +87,9 @@ the figure.
 Records
 -------
 
+* release_1_0.rst: the release run, a clean-clone sign-off with the record check and the release
+  bars on commit a6210df.
+
 * signoff_reset.rst: the reset-entry and static-configuration changes after RTL freeze, the ECO to
   the closure margins and the sign-off that passed on them, with signoff.csv renewed.
 

@@ -8,48 +8,68 @@ blocks and packs the kept blocks into full eight-block rows for the client demux
 holds configuration, status, alarms, counters and the two slot-mask memories. The block is one flat
 level, `caph_fxs`, in ASAP7 at 1.0 GHz, with eleven SRAM macros.
 
-![Routed caph_fxs](doc/images/caph_fxs_routed.png)
+![Layout of caph_fxs with its units labelled](doc/images/caph_fxs_overview.png)
 
-The picture is the routed design of run signoff_pass (`make picture`): the nine row-buffer macros in
-two rows of facing pairs on the north side, the two mask macros in the east compactor strip.
-`doc/images/caph_fxs_place.png` shows the same run's placement.
+The picture is the final layout of run signoff_reset (`make picture`): the nine row-buffer macros
+in two rows of facing pairs on the north side, the compactor's cells (cyan) filling the east half
+round the two mask macros, the AHB register block (red) at the south edge, and the clock entry with
+its OCCs and trunk buffers (green) in the south-west corner. `doc/images/caph_fxs_routed.png` shows
+the same layout with its wiring.
 
 **Sign-off: SIGNOFF PASS.** `make signoff` rebuilt the design to GDS and ran the sign-off command
-`signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_pass): 28
-checks passed, and their figures are recorded in `runs/signoff.csv`. From a fresh clone with an
-empty build folder, `make signoff` rebuilt everything and passed again, the record check included,
-and the sign-off's release bars passed on that build too. The project's own checks all passed
-except one sequence of the four-state check, which stands open in `signoff/pending` with its reason.
+`signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_reset, at
+commit fc40b52): 28 checks passed, every project check passed with its bad case failing, and the
+figures are recorded in `runs/signoff.csv`.
 
-**RTL freeze.** The RTL in `rtl/` is frozen as of commit d70d870, the last commit that changed it.
-The passing sign-off (run signoff_pass, at commit 0304a01) ran on this RTL. From here an RTL change
-needs a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL was frozen at commit d70d870. After freeze it changed at commits f945ced
+and 4a201f0, each for a review finding or a failing test named in the Caph-FXS design review (rows
+15 to 17): the first AHB transfer after hresetn, the static configuration written in traffic and
+the four-state miss after an hresetn-only power-up. The outline is fixed at the freeze figures.
+
+## Release 1.0
+
+Release 1.0 (tag v1.0) is signed off: a fresh clone of commit a6210df with an empty build folder
+rebuilt the block with `make signoff` and gave SIGNOFF PASS with 29 checks, the record check
+included, every own check passed with its bad case failing, and `signoff run --release` passed on
+that build (run release_1_0, in `runs/release_1_0.rst`). The hand-off views (`make views`: GDS,
+abstract LEF, Liberty models of func, capture and shift at SS and FF, netlist, DEF, SPEF, each
+mode's SDC, and the scan chain table and DEF) were read back in the open tools (run
+views_readback). `doc/integration.rst` tells the chip's integrator how to use them.
+
+Two rows stay in `signoff/pending`, neither a failing sign-off check: the limits count the macros'
+power twice, and one mutant (bit 27 of the FLUSHES counter) survives because no testbench run can
+reach 2^27 flushes. The SRAM timing and power rest on typical-only models and are estimates, and
+the macro cells in the GDS are empty, because the kit has no layout for them.
 
 ## Targets and results
 
+The figures come from run signoff_reset (commit fc40b52) unless the row says otherwise. "Flow"
+marks the layout tool's own timing of the final layout, the rest are the sign-off's.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +161.0 ps func and capture | signoff_pass (flow) |
-| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +41.0 ps (flow), +50.0 ps (sign-off) | signoff_pass |
-| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +977.9 ps | signoff_pass (flow) |
-| Worst setup and hold over every mode and corner | 0 ps | +50.0 ps, +6.1 ps | signoff_pass |
-| Port budgets (PHY 550 ps, client 500/450 ps, AHB 1.8/1.6 ns) | from mean clock arrival | sdc, constrained, exceptions pass | signoff_pass |
-| Skew per domain, macro pins included | 80 ps | 31.8 ps core_clk, 26.5 ps phy_clk (extracted, SS) | signoff_pass, make check-clocks |
-| Insertion delay, OCC included | 350 ps | 300.6 ps worst (capture, core_clk, SS) | signoff_pass, make check-clocks |
-| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | signoff_pass |
-| OCC pulse count and 45% phase | exact, 45% | exact, shortest phase 50.0% (RTL and final netlist) | signoff_pass, make occ-sim |
-| SLVT share of cells | 32% | 4.8% | signoff_pass |
-| Static IR drop per rail | 3% | 2.10% | signoff_pass |
-| DRC, LVS, routing | no marker | passed | signoff_pass |
-| Scan chains, one domain each | 400 flops | 28 chains, longest 393; flushed in simulation on the final netlist | signoff_pass, make scan-sim |
-| Sustained input | 8 blocks per phy_clk cycle | 8.000 | signoff_pass (bench test=workload) |
-| Instances | about 50,000 | 46,117 placed (37,376 synthesized) | signoff_pass |
-| Starting utilization, outline | 48%, 1.3:1 | 48.0%, 166.0 x 127.4 um | signoff_pass, make check-floorplan |
+| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +99.9 ps func and capture | signoff_reset (flow) |
+| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +56.7 ps (flow) | signoff_reset (flow) |
+| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +1074.3 ps | signoff_reset (flow) |
+| Worst setup and hold over every mode and corner | 0 ps | +73.3 ps, +11.7 ps | signoff_reset |
+| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | sdc, constrained, exceptions pass | signoff_reset |
+| Skew per domain, macro pins included | 80 ps | 39.2 ps core_clk, 34.8 ps phy_clk (extracted, SS) | signoff_reset, make check-clocks |
+| Insertion delay, OCC included | 350 ps | 312.4 ps worst (capture, core_clk, SS) | signoff_reset, make check-clocks |
+| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | signoff_reset |
+| OCC pulse count and 45% phase | exact, 45% | exact, shortest phase 50.0% (RTL and final netlist) | signoff_reset, make occ-sim |
+| SLVT share of cells | 32% | 6.2% | signoff_reset, make check-slvt |
+| Static IR drop per rail | 3% | 2.10% | signoff_reset |
+| DRC, LVS, routing | no marker | passed | signoff_reset |
+| Scan chains, one domain each | 400 flops | 28 chains, longest 393; flushed in simulation on the final netlist | signoff_reset, make scan-sim |
+| Sustained input | 8 blocks per phy_clk cycle | 8.000 | signoff_reset (bench test=workload) |
+| Instances | about 50,000 | 47,692 placed (37,745 synthesized) | signoff_reset |
+| Outline and starting utilization | 21,150 um2, 48%, 1.3:1 | 21,148 um2 (165.942 x 127.440 um), 48.0% | signoff_reset, make check-floorplan |
+| Control outputs known after reset | no unknown | all four reset sequences pass | signoff_reset, make xcheck |
 
 Each run is recorded in `runs/`. The macros have a typical-only timing view, so every figure on a
-path through them, and the macro power, is an estimate. The measured power, 97.8 mW at TT, counts
+path through them, and the macro power, is an estimate. The measured power, 97.9 mW at TT, counts
 the macros twice: 50.2 mW comes from the macros' own models, and the limits add the specification's
-23.7 mW for them on top (listed in `signoff/pending`). The standard cells draw 23.9 mW, against the
+23.7 mW for them on top (listed in `signoff/pending`). The standard cells draw 24.0 mW, against the
 specification's estimate of 60 mW for the block with 24 mW in the macros.
 
 ## Using the repository
