@@ -82,7 +82,9 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off's lock, design, bench, coverage and mutant checks, the floorplan and scan
 check and its bad case, the flow through placement, the equivalence of the placed netlist with the
 RTL and the sign-off's early checks on the placed design. The full sign-off of the routed design,
-`make signoff`, runs outside CI. Other targets:
+`make signoff`, runs outside CI. On a clean checkout of commit 5939bd7, with an empty HOME and an
+empty build folder, `.ci/run` passed in 9 minutes 16 seconds at the default 8 threads; `make signoff`
+takes about 28 minutes more. Other targets:
 
 | Target | What it does |
 |---|---|
