@@ -260,16 +260,17 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
 	$(EQUIV) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(ACC_DEPTH) $(THREADS) $(RTL)
 
 # Testbench runs, as the design description lists them
-BENCH_DIR := $(BUILD)/bench
-design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_DIR ?= $(BUILD)/bench
+DESIGN_JSON ?= design.json
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 BENCH_SOURCES = $(call design_field,["files"]) $(sort $(wildcard rtl/models/*.sv)) $(call design_field,["bench"]["files"])
 SIM_CACHE = $(BENCH_DIR)/cache
 SIM_TIMESCALE = 1ns/1ps
 
-bench: design.json
+bench: $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; \
 	while IFS= read -r run; do \
 		name=$$(echo "$$run" | tr -d '+' | tr -c 'A-Za-z0-9=\n' '_'); \
@@ -282,6 +283,50 @@ bench: design.json
 	done < $(BENCH_DIR)/runs.txt; \
 	if [ $$failed -gt 0 ]; then echo "bench: $$failed runs failed"; exit 1; fi
 	@echo "bench: every run passed"
+
+# Release 1.1: the change to revision 2 as an ECO on release 1.0
+# The patches in eco/ are applied to a copy of the RTL and the testbench, and the
+# copy gets a design description of its own. Release 1.0's sources stay as they are.
+ECO := eco1
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DESIGN := $(ECO_SRC)/design.json
+
+.PHONY: eco1-src eco1-synth eco1-bench
+
+eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
+eco1-src: $(ECO_DESIGN)
+
+$(ECO_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(sort $(wildcard rtl/models/*.sv tb/*.sv)) design.json $(ECO_PATCHES),patch -p1)
+
+# Move every rtl/ and tb/ path of the description into the copy
+$(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	python3 -c 'import json, re, sys; text = open("design.json").read(); \
+		print(re.sub(r"\"(rtl|tb)/", "\"$(ECO_SRC)/\\1/", text), end="")' > $@
+
+# Synthesize the patched RTL with release 1.0's settings
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_COMMAND = $(SYNTH) out=$(ECO_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(ECO_SYNTH_COMMAND))
+
+$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(ECO_SYNTH_DIR)/stages
+	$(ECO_SYNTH_COMMAND) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+
+eco1-bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
 
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
