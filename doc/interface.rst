@@ -279,7 +279,10 @@ domain returns ERROR while that domain is in reset, and a SNAPSHOT access return
 ================  ===================  ======  =========  ===========  ==============================
 Address           Name                 Access  Domain     Reset        Content
 ================  ===================  ======  =========  ===========  ==============================
-0x000             ID                   RO      hclk       0x4658_5301  Block identifier
+0x000             ID                   RO      hclk       by revision  Block identifier, 0x4658_5301
+                                                                       in revision 1 (release 1.0)
+                                                                       and 0x4658_5302 in revision 2
+                                                                       (release 1.1)
 0x004             CTRL                 RW      hclk       0x0000_00F0  Mode and member control, below
 0x008             OH_PERIOD            RW      hclk       0x0000_03FF  [9:0] calendar cycles between
                                                                        overhead groups. 0 acts as 1
@@ -295,6 +298,8 @@ Address           Name                 Access  Domain     Reset        Content
                                                                        1 clears a bit.
 0x048             IRQ_ENABLE           RW      hclk       0x0000_0000  [26:0] interrupt enable of
                                                                        each ALARM bit
+0x04C             IRQ_STATUS           RO      hclk       0x0000_0000  [26:0] ALARM AND IRQ_ENABLE,
+                                                                       from revision 2
 0x050             SNAPSHOT             WO      PHY, core  none         A write copies every counter
                                                                        into its snapshot. A read
                                                                        returns 0.
@@ -649,6 +654,8 @@ Requests that meet
      - An event in the cycle of the copy is included in the snapshot. Later events are not.
    * - ALARM clear and an alarm event
      - The bit stays set.
+   * - Write to ALARM or IRQ_ENABLE and a read of IRQ_STATUS in its data phase
+     - The read returns ALARM AND IRQ_ENABLE as they stand after the write.
    * - AHB access and a reset of the domain behind it
      - ERROR. For SNAPSHOT, ERROR when either domain is in reset.
    * - Write to OH_PERIOD, GROUP_ID, INST_ID or PHY_MAP while the PHY domain runs
@@ -666,3 +673,24 @@ Requests that meet
        discontinuity flag.
    * - Configuration writes and the PHY domain's use of them
      - The order in which bits written within 4 phy_clk cycles take effect is free.
+
+Revisions
+---------
+
+The register block has two revisions, which you can tell apart by ID. They differ only as the table
+states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Revision
+     - Release
+     - Change
+   * - 1
+     - 1.0
+     - First revision. Address 0x04C is unmapped and returns ERROR.
+   * - 2
+     - 1.1
+     - IRQ_STATUS is added at 0x04C and ID takes its new value. No other register, port or clock
+       changes.
