@@ -18,6 +18,18 @@ RTL := rtl/fxs_pkg.sv $(filter-out rtl/fxs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(sort $(wildcard constraints/*.sdc))
 MODE_SDC := constraints/func.sdc
 
+# Release 1.1 is an ECO on release 1.0's routed design, built beside it from a patched
+# copy of the RTL and the testbench
+ECO := eco1
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+
 .PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
@@ -52,12 +64,18 @@ $(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
 STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
-FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl,$(wildcard flow/*.tcl))
+FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
+	flow/eco1.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(PNR_DIR)/reports FLOW_IN=$(PNR_DIR)/$(1).odb FLOW_ODB=$(PNR_DIR)/$(2).odb \
 	FLOW_DEF=$(PNR_DIR)/$(2).def FLOW_VERILOG=$(PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS)
+
+# eco_env: environment of an ECO stage that reads $(1) and writes $(2)
+eco_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
+	FLOW_REPORTS=$(ECO_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(ECO_PNR_DIR)/$(2).odb \
+	FLOW_DEF=$(ECO_PNR_DIR)/$(2).def FLOW_VERILOG=$(ECO_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -111,48 +129,61 @@ $(PNR_DIR)/7_final.odb: $(PNR_DIR)/7_final.sha256
 $(PNR_DIR)/7_final.gds $(PNR_DIR)/7_final.spef: $(PNR_DIR)/7_final.odb
 	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
 
-# Hand-off views of the final design
+# Hand-off views of the final designs of both releases
 # Each mode and corner gets a timing model from a session of its own. The func session
 # at SS also writes the abstract and the constraints of every mode. The layout views are
 # copied beside them, so that the folder holds the whole hand-off.
-VIEW_DIR := $(PNR_DIR)/views
 VIEW_CORNERS := ss ff
 VIEW_MODES := func capture shift
-VIEW_MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEW_WRITTEN := $(VIEW_DIR)/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
-VIEW_LAYOUT := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).def $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
-VIEW_SCAN := $(VIEW_DIR)/$(TOP)_scan_chains.csv $(VIEW_DIR)/$(TOP)_scan.def
+view_models = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(1)/views/$(TOP)_$(mode)_$(corner).lib))
+view_written = $(1)/views/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(1)/views/$(TOP)_$(mode).sdc)
+view_layout = $(addprefix $(1)/views/$(TOP).,gds def v spef)
+view_scan = $(1)/views/$(TOP)_scan_chains.csv $(1)/views/$(TOP)_scan.def
+view_all = $(call view_models,$(1)) $(call view_written,$(1)) $(call view_layout,$(1)) $(call view_scan,$(1))
 
-views: $(VIEW_MODELS) $(VIEW_WRITTEN) $(VIEW_LAYOUT) $(VIEW_SCAN)
+# view_rules: the views of the final design in layout folder $(1), whose stages run in environment $(2)
+define view_rules
+$(1)/views/inputs.sha256: $(1)/7_final.odb FORCE
+	$$(call stamp,$$< $(1)/7_final.spef flow/views.tcl flow/setup.tcl $$(SDC),$$(PNR) flow/views.tcl)
 
-$(VIEW_DIR)/inputs.sha256: $(PNR_DIR)/7_final.odb FORCE
-	$(call stamp,$< $(PNR_DIR)/7_final.spef flow/views.tcl flow/setup.tcl $(SDC),$(PNR) flow/views.tcl)
+$(1)/views/$(TOP)_%.lib: $(1)/views/inputs.sha256
+	$(2) FLOW_VIEWS=$(1)/views FLOW_MODE=$$(firstword $$(subst _, ,$$*)) \
+		FLOW_CORNER=$$$$(echo $$(lastword $$(subst _, ,$$*)) | tr a-z A-Z) \
+		$$(PNR) -log $(1)/views/$$*.log flow/views.tcl
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/inputs.sha256
-	$(call stage_env,7_final,views) FLOW_VIEWS=$(VIEW_DIR) FLOW_MODE=$(firstword $(subst _, ,$*)) \
-		FLOW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
-		$(PNR) -log $(VIEW_DIR)/$*.log flow/views.tcl
+$(call view_written,$(1)): $(1)/views/$(TOP)_func_ss.lib
+	@test -f $$@ || { echo "views: $$@ was not written by the func session at SS"; exit 1; }
 
-$(VIEW_WRITTEN): $(VIEW_DIR)/$(TOP)_func_ss.lib
-	@test -f $@ || { echo "views: $@ was not written by the func session at SS"; exit 1; }
+$(call view_layout,$(1)): $(1)/views/$(TOP).%: $(1)/7_final.%
+	cp $$< $$@
 
-$(VIEW_LAYOUT): $(VIEW_DIR)/$(TOP).%: $(PNR_DIR)/7_final.%
-	cp $< $@
+$(call view_scan,$(1)) &: $(1)/scan_chains.json $(1)/7_final.v scripts/scan_chain_table.py
+	@mkdir -p $(1)/views
+	python3 scripts/scan_chain_table.py --chains $$< --netlist $(1)/7_final.v \
+		--table $(1)/views/$(TOP)_scan_chains.csv --def $(1)/views/$(TOP)_scan.def
+endef
 
-$(VIEW_SCAN) &: $(PNR_DIR)/scan_chains.json $(PNR_DIR)/7_final.v scripts/scan_chain_table.py
-	@mkdir -p $(VIEW_DIR)
-	python3 scripts/scan_chain_table.py --chains $< --netlist $(PNR_DIR)/7_final.v \
-		--table $(VIEW_DIR)/$(TOP)_scan_chains.csv --def $(VIEW_DIR)/$(TOP)_scan.def
+$(eval $(call view_rules,$(PNR_DIR),$(call stage_env,7_final,views)))
+$(eval $(call view_rules,$(ECO_PNR_DIR),$(call eco_env,$(ECO_PNR_DIR)/7_final.odb,views)))
+
+VIEW_DIR := $(PNR_DIR)/views
+ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
+
+.PHONY: eco1-views
+views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR))
+eco1-views: $(call view_all,$(ECO_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
 VIEW_CHECK_DIR := $(BUILD)/views_check
-VIEW_CHECK = $(PYTHON_EXE) scripts/check_views.py --views $(VIEW_DIR) --netlist $(PNR_DIR)/7_final.v \
-	--spef $(PNR_DIR)/7_final.spef --final-def $(PNR_DIR)/7_final.def --chains $(PNR_DIR)/scan_chains.json \
+view_check = $(PYTHON_EXE) scripts/check_views.py --views $(1)/views --netlist $(1)/7_final.v \
+	--spef $(1)/7_final.spef --final-def $(1)/7_final.def --chains $(1)/scan_chains.json \
 	--threads $(THREADS)
+VIEW_CHECK = $(call view_check,$(PNR_DIR))
 
 views-check:
 	$(VIEW_CHECK) --work $(VIEW_CHECK_DIR)
+	$(call view_check,$(ECO_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(ECO)
 
 # The bad case is the abstract with its macro renamed, which no model or GDS matches
 views-check-bad:
@@ -177,8 +208,10 @@ $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
 # Floorplan and scan targets of the placed design
 CHECK_DIR := $(BUILD)/check
 
-check-floorplan: $(PNR_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --chains $(PNR_DIR)/scan_chains.json \
+FLOORPLAN_DEF ?= $(PNR_DIR)/3_place.def
+
+check-floorplan: $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(PNR_DIR)/scan_chains.json \
 		--floorplan-report $(PNR_DIR)/reports/floorplan.rpt --flow flow
 
 # The bad case must fail exactly the checks that it lists
@@ -287,16 +320,7 @@ bench: $(DESIGN_JSON)
 # Release 1.1: the change to revision 2 as an ECO on release 1.0
 # The patches in eco/ are applied to a copy of the RTL and the testbench, and the
 # copy gets a design description of its own. Release 1.0's sources stay as they are.
-ECO := eco1
-ECO_DIR := $(BUILD)/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_DESIGN := $(ECO_SRC)/design.json
-
 .PHONY: eco1-src eco1-synth eco1-bench
-
-eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco1-src: $(ECO_DESIGN)
 
@@ -314,7 +338,8 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 		print(re.sub(r"\"(rtl|tb)/", "\"$(ECO_SRC)/\\1/", text), end="")' > $@
 
 # Synthesize the patched RTL with release 1.0's settings
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
+eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
+
 ECO_SYNTH_COMMAND = $(SYNTH) out=$(ECO_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
 	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
 
@@ -328,6 +353,48 @@ $(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
 eco1-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
 
+# The ECO stage edits release 1.0's routed design, and the finish stage of release 1.0
+# writes its final views beside it
+.PHONY: eco1 eco1-final
+eco1: $(ECO_PNR_DIR)/6_eco.odb
+eco1-final: $(ECO_PNR_DIR)/7_final.odb
+
+$(ECO_PNR_DIR)/6_eco.sha256: $(PNR_DIR)/7_final.odb $(ECO_SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$< $(PNR_DIR)/7_final.def $(ECO_SYNTH_DIR)/$(TOP).v flow/eco1.tcl $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call eco_env,$<,6_eco) $(PNR) flow/eco1.tcl)
+
+$(ECO_PNR_DIR)/6_eco.odb: $(ECO_PNR_DIR)/6_eco.sha256
+	$(call eco_env,$(PNR_DIR)/7_final.odb,6_eco) $(PNR) -log $(ECO_PNR_DIR)/6_eco.log flow/eco1.tcl
+
+$(ECO_PNR_DIR)/7_final.sha256: $(ECO_PNR_DIR)/6_eco.odb FORCE
+	$(call stamp,$< $(basename $<).def flow/finish.tcl flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call eco_env,$<,7_final) $(PNR) flow/finish.tcl)
+
+$(ECO_PNR_DIR)/7_final.odb: $(ECO_PNR_DIR)/7_final.sha256
+	$(call eco_env,$(ECO_PNR_DIR)/6_eco.odb,7_final) $(PNR) -log $(ECO_PNR_DIR)/7_final.log flow/finish.tcl
+
+$(ECO_PNR_DIR)/6_eco.def: $(ECO_PNR_DIR)/6_eco.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+$(addprefix $(ECO_PNR_DIR)/7_final.,def v gds spef): $(ECO_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# The scan chains are release 1.0's, since the ECO adds and moves no register
+$(ECO_PNR_DIR)/scan_chains.json: $(PNR_DIR)/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The frozen table of the ECO's sign-off names each gate that the ECO removed
+# make eco1-frozen renews the committed copy after a change to the ECO, and the
+# sign-off compares that copy with the one built.
+ECO_FROZEN := signoff/caph_fxs_eco1.frozen.toml
+
+$(ECO_PNR_DIR)/frozen.toml: $(ECO_PNR_DIR)/6_eco.odb scripts/frozen_table.py
+	python3 scripts/frozen_table.py --removed $(ECO_PNR_DIR)/reports/eco1_removed.txt \
+		--start $(PNR_DIR)/7_final.def > $@
+
+.PHONY: eco1-frozen
+eco1-frozen: $(ECO_PNR_DIR)/frozen.toml
+	cp $< $(ECO_FROZEN)
+
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
@@ -340,6 +407,8 @@ OCC_RTL := tests/models/kit_cells.sv rtl/sync_bit.sv rtl/clk_gate.sv rtl/clk_mux
 OCC_BENCH := tests/occ/occ_monitor.sv tests/occ/occ_tb.sv
 NETLIST_SOURCES = $(SIMCHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST)
 XCHECK_SEQUENCES := all core_rst_n phy_rst_n hresetn
+# RTL_ROOT is the folder that holds the rtl/ of the design checked, with its closing slash
+RTL_ROOT ?=
 SIM_CHECK := scripts/sim_check.sh
 
 occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad: SIM_CACHE = $(SIMCHECK_DIR)/cache
@@ -383,7 +452,7 @@ xcheck:
 	for first in $(XCHECK_SEQUENCES); do \
 		options=$$([ $$first = all ] || echo "$(SIM_NO_ASSERT)"); \
 		$(SIM_CHECK) pass "xcheck $$first" $(SIMCHECK_DIR)/xcheck/$$first.log \
-			$(SIM_BASE) $$options tests/models/kit_cells.sv $(MACRO_MODELS) $(RTL) \
+			$(SIM_BASE) $$options tests/models/kit_cells.sv $(MACRO_MODELS) $(addprefix $(RTL_ROOT),$(RTL)) \
 			tests/xcheck/xcheck_tb.sv $(SIM_TOP) xcheck_tb +first=$$first || failed=$$((failed + 1)); \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "xcheck: FAIL ($$failed of $(words $(XCHECK_SEQUENCES)) sequences)"; exit 1; fi; \
@@ -395,7 +464,7 @@ XCHECK_BAD_RTL := $(SIMCHECK_DIR)/xcheck_bad
 xcheck-bad:
 	rm -rf $(XCHECK_BAD_RTL)
 	mkdir -p $(XCHECK_BAD_RTL)
-	cp -r rtl $(XCHECK_BAD_RTL)/
+	cp -r $(RTL_ROOT)rtl $(XCHECK_BAD_RTL)/
 	patch -p1 -d $(XCHECK_BAD_RTL) < tests/cases/xcheck_no_reset.patch
 	$(SIM_CHECK) fail xcheck-bad $(SIMCHECK_DIR)/xcheck/bad.log \
 		$(SIM_BASE) tests/models/kit_cells.sv $(MACRO_MODELS) $(addprefix $(XCHECK_BAD_RTL)/,$(RTL)) \
@@ -439,35 +508,47 @@ check-slvt-bad:
 
 .PHONY: check-slvt check-slvt-bad
 
-# Full sign-off of the routed design and the project's own checks
+# Full sign-off of both releases and the project's own checks on both final layouts
 # Every check runs whatever the others give. A check that fails and stands in
 # signoff/pending under its own name is reported as open, any other failure
 # fails the target.
 FINAL_DEF := $(PNR_DIR)/7_final.def
 SIGNOFF_OUT := $(BUILD)/signoff/full
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
 	occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 FINAL_CHECK_VARS := CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(PNR_DIR)/7_final.spef SLVT_DEF=$(FINAL_DEF) \
 	CHECK_NETLIST=$(PNR_DIR)/7_final.v
+# The ECO's placed design is its final one, and its RTL is the patched copy
+ECO_CHECK_VARS := FLOORPLAN_DEF=$(ECO_PNR_DIR)/7_final.def CLOCK_LAYOUT=$(ECO_PNR_DIR)/7_final.def \
+	CLOCK_SPEF=$(ECO_PNR_DIR)/7_final.spef SLVT_DEF=$(ECO_PNR_DIR)/7_final.def \
+	CHECK_NETLIST=$(ECO_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ CHECK_DIR=$(ECO_DIR)/check \
+	SIMCHECK_DIR=$(ECO_DIR)/simchecks
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR_DIR)/7_final.odb views
+signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for check in $(OWN_CHECKS); do \
-		echo "signoff: running $$check"; \
-		if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARS); then \
-			echo "signoff: $$check passed"; \
-		elif grep -q "^$$check[[:space:]]" signoff/pending; then \
-			echo "signoff: $$check failed and is open in signoff/pending"; open="$$open $$check"; \
-		else \
-			echo "signoff: $$check FAILED"; failed="$$failed $$check"; \
-		fi; \
+	for release in 1.0 1.1; do \
+		if [ $$release = 1.0 ]; then variables="$(FINAL_CHECK_VARS)"; else variables="$(ECO_CHECK_VARS)"; fi; \
+		for check in $(OWN_CHECKS); do \
+			echo "signoff: running $$check on release $$release"; \
+			if $(MAKE) --no-print-directory $$check $$variables; then \
+				echo "signoff: $$check passed on release $$release"; \
+			elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+				echo "signoff: $$check failed on release $$release and is open in signoff/pending"; \
+				open="$$open $$check($$release)"; \
+			else \
+				echo "signoff: $$check FAILED on release $$release"; failed="$$failed $$check($$release)"; \
+			fi; \
+		done; \
 	done; \
 	echo "signoff: running the sign-off command on $(FINAL_DEF)"; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.0)"; \
+	echo "signoff: running the sign-off command on $(ECO_PNR_DIR)/7_final.def"; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.1)"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"
