@@ -35,8 +35,8 @@ and ``make views-check-bad`` failed on the renamed abstract as it must (run view
 arc table).
 
 The figures equal those of run signoff_reset exactly, so the README's targets table holds for this
-release. The commits after a6210df up to the tag change only the README, tools/README.rst and
-runs/, no file that the build reads.
+release. The commits after a6210df up to baae81a, the last of release 1.0, change only the README,
+tools/README.rst and runs/, no file that the build reads.
 
 Open items
 ----------

@@ -28,8 +28,8 @@ the four-state miss after an hresetn-only power-up. The outline is fixed at the 
 
 ## Release 1.0
 
-Release 1.0 (tag v1.0) is signed off: a fresh clone of commit a6210df with an empty build folder
-rebuilt the block with `make signoff` and gave SIGNOFF PASS with 29 checks, the record check
+Release 1.0 is commit a6210df, and it is signed off: a fresh clone of that commit with an empty
+build folder rebuilt the block with `make signoff` and gave SIGNOFF PASS with 29 checks, the record check
 included, every own check passed with its bad case failing, and `signoff run --release` passed on
 that build (run release_1_0, in `runs/release_1_0.rst`). The hand-off views (`make views`: GDS,
 abstract LEF, Liberty models of func, capture and shift at SS and FF, netlist, DEF, SPEF, each
