@@ -20,3 +20,10 @@ proc repair_routed {setup_margin hold_margin drc_report} {
 proc keep_net_layers {net_name layers} {
   set_net_routing -layers $layers [get_nets $net_name]
 }
+
+# Repair setup, slews and loads on extracted routes where hold is met, so that no
+# endpoint that meets hold is padded
+proc repair_routed_without_hold {setup_margin drc_report} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -skip_hold \
+    -route_args [list -output_drc $drc_report]
+}
