@@ -460,7 +460,8 @@ lappend summary_lines [format "routed, before repair   setup %.1f ps, hold %.1f 
 
 # Repair to the closure margins of release 1.0, on new cells only
 # The start cells stay locked and untouchable, so repair can only add and size cells
-# of its own and of the cone.
+# of its own and of the cone. Hold is repaired only where it misses its margin, since
+# the repair would else pad endpoints all over the design that already meet it.
 set setup_margin 45
 set hold_margin 10
 if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $loads > 0 || $violations > 0} {
@@ -473,7 +474,11 @@ if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $loads > 0 |
     }
   }
   remove_fillers
-  repair_routed $setup_margin $hold_margin [file join $report_dir eco1_repair_drc.rpt]
+  if {$hold < $hold_margin} {
+    repair_routed $setup_margin $hold_margin [file join $report_dir eco1_repair_drc.rpt]
+  } else {
+    repair_routed_without_hold $setup_margin [file join $report_dir eco1_repair_drc.rpt]
+  }
   filler_placement $fill_masters
   global_connect
   check_placement
