@@ -510,8 +510,14 @@ An alarm event in the PHY or core domain reaches ALARM through a handshake and s
 hclk cycles. Events that follow each other merge into the one sticky bit, and none is lost. When a
 write of 1 and a new event meet on one bit in the same cycle, the bit stays set.
 
-ahb_irq is a register. It is high from the hclk edge after any bit of ALARM and IRQ_ENABLE is set in
-both, and low from the edge after none is.
+ahb_irq is a register that is loaded at the same hclk edges as ALARM and IRQ_ENABLE, so from each edge
+on it is high if and only if some bit is set in both registers. It rises at the edge that sets an
+enabled ALARM bit, and a read of ALARM whose address phase is sampled at that edge already returns the
+bit. It also rises at the edge that ends the data phase of an IRQ_ENABLE write enabling a bit that is
+already set in ALARM. It falls at the edge that ends the data phase of an ALARM write clearing the
+last bit that is set in both, or of an IRQ_ENABLE write disabling it. When an event sets a bit in the
+cycle of the write that clears it, the bit stays set, and ahb_irq stays high if the bit is enabled.
+While hresetn holds the block, ahb_irq is low as given in Resets.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
