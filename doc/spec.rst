@@ -341,6 +341,62 @@ the edges of scan_clk. The hclk mux selects scan_clk whenever test_mode is high.
 Scan chains stay within one domain and hold at most 400 flops each. About 10,500 flops need at least
 27 chains of 400, and 28 chains of about 375 flops are planned, within the 32 chain ports of the top.
 
+Mode changes
+~~~~~~~~~~~~
+
+test_mode and scan_en reach the clock or reset pins of most flops by two paths that act against
+each other, such as the select and the inverted select of a clock mux. A change of either could
+therefore make a short phase at such a pin, or clock a flop at the instant that the registers it
+reads change. The rules below keep that from happening in silicon. Each holds for the RTL as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 54 26
+
+   * - Place
+     - Why no short phase or race reaches a flop
+     - Check
+   * - OCC test mux, selected by scan_en. In test mode it clocks every core and PHY flop, clock gate
+       and macro.
+     - Both inputs of the mux are low whenever scan_en changes. scan_clk is low because the tester
+       holds it low from before scan_en falls until after it rises. The pulse gate is closed when
+       scan_en falls, because it opens only once the synchronized scan_en is low, and the first pulse
+       comes at the fourth functional clock edge after the fall at the earliest. It is closed again
+       when scan_en rises if the window lasts at least seven cycles of the pulsed domain's clock (9 ns
+       for phy_clk), by which time the second pulse has passed. In functional mode test_on keeps the
+       test path off the clock.
+     - OCC simulation (``make occ-sim``), on the RTL and the placed netlist, with scan_clk held low
+       and running. Its bad input, a mux cell that pulses at every select change, fails.
+   * - Clock gate and macro enables, which take scan_en directly.
+     - They change only with scan_en, so while the clock behind the OCC is low, and more than three
+       functional cycles pass before the first capture pulse. The latch of a clock gate is open while
+       its clock is low, so the gated clock stays low.
+     - Capture testbench (test=core and test=phy), which counts the rows that each capture window
+       moves at the client port and takes at the PHY port.
+   * - OCC mode mux enables (func_on, test_on), which clock every flop behind the OCC.
+     - Both change only at a falling edge of the functional clock, and test_on also when test_mode
+       falls. Both clock inputs of the mode mux are low then, because the tester must hold scan_clk
+       low while test_mode changes and the pulse gate is closed. A change of an enable therefore never
+       makes an edge of the domain clock, and the flops behind the OCC are clocked only by edges of
+       the functional clock or of the test path. Each enable turns on only after the other has been
+       off for at least half a functional cycle.
+     - OCC simulation, at every change between func, shift and capture.
+   * - Reset synchronizers of the core, PHY and pointer resets. Their clear is the reset port (both
+       ports for the pointers) ANDed with a term that test_mode holds high, and their clock comes
+       through an OCC.
+     - test_mode is static in function and through a test. When it rises a clear can only be released,
+       and in test mode ``rst_sync`` passes the port through, so what its flops take has no effect.
+       When it falls a clear can only be asserted, which needs no clock edge.
+     - No simulation changes test_mode with a reset port low. The capture testbench changes it with
+       every reset port high.
+   * - hclk test mux, selected by test_mode. It clocks every hclk flop.
+     - It is a plain mux. With scan_clk held low, a rise of test_mode while hclk is high ends that
+       high phase early, and a fall of test_mode while hclk is high starts a short one. The first
+       shift after entry replaces the state of every scan flop. When you leave test mode, hold hresetn
+       low across the fall of test_mode and for at least eight hclk edges after it, as at power-up, so
+       that every flop that the short phase can disturb is reset or loaded before it is read.
+     - None. The simulations have no delays, so they cannot show a short phase.
+
 Resets
 ~~~~~~
 
