@@ -45,10 +45,13 @@ Test
      - What the tester must do
    * - test_mode
      - Hold low in functional operation. Hold static through a test. While it is high the reset
-       ports drive the domain resets directly.
+       ports drive the domain resets directly. Hold scan_clk low while it changes. When you leave
+       test mode, hold hresetn low across the fall of test_mode and for at least eight hclk edges
+       after it.
    * - scan_en
      - High to shift, low to capture. Hold scan_clk low around each capture window, from before
-       scan_en falls until after it rises.
+       scan_en falls until after it rises. Keep each capture window at least seven cycles of the
+       pulsed domain's clock long (9 ns for phy_clk).
    * - test_pulses_core, test_pulses_phy
      - Static per pattern. Set the number of capture pulses (1 or 2) of the one domain under test and
        0 for the other.
