@@ -30,7 +30,7 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
 
-.PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
+.PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci signoff-ci-eco1 early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
 
@@ -474,14 +474,19 @@ xcheck-bad:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(THREADS)
 
+# The same checks of release 1.1's patched RTL and testbench
+signoff-ci-eco1: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(ECO) -j $(THREADS)
+
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
-# The quick sign-off checks come first, so that CI stops early on a broken bench,
-# and the placed design with its floorplan, scan, equivalence and early checks
-# follows. The full sign-off of the routed design (make signoff) runs outside CI.
-ci: signoff-ci check-floorplan-bad place check-floorplan equiv early
+# The quick sign-off checks of both releases come first, so that CI stops early on a
+# broken bench, and release 1.0's placed design with its floorplan, scan, equivalence
+# and early checks follows. The full sign-off of both routed designs (make signoff)
+# runs outside CI.
+ci: signoff-ci signoff-ci-eco1 check-floorplan-bad place check-floorplan equiv early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
