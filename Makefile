@@ -65,7 +65,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
-	flow/eco1.tcl,$(wildcard flow/*.tcl))
+	flow/eco1.tcl flow/eco1_picture.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -284,6 +284,20 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 		-annotate +220+520 "AHB registers" -annotate +30+465 "clock entry" \
 		-stroke white -strokewidth 3 -draw "line 40,470 15,525" $(OVERVIEW_PICTURE)
 	@echo "picture: $(OVERVIEW_PICTURE) written from the final layout, with the units labelled"
+
+# The ECO's cells over the register block in release 1.1's final layout
+ECO_PICTURE := doc/images/caph_fxs_eco1.png
+
+eco1-picture: $(ECO_PNR_DIR)/7_final.def
+	@mkdir -p $(dir $(ECO_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_PNR_DIR)/7_final_eco1.png \
+		openroad -gui -exit flow/eco1_picture.tcl > $(ECO_PNR_DIR)/7_final_eco1.log 2>&1
+	convert $(ECO_PNR_DIR)/7_final_eco1.png -resize 700x -colors 64 \
+		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
+		-annotate +110+505 "ECO cells" -annotate +420+385 "AHB registers" $(ECO_PICTURE)
+	@echo "picture: $(ECO_PICTURE) written from release 1.1's final layout"
+
+.PHONY: eco1-picture
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
