@@ -84,8 +84,21 @@ the figure.
      - 0
      - 10,435
 
+   * - eco1 (release 1.1)
+     - final views
+     - 23
+     - +99.2 / +57.0 / +680.3
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,510
+
 Records
 -------
+
+* eco1.rst: revision 2 as an ECO on release 1.0's routed database, with the cone estimate, the
+  frozen figures, both sign-offs and the figures before and after.
 
 * release_1_0.rst: the release run, a clean-clone sign-off with the record check and the release
   bars on commit a6210df.

@@ -13,3 +13,17 @@ caph_fxs,setup_slack_ns,0.073332
 caph_fxs,synth_cells,37745
 caph_fxs,timed_endpoints,69434
 caph_fxs,wire_length_um,369651
+caph_fxs_eco1,bench_phy_blocks_per_cycle,8
+caph_fxs_eco1,cell_area_um2,7703.12
+caph_fxs_eco1,core_area_um2,19898.9
+caph_fxs_eco1,die_area_um2,21147.6
+caph_fxs_eco1,excepted_endpoints,17345
+caph_fxs_eco1,exceptions,38
+caph_fxs_eco1,hold_slack_ns,0.011731
+caph_fxs_eco1,max_delays_ns,6.28
+caph_fxs_eco1,period_ns,1
+caph_fxs_eco1,power_mw,97.6878
+caph_fxs_eco1,setup_slack_ns,0.073683
+caph_fxs_eco1,synth_cells,37970
+caph_fxs_eco1,timed_endpoints,69436
+caph_fxs_eco1,wire_length_um,382174
