@@ -16,10 +16,12 @@ round the two mask macros, the AHB register block (red) at the south edge, and t
 its OCCs and trunk buffers (green) in the south-west corner. `doc/images/caph_fxs_routed.png` shows
 the same layout with its wiring.
 
-**Sign-off: SIGNOFF PASS.** `make signoff` rebuilt the design to GDS and ran the sign-off command
-`signoff` on the routed design in func, shift and capture at SS, TT and FF (run signoff_reset, at
-commit fc40b52): 28 checks passed, every project check passed with its bad case failing, and the
-figures are recorded in `runs/signoff.csv`.
+**Sign-off: SIGNOFF PASS for both releases.** `make signoff` rebuilt the design to GDS and ran the
+sign-off command `signoff` on the routed design in func, shift and capture at SS, TT and FF (run
+signoff_reset, at commit fc40b52): 28 checks passed, every project check passed with its bad case
+failing, and the figures are recorded in `runs/signoff.csv`. Release 1.1, the ECO below, passed its
+own sign-off with 31 checks, the frozen table and its faults included, and release 1.0 passed again
+with 29, its three testbench faults included (run eco1, at commit 8249d9a).
 
 **RTL freeze.** The RTL was frozen at commit d70d870. After freeze it changed at commits f945ced
 and 4a201f0, each for a review finding or a failing test named in the Caph-FXS design review (rows
@@ -40,6 +42,45 @@ Two rows stay in `signoff/pending`, neither a failing sign-off check: the limits
 power twice, and one mutant (bit 27 of the FLUSHES counter) survives because no testbench run can
 reach 2^27 flushes. The SRAM timing and power rest on typical-only models and are estimates, and
 the macro cells in the GDS are empty, because the kit has no layout for them.
+
+## Release 1.1
+
+Release 1.1 makes revision 2 of the register block: a read-only IRQ_STATUS register at 0x04C
+(ALARM AND IRQ_ENABLE) and ID 0x4658_5302. It is an ECO on release 1.0's routed database, which
+stays as it is and still signs off. The RTL and testbench changes are the patches in `eco/`, which
+make applies to a copy under `build/eco1/src`. The ECO stage `flow/eco1.tcl` copies the fan-in cones
+of the 33 changed registers from the patched netlist into release 1.0's final database, removes the
+739 gates of their old cones that then drive nothing, places the new cells with every start cell
+locked, reroutes the changed nets and repairs to the closure margins. It moves no placed cell and
+adds no register, port or clock, so the pins, scan chains and clock trees are release 1.0's.
+
+![Release 1.1 layout with the ECO's cells](doc/images/caph_fxs_eco1.png)
+
+The picture is release 1.1's final layout (`make eco1-picture`) with the register block in red and
+the 1,794 cells that the ECO added in green. Its own sign-off, `signoff/caph_fxs_eco1.toml`, takes
+the same limits, modes and corners, checks the patched RTL and testbench, proves the layout equal
+to the patched netlist, and freezes ports, pins, pin order, outline, placement and clock tree
+against release 1.0's routed design. In run eco1 (`runs/eco1.rst`) both sign-offs gave SIGNOFF
+PASS and every own check passed on both final layouts:
+
+| ECO figure | Goal | Measured (run eco1) |
+|---|---|---|
+| Cells moved | 0 | 0 |
+| Cells added | at most 3,586 (twice the 1,793 cells of the patched cones) | 1,794 |
+| Cells removed | at most 3,586 | 739 |
+| Cells resized | listed under the frozen table's exceptions | 0 |
+| Worst setup and hold, every mode and corner | 45 ps, 10 ps | +73.7 ps, +11.7 ps |
+
+To build either release from a checkout of main:
+
+    make final           # release 1.0's final design in build/pnr
+    make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
+    make views           # the hand-off views of both
+    make signoff         # both, with both sign-offs and the own checks on both layouts
+
+`signoff run signoff/caph_fxs.toml` and `signoff run signoff/caph_fxs_eco1.toml` judge one release
+each. After a change to the ECO, `make eco1-frozen` renews the frozen table of release 1.1's
+sign-off.
 
 ## Targets and results
 
@@ -79,12 +120,12 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks, the floorplan and scan
-check and its bad case, the flow through placement, the equivalence of the placed netlist with the
-RTL and the sign-off's early checks on the placed design. The full sign-off of the routed design,
-`make signoff`, runs outside CI. On a clean checkout of commit 5939bd7, with an empty HOME and an
-empty build folder, `.ci/run` passed in 9 minutes 16 seconds at the default 8 threads; `make signoff`
-takes about 28 minutes more. Other targets:
+It runs the sign-off's lock, design, bench, coverage and mutant checks of both releases, the
+floorplan and scan check and its bad case, release 1.0's flow through placement, the equivalence of
+the placed netlist with the RTL and the sign-off's early checks on the placed design. The full
+sign-off of both routed designs, `make signoff`, runs outside CI. On a clean checkout of commit
+8249d9a, with an empty HOME and an empty build folder, `.ci/run` passed in 10 minutes 57 seconds at
+the default 8 threads. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -96,10 +137,13 @@ takes about 28 minutes more. Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | Every hand-off view in `build/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
+| `make views` | Every hand-off view of both releases in `build/pnr/views` and `build/eco1/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
 | `make views-check`, `views-check-bad` | Reads every view back in the open tools and compares the models' port arcs with the routed block; the bad case renames the abstract's macro and must fail |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
-| `make signoff` | Rebuilds everything to GDS and the views and runs the full sign-off and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco1-src`, `eco1-synth`, `eco1-bench` | Release 1.1's patched copy, its synthesis and its testbench runs |
+| `make eco1`, `eco1-final`, `eco1-views`, `eco1-picture` | Release 1.1's ECO stage, its final views, its hand-off views and its picture |
+| `make eco1-frozen` | Renews the frozen table of release 1.1's sign-off from the ECO's removed gates |
+| `make signoff` | Rebuilds both releases to GDS and the views and runs both sign-offs and the project's own checks on both layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
