@@ -99,8 +99,12 @@ the 3% that the specification allows, 0.9% is left for the chip's grid above M9 
 Hand-off views
 --------------
 
-``make views`` writes every hand-off view of the routed block into ``build/pnr/views``, and
-``make views-check`` reads each one back in a fresh session of the open tools. None of them is
+``make views`` writes every hand-off view of the routed block into ``build/pnr/views`` for release
+1.0 and ``build/eco1/pnr/views`` for release 1.1, and ``make views-check`` reads each one back in a
+fresh session of the open tools. Release 1.1 is an ECO that keeps release 1.0's pins, outline, scan
+chains and clock trees, so its abstract and chain table are the same, and only its netlist, layout,
+parasitics and timing models change. Register revision 2 adds one read path from the AHB inputs, so
+take release 1.1's models when you time the AHB fabric. None of them is
 committed, and each rebuilds from the repository. The figures below come from the routed design of
 run signoff_reset. The chain table and the clock arrivals change with every layout, so take them from
 the views of the release that you integrate.
