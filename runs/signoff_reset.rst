@@ -84,4 +84,5 @@ limit. The survivor is still the FLUSHES bit 27 mutant (listed in ``signoff/pend
 
 Not checked here: three of the new testbench checks (the accesses that may take either outcome,
 ahb_rdata at 0 during hresetn and a mask write during hresetn being dropped) were not shown failing
-on a bad input of their own.
+on a bad input of their own. (They were later shown failing by three faults of the sign-off
+configuration, in run eco1.)
