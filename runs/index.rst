@@ -100,6 +100,9 @@ Records
 * eco1.rst: revision 2 as an ECO on release 1.0's routed database, with the cone estimate, the
   frozen figures, both sign-offs and the figures before and after.
 
+* release_1_1.rst: the release run of release 1.1, a clean-clone sign-off of both releases with
+  their record checks and the release bars on commit 968edb1.
+
 * release_1_0.rst: the release run, a clean-clone sign-off with the record check and the release
   bars on commit a6210df.
 

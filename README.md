@@ -61,7 +61,11 @@ the 1,794 cells that the ECO added in green. Its own sign-off, `signoff/caph_fxs
 the same limits, modes and corners, checks the patched RTL and testbench, proves the layout equal
 to the patched netlist, and freezes ports, pins, pin order, outline, placement and clock tree
 against release 1.0's routed design. In run eco1 (`runs/eco1.rst`) both sign-offs gave SIGNOFF
-PASS and every own check passed on both final layouts:
+PASS and every own check passed on both final layouts. Release 1.1 is commit 968edb1: a fresh clone
+of it with an empty build folder rebuilt both releases with `make signoff` in 45 minutes, both
+sign-offs passed with their record checks, every own check passed on both layouts with its bad case
+failing, `signoff run --release` passed on both, and the views of both were read back (run
+release_1_1, in `runs/release_1_1.rst`).
 
 | ECO figure | Goal | Measured (run eco1) |
 |---|---|---|
