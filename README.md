@@ -31,9 +31,9 @@ the four-state miss after an hresetn-only power-up. The outline is fixed at the 
 ## Release 1.0
 
 Release 1.0 is commit a6210df, and it is signed off: a fresh clone of that commit with an empty
-build folder rebuilt the block with `make signoff` and gave SIGNOFF PASS with 29 checks, the record check
-included, every own check passed with its bad case failing, and `signoff run --release` passed on
-that build (run release_1_0, in `runs/release_1_0.rst`). The hand-off views (`make views`: GDS,
+build folder rebuilt the block with `make signoff` and gave SIGNOFF PASS with 29 checks, the record
+check included, every own check passed with its bad case failing, and `signoff run --release` passed
+on that build (run release_1_0, in `runs/release_1_0.rst`). The hand-off views (`make views`: GDS,
 abstract LEF, Liberty models of func, capture and shift at SS and FF, netlist, DEF, SPEF, each
 mode's SDC, and the scan chain table and DEF) were read back in the open tools (run
 views_readback). `doc/integration.rst` tells the chip's integrator how to use them.
@@ -57,7 +57,7 @@ adds no register, port or clock, so the pins, scan chains and clock trees are re
 ![Release 1.1 layout with the ECO's cells](doc/images/caph_fxs_eco1.png)
 
 The picture is release 1.1's final layout (`make eco1-picture`) with the register block in red and
-the 1,794 cells that the ECO added in green. Its own sign-off, `signoff/caph_fxs_eco1.toml`, takes
+the 1,793 cells that the ECO copied from the patched cones in green. Its own sign-off, `signoff/caph_fxs_eco1.toml`, takes
 the same limits, modes and corners, checks the patched RTL and testbench, proves the layout equal
 to the patched netlist, and freezes ports, pins, pin order, outline, placement and clock tree
 against release 1.0's routed design. In run eco1 (`runs/eco1.rst`) both sign-offs gave SIGNOFF
