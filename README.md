@@ -128,8 +128,9 @@ It runs the sign-off's lock, design, bench, coverage and mutant checks of both r
 floorplan and scan check and its bad case, release 1.0's flow through placement, the equivalence of
 the placed netlist with the RTL and the sign-off's early checks on the placed design. The full
 sign-off of both routed designs, `make signoff`, runs outside CI. On a clean checkout of commit
-8249d9a, with an empty HOME and an empty build folder, `.ci/run` passed in 10 minutes 57 seconds at
-the default 8 threads. Other targets:
+480d658, with an empty HOME and an empty build folder, `.ci/run` passed in 10 minutes 11 seconds at
+the default 8 threads, and `make signoff` took 45 minutes from an empty build folder (run
+release_1_1). Other targets:
 
 | Target | What it does |
 |---|---|
