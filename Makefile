@@ -30,6 +30,13 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
 
+# Release 1.2 is a power recovery on release 1.1's routed design, with the same netlist
+# function, built beside both
+POWER := power1
+POWER_DIR := $(BUILD)/$(POWER)
+POWER_PNR_DIR := $(POWER_DIR)/pnr
+POWER_CONFIG := signoff/$(TOP)_$(POWER).toml
+
 .PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci signoff-ci-eco1 early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
@@ -65,7 +72,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
-	flow/eco1.tcl flow/eco1_picture.tcl,$(wildcard flow/*.tcl))
+	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -76,6 +83,14 @@ stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_S
 eco_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(ECO_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(ECO_PNR_DIR)/$(2).odb \
 	FLOW_DEF=$(ECO_PNR_DIR)/$(2).def FLOW_VERILOG=$(ECO_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS)
+
+# power_env: environment of a power recovery stage that reads $(1) and writes $(2)
+# The trial hooks take edits back; only the power stage reads them.
+PNR_TRIAL_HOOKS := tools/trial_hooks.tcl
+power_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
+	FLOW_REPORTS=$(POWER_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(POWER_PNR_DIR)/$(2).odb \
+	FLOW_DEF=$(POWER_PNR_DIR)/$(2).def FLOW_VERILOG=$(POWER_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_TRIAL_HOOKS=$(PNR_TRIAL_HOOKS)
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 scan: $(PNR_DIR)/2_scan.odb
@@ -165,13 +180,15 @@ endef
 
 $(eval $(call view_rules,$(PNR_DIR),$(call stage_env,7_final,views)))
 $(eval $(call view_rules,$(ECO_PNR_DIR),$(call eco_env,$(ECO_PNR_DIR)/7_final.odb,views)))
+$(eval $(call view_rules,$(POWER_PNR_DIR),$(call power_env,$(POWER_PNR_DIR)/7_final.odb,views)))
 
 VIEW_DIR := $(PNR_DIR)/views
 ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views
-views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR))
+.PHONY: eco1-views power1-views
+views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR))
 eco1-views: $(call view_all,$(ECO_PNR_DIR))
+power1-views: $(call view_all,$(POWER_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
@@ -184,6 +201,7 @@ VIEW_CHECK = $(call view_check,$(PNR_DIR))
 views-check:
 	$(VIEW_CHECK) --work $(VIEW_CHECK_DIR)
 	$(call view_check,$(ECO_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(ECO)
+	$(call view_check,$(POWER_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(POWER)
 
 # The bad case is the abstract with its macro renamed, which no model or GDS matches
 views-check-bad:
@@ -291,13 +309,27 @@ ECO_PICTURE := doc/images/caph_fxs_eco1.png
 eco1-picture: $(ECO_PNR_DIR)/7_final.def
 	@mkdir -p $(dir $(ECO_PICTURE))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_PNR_DIR)/7_final_eco1.png \
-		openroad -gui -exit flow/eco1_picture.tcl > $(ECO_PNR_DIR)/7_final_eco1.log 2>&1
+		PICTURE_MARKS="u_regs.* 4 eco1* 0" \
+		openroad -gui -exit flow/marked_picture.tcl > $(ECO_PNR_DIR)/7_final_eco1.log 2>&1
 	convert $(ECO_PNR_DIR)/7_final_eco1.png -resize 700x -colors 64 \
 		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
 		-annotate +110+505 "ECO cells" -annotate +420+385 "AHB registers" $(ECO_PICTURE)
 	@echo "picture: $(ECO_PICTURE) written from release 1.1's final layout"
 
 .PHONY: eco1-picture
+
+# Release 1.2's delay cells and its LVT leaf buffers in its final layout
+POWER_PICTURE := doc/images/caph_fxs_power1.png
+
+power1-picture: $(POWER_PNR_DIR)/7_final.def
+	@mkdir -p $(dir $(POWER_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(POWER_PNR_DIR)/7_final_power1.png \
+		PICTURE_MARKS="clkbuf_leaf_* 2 hold* 0" \
+		openroad -gui -exit flow/marked_picture.tcl > $(POWER_PNR_DIR)/7_final_power1.log 2>&1
+	convert $(POWER_PNR_DIR)/7_final_power1.png -resize 700x -colors 64 $(POWER_PICTURE)
+	@echo "picture: $(POWER_PICTURE) written from release 1.2's final layout"
+
+.PHONY: power1-picture
 
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
@@ -408,6 +440,53 @@ $(ECO_PNR_DIR)/frozen.toml: $(ECO_PNR_DIR)/6_eco.odb scripts/frozen_table.py
 .PHONY: eco1-frozen
 eco1-frozen: $(ECO_PNR_DIR)/frozen.toml
 	cp $< $(ECO_FROZEN)
+
+# Release 1.2: power recovery on release 1.1's routed design
+# The power stage changes sizes and thresholds and removes hold buffers that no check
+# needs, and release 1.0's finish stage writes the final views beside the others.
+.PHONY: power1 power1-final power1-frozen power1-report
+power1: $(POWER_PNR_DIR)/6_power.odb
+power1-final: $(POWER_PNR_DIR)/7_final.odb
+
+$(POWER_PNR_DIR)/6_power.sha256: $(ECO_PNR_DIR)/7_final.odb FORCE
+	$(call stamp,$< $(ECO_PNR_DIR)/7_final.def $(ECO_PNR_DIR)/7_final.spef flow/power1.tcl $(PNR_TRIAL_HOOKS) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call power_env,$<,6_power) $(PNR) flow/power1.tcl)
+
+$(POWER_PNR_DIR)/6_power.odb: $(POWER_PNR_DIR)/6_power.sha256
+	$(call power_env,$(ECO_PNR_DIR)/7_final.odb,6_power) $(PNR) -log $(POWER_PNR_DIR)/6_power.log flow/power1.tcl
+
+$(POWER_PNR_DIR)/7_final.sha256: $(POWER_PNR_DIR)/6_power.odb FORCE
+	$(call stamp,$< $(basename $<).def flow/finish.tcl flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call power_env,$<,7_final) $(PNR) flow/finish.tcl)
+
+$(POWER_PNR_DIR)/7_final.odb: $(POWER_PNR_DIR)/7_final.sha256
+	$(call power_env,$(POWER_PNR_DIR)/6_power.odb,7_final) $(PNR) -log $(POWER_PNR_DIR)/7_final.log flow/finish.tcl
+
+$(POWER_PNR_DIR)/6_power.def: $(POWER_PNR_DIR)/6_power.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+$(addprefix $(POWER_PNR_DIR)/7_final.,def v gds spef): $(POWER_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# The scan chains are release 1.0's, since no register is added, moved or rewired
+$(POWER_PNR_DIR)/scan_chains.json: $(ECO_PNR_DIR)/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The frozen table of release 1.2 names each buffer that the power stage removed
+POWER_FROZEN := signoff/caph_fxs_power1.frozen.toml
+
+$(POWER_PNR_DIR)/frozen.toml: $(POWER_PNR_DIR)/6_power.odb scripts/frozen_table.py
+	python3 scripts/frozen_table.py --kind power1 --removed $(POWER_PNR_DIR)/reports/power1_removed.txt \
+		--start $(ECO_PNR_DIR)/7_final.def > $@
+
+power1-frozen: $(POWER_PNR_DIR)/frozen.toml
+	cp $< $(POWER_FROZEN)
+
+# Standard-cell power of releases 1.1 and 1.2 by group, kind and threshold class, from
+# the power tables of their last sign-off runs (make signoff)
+power1-report:
+	python3 scripts/power_report.py --table $(ECO_SIGNOFF_OUT)/power/instances.tsv \
+		--after $(POWER_SIGNOFF_OUT)/power/instances.tsv --netlist $(ECO_PNR_DIR)/7_final.v \
+		| tee $(POWER_DIR)/power_report.txt
 
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
@@ -534,6 +613,7 @@ check-slvt-bad:
 FINAL_DEF := $(PNR_DIR)/7_final.def
 SIGNOFF_OUT := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO)
+POWER_SIGNOFF_OUT := $(BUILD)/signoff/$(POWER)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
 	occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 FINAL_CHECK_VARS := CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(PNR_DIR)/7_final.spef SLVT_DEF=$(FINAL_DEF) \
@@ -543,15 +623,25 @@ ECO_CHECK_VARS := FLOORPLAN_DEF=$(ECO_PNR_DIR)/7_final.def CLOCK_LAYOUT=$(ECO_PN
 	CLOCK_SPEF=$(ECO_PNR_DIR)/7_final.spef SLVT_DEF=$(ECO_PNR_DIR)/7_final.def \
 	CHECK_NETLIST=$(ECO_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ CHECK_DIR=$(ECO_DIR)/check \
 	SIMCHECK_DIR=$(ECO_DIR)/simchecks
+# Release 1.2 has release 1.1's RTL and its own final layout
+POWER_CHECK_VARS := FLOORPLAN_DEF=$(POWER_PNR_DIR)/7_final.def CLOCK_LAYOUT=$(POWER_PNR_DIR)/7_final.def \
+	CLOCK_SPEF=$(POWER_PNR_DIR)/7_final.spef SLVT_DEF=$(POWER_PNR_DIR)/7_final.def \
+	CHECK_NETLIST=$(POWER_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ CHECK_DIR=$(POWER_DIR)/check \
+	SIMCHECK_DIR=$(POWER_DIR)/simchecks
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml views
+signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml \
+		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for release in 1.0 1.1; do \
-		if [ $$release = 1.0 ]; then variables="$(FINAL_CHECK_VARS)"; else variables="$(ECO_CHECK_VARS)"; fi; \
+	for release in 1.0 1.1 1.2; do \
+		case $$release in \
+			1.0) variables="$(FINAL_CHECK_VARS)" ;; \
+			1.1) variables="$(ECO_CHECK_VARS)" ;; \
+			*) variables="$(POWER_CHECK_VARS)" ;; \
+		esac; \
 		for check in $(OWN_CHECKS); do \
 			echo "signoff: running $$check on release $$release"; \
 			if $(MAKE) --no-print-directory $$check $$variables; then \
@@ -568,6 +658,8 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.0)"; \
 	echo "signoff: running the sign-off command on $(ECO_PNR_DIR)/7_final.def"; \
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.1)"; \
+	echo "signoff: running the sign-off command on $(POWER_PNR_DIR)/7_final.def"; \
+	signoff run $(POWER_CONFIG) --out $(POWER_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.2)"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"

@@ -1,4 +1,7 @@
-# ECO picture
+# Picture of a final layout with groups of cells marked
+#
+# PICTURE_MARKS lists pairs of an instance name pattern and a highlight colour group,
+# marked in that order over macros and cell outlines.
 
 set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
@@ -15,9 +18,9 @@ gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# Mark the rest of the register block, then the cells that the ECO added over it
-select -type Inst -name u_regs.* -highlight 4
-select -type Inst -name eco1* -highlight 0
+foreach {pattern group} $::env(PICTURE_MARKS) {
+  select -type Inst -name $pattern -highlight $group
+}
 gui::clear_selections
 
 # Give the die as the area, because an offscreen window has no size of its own
