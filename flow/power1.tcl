@@ -547,7 +547,7 @@ if {[info exists ::env(POWER1_STOP)] && $::env(POWER1_STOP) eq "hold"} {
 # 4. Smaller sizes and higher thresholds off the critical paths
 # The layout tool's power recovery (repair_timing -recover_power) changed no cell of this
 # design, whatever its options, so the stage sizes cells itself. Each logic cell outside
-# the clock network and the registers may take a smaller drive of the same function and
+# the clock network, the test controls' trees and the registers may take a smaller drive of the same function and
 # no wider footprint, in RVT, then its own size in RVT, then LVT, and keeps the first that
 # holds its output to the setup target. Inverters of drive 1 may take the fractional
 # drives of their footprint, which the platform bars from synthesis and repair; the
@@ -558,6 +558,58 @@ set size_pattern {^(.*?)x(\d*(?:p\d+)?)(f?)_ASAP7_75t_(R|L|SL)$}
 proc drive_value {text} {
   expr {[string map {p .} $text] + 0.0}
 }
+# The test controls' trees: every cell whose output is constant while test_mode and scan_en
+# are held, as every mode's case analysis holds them. The timer gives their nets no slew,
+# while the sign-off holds their pins to the slew limit, so they keep their cells.
+proc constant_cells {ports} {
+  set block [ord::get_db_block]
+  set constant_nets [dict create]
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "power1: no test control port $port"
+    }
+    dict set constant_nets [[$bterm getNet] getName] 1
+  }
+  set cells [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    foreach net_name [dict keys $constant_nets] {
+      foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $cells [$inst getName]]
+            || [[$inst getMaster] getType] ne "CORE"} {
+          continue
+        }
+        set all_constant 1
+        set outputs {}
+        foreach pin [$inst getITerms] {
+          set net [$pin getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {[$pin isInputSignal] && ![dict exists $constant_nets [$net getName]]} {
+            set all_constant 0
+          } elseif {[$pin isOutputSignal]} {
+            lappend outputs [$net getName]
+          }
+        }
+        if {$all_constant} {
+          dict set cells [$inst getName] 1
+          foreach name $outputs {
+            dict set constant_nets $name 1
+          }
+          set grown 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+set test_control_cells [constant_cells {test_mode scan_en}]
+puts "power1: [dict size $test_control_cells] cells on the test controls' trees keep their cells"
+
 # RVT masters of each function by drive, with their widths
 set sizes_of [dict create]
 foreach lib [$db getLibs] {
@@ -573,6 +625,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [is_clock_cell $name $master]
+      || [dict exists $test_control_cells $name]
       || [regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG|HB|TAP|FILL|DECAP)} $master] || [string match hold* $name]} {
     continue
   }
@@ -754,7 +807,32 @@ for {set round 1} {$round <= 2 && ($slews > 0 || $loads > 0)} {incr round} {
 lappend summary_lines [format "start cells restored    %d, setup %.1f ps, hold %.1f ps, %d slew, %d load" \
   $restored $setup $hold $slews $loads]
 
-# 7. Repair what the extracted wires still miss, with new cells only
+# 7. Delay cells where hold on the routed wires falls below the margin
+# The routes of the changed nets can take a few endpoints below the hold slack that the
+# stage keeps. As in the clock step, each gets a delay cell of its own, if there are at
+# most 50 of them, and the new nets are routed.
+set routed_pads 0
+if {$hold < $hold_margin + 1.0} {
+  remove_fillers
+  global_route -start_incremental
+  set routed_pads [pad_hold_endpoints [dict create] 50]
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+  global_route -end_incremental
+  if {$routed_pads > 0} {
+    detailed_route -output_drc [file join $report_dir power1_drc.rpt] -verbose 1
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+      set violations [mend_routing]
+    }
+    lassign [extracted_failures power1_padded] setup hold slews loads
+  }
+}
+lappend summary_lines [format "routed delay cells      %d, setup %.1f ps, hold %.1f ps, %d slew, %d load" \
+  $routed_pads $setup $hold $slews $loads]
+
+# 8. Repair what the extracted wires still miss, with new cells only
 # Every start cell is dont_touch here, so the repair adds cells of its own and leaves the
 # sizes chosen above.
 if {$setup < $setup_margin || $hold < $hold_margin || $slews > 0 || $loads > 0 || $violations > 0} {
