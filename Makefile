@@ -326,7 +326,9 @@ power1-picture: $(POWER_PNR_DIR)/7_final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(POWER_PNR_DIR)/7_final_power1.png \
 		PICTURE_MARKS="clkbuf_leaf_* 2 hold* 0" \
 		openroad -gui -exit flow/marked_picture.tcl > $(POWER_PNR_DIR)/7_final_power1.log 2>&1
-	convert $(POWER_PNR_DIR)/7_final_power1.png -resize 700x -colors 64 $(POWER_PICTURE)
+	convert $(POWER_PNR_DIR)/7_final_power1.png -resize 700x -colors 64 \
+		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
+		-annotate +430+420 "delay cells: green" -annotate +430+450 "leaf buffers: cyan" $(POWER_PICTURE)
 	@echo "picture: $(POWER_PICTURE) written from release 1.2's final layout"
 
 .PHONY: power1-picture
