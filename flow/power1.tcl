@@ -19,6 +19,18 @@ load_clocked_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 read_spef [file rootname $::env(FLOW_IN)].spef
+
+# Read the constraints of every mode and hold slews 5% under the constraints' 250 ps
+# limit, as the route stage does, since the sign-off's extraction at SS read slews up to
+# 2.5% above this stage's in a build of it
+proc read_constraints_with_margin {} {
+  read_mode_constraints
+  foreach mode {capture shift func} {
+    set_mode $mode
+    set_max_transition [expr {0.95 * 250}] [current_design]
+  }
+}
+read_constraints_with_margin
 set summary_lines {}
 
 # Closure margins of release 1.0, in ps, and the guard that this stage keeps on top of
@@ -285,16 +297,19 @@ lappend summary_lines [format "delay cells             %d of %d hold buffers, se
   $swapped [dict size $choices] $setup $hold]
 puts "power1: $swapped of [dict size $choices] hold buffers are delay cells, setup $setup ps, hold $hold ps"
 
-# 2. Clock gates and leaf buffers in a higher threshold
+# 2. Clock cells in LVT
 # The clock network spends a quarter of the standard-cell power, and an SLVT clock cell
-# spends about a fifth more internal energy than its RVT or LVT twin. The clock gates and
-# the leaf buffers change in place, all of a kind together, so that every branch of a tree
-# slows alike: both in RVT, or the leaves in RVT and the gates in LVT, or both in LVT,
-# whichever comes first that keeps every scene to its setup target and to at least 1 ps of
-# hold slack over the margin (at the start this stage reads hold 0.5 ps above the sign-off,
-# 12.2 against 11.7 ps). The trunks, H-trees and the buffers between them stay SLVT, since
-# their delay is most of the insertion delay. The delay cells come first, since they give
-# the scan paths between neighbouring leaves the hold slack that a slower leaf takes.
+# spends about a fifth more internal energy than its LVT twin. The clock gates and the leaf
+# buffers of every tree take LVT in place, all together, so that the branches of a tree
+# slow alike, except those that would drive a clock pin over the slew limit below; then the
+# other SLVT buffers of the phy_clk and hclk trees do. core_clk's
+# trunk, H-tree and the buffers between them stay SLVT, since its insertion delay is the
+# closest to the 350 ps limit (330 ps at SS in capture once its leaves are LVT). RVT gates
+# and leaves took it to 366 ps, with 77 ps of skew, in a build of this stage. Each change is
+# kept only if every scene keeps its setup target and at least 1 ps of hold slack over the
+# margin (at the start this stage reads hold 0.5 ps above the sign-off, 12.2 against
+# 11.7 ps). The delay cells come first, since they give the scan paths between neighbouring
+# leaves the hold slack that a slower leaf takes.
 
 # The clock network's cells: every cell between a clock port and the clock pins of the
 # registers and macros, the clock controllers' muxes and gates among them
@@ -370,40 +385,108 @@ proc pad_hold_endpoints {before limit} {
   legalize_new_cells
   return [llength $pins]
 }
-set clock_hold_before [failing_hold_paths]
-set clock_flavour SLVT
-set clock_pads 0
-foreach {flavour leaf_suffix gate_suffix} {"RVT" R R "RVT leaf buffers, LVT clock gates" R L "LVT" L L} {
+# Move a group of clock cells to LVT in a trial, and keep it if the margins hold
+# Returns the count of delay cells that the trial added, or -1 if it was taken back.
+proc swap_clock_cell {inst master} {
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch false
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  $inst setDoNotTouch $touch
+}
+# The sign-off holds clock pins to 60 ps of slew at TT, and release 1.1 reads 56.6 ps there.
+# At the clock pins this stage reads the slew at SS 1.43 to 1.48 times that at TT, so an
+# LVT clock cell is kept only where every pin that it drives stays at 82 ps at SS.
+set clock_slew_limit 82.0
+proc clock_trial {cells label} {
+  set before [failing_hold_paths]
   open_trial
-  foreach inst $clock_cells {
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch false
+  foreach inst $cells {
     set master [[$inst getMaster] getName]
-    set suffix [expr {[string match ICG* $master] ? $gate_suffix : $leaf_suffix}]
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[string range $master 0 end-2]$suffix] 0]
-    $inst setDoNotTouch $touch
+    swap_clock_cell $inst [string range $master 0 end-2]L
   }
+  set reverted 0
+  foreach inst $cells {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [get_pins -quiet -of_objects [get_nets [[$iterm getNet] getName]] -filter "direction == input"] {
+          set slew [get_property $load slew_max]
+          if {$slew ne ""} {
+            set worst [expr {max($worst, $slew)}]
+          }
+        }
+      }
+    }
+    if {$worst > $::clock_slew_limit} {
+      swap_clock_cell $inst [dict get $::start_masters [$inst getName]]
+      incr reverted
+    }
+  }
+  set ::clock_kept [expr {[llength $cells] - $reverted}]
   # The port budgets follow the trees' mean arrival, so the constraints are read again
-  read_mode_constraints
+  read_constraints_with_margin
   lassign [worst_slacks] setup hold
   set pads 0
-  if {$setup >= $setup_target && $hold < $hold_margin + 1.0} {
-    set pads [pad_hold_endpoints $clock_hold_before 20]
+  if {$setup >= $::setup_target && $hold < $::hold_margin + 1.0} {
+    set pads [pad_hold_endpoints $before 20]
     lassign [worst_slacks] setup hold
   }
-  puts "power1: clock gates and leaf buffers in $flavour, $pads delay cells, setup $setup ps, hold $hold ps"
-  if {$setup >= $setup_target && $hold >= $hold_margin + 1.0} {
+  puts "power1: $label, $::clock_kept of [llength $cells] in LVT, $pads delay cells, setup $setup ps, hold $hold ps"
+  if {$setup >= $::setup_target && $hold >= $::hold_margin + 1.0} {
     close_trial 1
-    set clock_flavour $flavour
-    set clock_pads $pads
-    break
+    return $pads
   }
   close_trial 0
+  read_constraints_with_margin
+  return -1
 }
+
+# The cells of the trees that a clock port drives
+proc tree_cells {port} {
+  set block [ord::get_db_block]
+  set cells {}
+  set pending [list [[$block findBTerm $port] getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![dict exists $::clock_cells_all [$inst getName]]} {
+        continue
+      }
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  lsort -unique $cells
+}
+set upper_cells {}
+foreach port {phy_clk hclk} {
+  foreach inst [tree_cells $port] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV).*_SL$} $master] && ![string match clkbuf_leaf_* [$inst getName]]} {
+      lappend upper_cells $inst
+    }
+  }
+}
+set clock_pads 0
+set pads [clock_trial $clock_cells "clock gates and leaf buffers"]
+set leaves_kept [expr {$pads >= 0 ? $clock_kept : 0}]
+incr clock_pads [expr {max($pads, 0)}]
+set pads [clock_trial $upper_cells "phy_clk and hclk tree buffers"]
+set upper_kept [expr {$pads >= 0 ? $clock_kept : 0}]
+incr clock_pads [expr {max($pads, 0)}]
 lassign [worst_slacks] setup hold
-lappend summary_lines [format "clock cells             %d clock gates and leaf buffers in %s, %d delay cells added, setup %.1f ps, hold %.1f ps" \
-  [llength $clock_cells] $clock_flavour $clock_pads $setup $hold]
-puts "power1: [llength $clock_cells] clock gates and leaf buffers in $clock_flavour, setup $setup ps, hold $hold ps"
+lappend summary_lines [format "clock cells in LVT      %d of %d clock gates and leaf buffers, %d of %d phy_clk and hclk tree buffers, %d delay cells added, setup %.1f ps, hold %.1f ps" \
+  $leaves_kept [llength $clock_cells] $upper_kept [llength $upper_cells] $clock_pads $setup $hold]
 
 # 3. Remove hold buffers that no hold check needs
 # A buffer goes when the hold slack behind it, less its own delay, still meets the
@@ -739,7 +822,7 @@ proc extracted_failures {name} {
   extract_parasitics
   write_spef $spef
   read_spef $spef
-  read_mode_constraints
+  read_constraints_with_margin
   lassign [report_clock_slack [file join $::report_dir $name.rpt] $name] setup hold
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
