@@ -27,3 +27,17 @@ caph_fxs_eco1,setup_slack_ns,0.073683
 caph_fxs_eco1,synth_cells,37970
 caph_fxs_eco1,timed_endpoints,69436
 caph_fxs_eco1,wire_length_um,382174
+caph_fxs_power1,bench_phy_blocks_per_cycle,8
+caph_fxs_power1,cell_area_um2,7473.11
+caph_fxs_power1,core_area_um2,19898.9
+caph_fxs_power1,die_area_um2,21147.6
+caph_fxs_power1,excepted_endpoints,17345
+caph_fxs_power1,exceptions,38
+caph_fxs_power1,hold_slack_ns,0.010619
+caph_fxs_power1,max_delays_ns,6.28
+caph_fxs_power1,period_ns,1
+caph_fxs_power1,power_mw,96.1129
+caph_fxs_power1,setup_slack_ns,0.053369
+caph_fxs_power1,synth_cells,37970
+caph_fxs_power1,timed_endpoints,69436
+caph_fxs_power1,wire_length_um,381013
