@@ -100,11 +100,14 @@ Hand-off views
 --------------
 
 ``make views`` writes every hand-off view of the routed block into ``build/pnr/views`` for release
-1.0 and ``build/eco1/pnr/views`` for release 1.1, and ``make views-check`` reads each one back in a
-fresh session of the open tools. Release 1.1 is an ECO that keeps release 1.0's pins, outline, scan
-chains and clock trees, so its abstract and chain table are the same, and only its netlist, layout,
-parasitics and timing models change. Register revision 2 adds one read path from the AHB inputs, so
-take release 1.1's models when you time the AHB fabric. None of them is
+1.0, ``build/eco1/pnr/views`` for release 1.1 and ``build/power1/pnr/views`` for release 1.2, and
+``make views-check`` reads each one back in a fresh session of the open tools. Release 1.1 is an ECO
+that keeps release 1.0's pins, outline, scan chains and clock trees, so its abstract and chain table
+are the same, and only its netlist, layout, parasitics and timing models change. Register revision 2
+adds one read path from the AHB inputs, so take release 1.1's or 1.2's models when you time the AHB
+fabric. Release 1.2 keeps release 1.1's pins, outline and scan chains; its clock gates and leaf
+buffers have another threshold, so its clock arrivals at the ports and its timing models differ from
+release 1.1's, and its power is lower. None of them is
 committed, and each rebuilds from the repository. The figures below come from the routed design of
 run signoff_reset. The chain table and the clock arrivals change with every layout, so take them from
 the views of the release that you integrate.

@@ -86,7 +86,7 @@ Clock gates, synchronizers, reset synchronizers and macros stand behind the wrap
 ``sync_bit``, ``rst_sync``, ``ram_2c_128x64`` and ``ram_sp_64x28``.
 
 The register block exists in two revisions. Revision 1 is that of release 1.0. Revision 2, that of
-release 1.1, adds the read-only IRQ_STATUS register, which shows the alarms that IRQ_ENABLE passes to
+releases 1.1 and 1.2, adds the read-only IRQ_STATUS register, which shows the alarms that IRQ_ENABLE passes to
 ahb_irq, and gives ID a new value. IRQ_STATUS is decoded from ALARM and IRQ_ENABLE in the hclk domain
 and holds no state, so revision 2 adds no flop, port or clock. The Caph-FXS interface gives both
 revisions, in sections Register map and Revisions.
