@@ -93,9 +93,24 @@ the figure.
      - 0
      - 0
      - 10,510
+   * - power1 (release 1.2)
+     - final views
+     - 23
+     - +48.9 / +48.0 / +560.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,280
 
 Records
 -------
+
+* power1.rst: release 1.2's power recovery on release 1.1's routed database, with the diagnosis of
+  release 1.1's power, the stage, the figures before and after, and what failed on the way.
+
+* release_1_2.rst: the release run of release 1.2, a clean-clone sign-off of the three releases
+  with their record checks and the release bars on commit 6025f68.
 
 * eco1.rst: revision 2 as an ECO on release 1.0's routed database, with the cone estimate, the
   frozen figures, both sign-offs and the figures before and after.

@@ -16,12 +16,12 @@ round the two mask macros, the AHB register block (red) at the south edge, and t
 its OCCs and trunk buffers (green) in the south-west corner. `doc/images/caph_fxs_routed.png` shows
 the same layout with its wiring.
 
-**Sign-off: SIGNOFF PASS for both releases.** `make signoff` rebuilt the design to GDS and ran the
-sign-off command `signoff` on the routed design in func, shift and capture at SS, TT and FF (run
-signoff_reset, at commit fc40b52): 28 checks passed, every project check passed with its bad case
-failing, and the figures are recorded in `runs/signoff.csv`. Release 1.1, the ECO below, passed its
-own sign-off with 31 checks, the frozen table and its faults included, and release 1.0 passed again
-with 29, its three testbench faults included (run eco1, at commit 8249d9a).
+**Sign-off: SIGNOFF PASS for the three releases.** Release 1.0 signs off at commit a6210df, release
+1.1 (register revision 2, an ECO) at commit 968edb1 and release 1.2 (power recovery on release 1.1)
+at commit 6025f68; each was rebuilt from a fresh clone of its commit with an empty build folder
+(runs release_1_0, release_1_1 and release_1_2). `make signoff` rebuilds the design to GDS and runs
+the sign-off command `signoff` on each routed design in func, shift and capture at SS, TT and FF,
+with every project check on each layout, and the figures are recorded in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL was frozen at commit d70d870. After freeze it changed at commits f945ced
 and 4a201f0, each for a review finding or a failing test named in the Caph-FXS design review (rows
@@ -75,16 +75,64 @@ release_1_1, in `runs/release_1_1.rst`).
 | Cells resized | listed under the frozen table's exceptions | 0 |
 | Worst setup and hold, every mode and corner | 45 ps, 10 ps | +73.7 ps, +11.7 ps |
 
-To build either release from a checkout of main:
+To build any release from a checkout of main:
 
     make final           # release 1.0's final design in build/pnr
     make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
-    make views           # the hand-off views of both
-    make signoff         # both, with both sign-offs and the own checks on both layouts
+    make power1-final    # release 1.2's in build/power1/pnr, from release 1.1's
+    make views           # the hand-off views of the three
+    make signoff         # the three, with their sign-offs and the own checks on each layout
 
-`signoff run signoff/caph_fxs.toml` and `signoff run signoff/caph_fxs_eco1.toml` judge one release
-each. After a change to the ECO, `make eco1-frozen` renews the frozen table of release 1.1's
-sign-off.
+`signoff run signoff/caph_fxs.toml`, `signoff/caph_fxs_eco1.toml` and
+`signoff/caph_fxs_power1.toml` judge one release each. After a change to the ECO or the power stage,
+`make eco1-frozen` or `make power1-frozen` renews the frozen table of that release's sign-off.
+
+## Release 1.2
+
+Release 1.2 recovers standard-cell power on release 1.1's routed database, with release 1.1's
+function, closure margins, pins, outline and placement. Releases 1.0 and 1.1 stay as they are and
+still sign off. Its stage, `flow/power1.tcl`, turns release 1.1's hold buffers into delay cells of
+their footprint, moves the clock gates and leaf buffers of the trees to a higher threshold (except 36
+that would drive a clock pin over the slew limit), removes the hold buffers that no hold check
+needs any more, sizes logic down and to higher thresholds off the critical paths, reroutes the
+changed nets and gives back its start cell to any driver that then breaks a slew limit. No cell
+moves and no RTL, constraint or testbench changes. Release 1.0's finish stage writes the final
+views into `build/power1/pnr`.
+
+![Release 1.2 layout with its delay cells and leaf buffers](doc/images/caph_fxs_power1.png)
+
+The picture is release 1.2's final layout (`make power1-picture`), with the delay cells that took
+the place of hold buffers in green and the leaf buffers of the clock trees in cyan. Its sign-off,
+`signoff/caph_fxs_power1.toml`, takes the same limits, modes, corners and power workload, proves the
+layout equal to release 1.1's netlist, and freezes ports, pins, pin order, outline, logic and
+placement against release 1.1's final DEF, with each removed hold buffer listed and its reason
+(`signoff/caph_fxs_power1.frozen.toml`, written by `make power1-frozen`). The clock trees keep their
+cells and places, but not the masters of their gates and leaves, so clock_tree is not frozen.
+`runs/power1.rst` records the diagnosis, the stage and what failed on the way. Release 1.2 is
+commit 6025f68: a fresh clone of it with an empty build folder rebuilt the three releases with
+`make signoff`, releases 1.0 and 1.1 bit for bit, and the three sign-offs passed with their record
+checks, every own check passed on each layout with its bad case failing, `signoff run --release`
+passed on release 1.2, and the views of the three were read back (run release_1_2, in
+`runs/release_1_2.rst`).
+
+| Release 1.2 figure | Goal or limit | Release 1.1 (run release_1_1) | Release 1.2 (run power1) |
+|---|---|---|---|
+| Power at TT on the workload | at most 96.5 mW | 97.69 mW | 96.11 mW |
+| Standard-cell power | 5% below release 1.1's | 23.81 mW | 22.24 mW (-6.6%) |
+| Worst setup and hold, every mode and corner | 45 ps, 10 ps | +73.7 ps, +11.7 ps | +53.4 ps, +10.6 ps |
+| Skew core_clk / phy_clk / hclk at SS (make check-clocks) | 80 ps | 39.4 / 34.8 / 6.5 ps | 48.9 / 30.9 / 7.9 ps |
+| Worst insertion delay (capture, core_clk, SS) | 350 ps | 312.8 ps | 329.9 ps |
+| Clock-pin slew at TT | 60 ps | 56.6 ps | 56.5 ps |
+| Static IR drop | 3% | 2.09% | 2.09% |
+| SLVT share | 32% | 6.0% | 0.8% |
+| Cells moved, added, removed, resized | 0 moved | - | 0, 20, 2,316, 15,022 |
+
+The 1.57 mW came from the hold buffers (-0.84 mW: 4,462 buffers became 2,146 delay cells), the
+clock buffers and gates in LVT (-0.38 mW), smaller and higher-threshold logic and repair buffers
+(-0.26 mW) and the registers' lighter outputs (-0.09 mW). The registers' 12.7 mW and the clock
+wiring's 3.3 mW are left, which only an RTL change (more clock gating) or another tree could
+reduce. The layout tool's own power recovery changed no cell of this design, so the stage sizes
+cells by its own rounds on the same timer.
 
 ## Targets and results
 
@@ -112,10 +160,28 @@ marks the layout tool's own timing of the final layout, the rest are the sign-of
 | Control outputs known after reset | no unknown | all four reset sequences pass | signoff_reset, make xcheck |
 
 Each run is recorded in `runs/`. The macros have a typical-only timing view, so every figure on a
-path through them, and the macro power, is an estimate. The measured power, 97.9 mW at TT, counts
-the macros twice: 50.2 mW comes from the macros' own models, and the limits add the specification's
+path through them, and the macro power, is an estimate. The measured power, 97.9 mW at TT in
+release 1.0 (96.1 mW in release 1.2, run power1), counts the macros twice: 50.2 mW comes from the macros' own models, and the limits add the specification's
 23.7 mW for them on top (listed in `signoff/pending`). The standard cells draw 24.0 mW, against the
 specification's estimate of 60 mW for the block with 24 mW in the macros.
+
+## Open points
+
+- `signoff/pending` keeps two rows, neither a failing check: the limits count the macros' power
+  twice (macro-power), and the mutant of bit 27 of the FLUSHES counter survives every bench run of
+  the three releases (flush-mutant).
+- The testbench, locked since release 1.2, samples ahb_irq two hclk edges after the ALARM read, so
+  it does not check the exact edge that the Caph-FXS interface states, and it sees each IRQ_STATUS
+  bit only across runs, with nothing failing if a bit is never seen.
+- Release 1.2 keeps 0.6 ps of hold over the 10 ps margin at sign-off, where its own stage read
+  2.1 ps; the difference grew from 0.5 ps at the start and was not analysed.
+- The power stage repeats the routed-extraction and repair blocks of the release 1.1 ECO stage and
+  its own fill-and-route sequence in three places, its make rules follow the ECO's in shape, and
+  the picture scripts repeat their preamble; the earlier files are inputs of the signed-off
+  releases and were left as they are.
+- The release 1.1 ECO copies whole cones (about 1,800 cells for a change of a few dozen gates), and
+  the hclk test mux is a plain mux whose tester rules the specification gives but no simulation
+  shows.
 
 ## Using the repository
 
@@ -124,13 +190,14 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks of both releases, the
-floorplan and scan check and its bad case, release 1.0's flow through placement, the equivalence of
-the placed netlist with the RTL and the sign-off's early checks on the placed design. The full
-sign-off of both routed designs, `make signoff`, runs outside CI. On a clean checkout of commit
+It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1
+(release 1.2 has release 1.1's RTL and testbench), the floorplan and scan check and its bad case,
+release 1.0's flow through placement, the equivalence of the placed netlist with the RTL and the
+sign-off's early checks on the placed design. The full sign-off of the three routed designs,
+`make signoff`, runs outside CI. On a clean checkout of commit
 480d658, with an empty HOME and an empty build folder, `.ci/run` passed in 10 minutes 11 seconds at
-the default 8 threads, and `make signoff` took 45 minutes from an empty build folder (run
-release_1_1). Other targets:
+the default 8 threads, and `make signoff` took 96 minutes from an empty build folder for the three
+releases (run release_1_2). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -142,13 +209,16 @@ release_1_1). Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | Every hand-off view of both releases in `build/pnr/views` and `build/eco1/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
+| `make views` | Every hand-off view of the three releases in `build/pnr/views`, `build/eco1/pnr/views` and `build/power1/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
 | `make views-check`, `views-check-bad` | Reads every view back in the open tools and compares the models' port arcs with the routed block; the bad case renames the abstract's macro and must fail |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
 | `make eco1-src`, `eco1-synth`, `eco1-bench` | Release 1.1's patched copy, its synthesis and its testbench runs |
 | `make eco1`, `eco1-final`, `eco1-views`, `eco1-picture` | Release 1.1's ECO stage, its final views, its hand-off views and its picture |
 | `make eco1-frozen` | Renews the frozen table of release 1.1's sign-off from the ECO's removed gates |
-| `make signoff` | Rebuilds both releases to GDS and the views and runs both sign-offs and the project's own checks on both layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make power1`, `power1-final`, `power1-views`, `power1-picture` | Release 1.2's power stage, its final views, its hand-off views and its picture |
+| `make power1-frozen` | Renews the frozen table of release 1.2's sign-off from the power stage's removed buffers |
+| `make power1-report` | Standard-cell power of releases 1.1 and 1.2 by group, kind and threshold class, from their last sign-off runs |
+| `make signoff` | Rebuilds the three releases to GDS and the views and runs the three sign-offs and the project's own checks on the three layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
