@@ -13,7 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 set clock_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
-set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# A plan may give the leaf buffers and the functional clock gates another threshold class
+set leaf_buffers [plan leaf_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
 
 proc micron {value} {
   expr {$value / double($::dbu)}
@@ -213,8 +214,8 @@ set tree_nets {}
 set tap_nets {}
 set macro_pins {}
 set tree_plan {}
-set gate_cluster 20
-set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set gate_cluster [plan gate_cluster 20]
+set gate_master [$db findMaster [plan gate_master ICGx2_ASAP7_75t_SL]]
 set gate_copies 0
 foreach domain {core_clk phy_clk} {
   set root [dict get $root_of $domain]
@@ -657,7 +658,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
-set hold_margin 10
+set hold_margin [plan cts_hold_margin 10]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -33,8 +33,9 @@ close $channel
 # Sign-off reads setup about 8 ps better and hold about 2 ps worse than this
 # extraction. These margins keep the routed block at least at +50 ps setup and
 # +6 ps hold in sign-off, the margins of the frozen design.
-set setup_margin 45
-set hold_margin 10
+# A plan may set its own from the comparison of its first routed layout with sign-off.
+set setup_margin [plan eco_setup_margin 45]
+set hold_margin [plan eco_hold_margin 10]
 
 if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $loads == 0 && $markers == 0} {
   # Pass the routed database on unchanged

@@ -41,11 +41,12 @@ foreach inst [$block getInsts] {
 # The outline was sized once from the freeze synthesis for 48 % starting
 # utilization at 1.3 to 1 (Caph-FXS specification, Floorplan). It stays fixed
 # so that a few cells more or less do not move the pins, the macros or the grid.
+# A derivative's plan gives its own rows and sites.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set rows 456
-set sites 2993
+set rows [plan rows 456]
+set sites [plan sites 2993]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set core_x0 $margin
@@ -100,7 +101,8 @@ set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set channel 16.0
 set row_gap 4.032
-set west_offset 10.0
+set west_offset [plan west_offset 10.0]
+set sideband_channel [plan sideband_channel $channel]
 set m4_pitch 0.048
 set band_top_y [expr {floor(($core_y1 - $ram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
 set band_low_y [expr {$band_top_y - $row_gap - $ram_height}]
@@ -144,7 +146,7 @@ foreach {row_y banks} [list $band_top_y {0 1 2 3} $band_low_y {4 5 6 7}] {
 }
 set sideband_x [clear_of_tracks $row_end($band_top_y) MY]
 lappend placements [dict get $bank_of 8] $sideband_x $band_top_y MY
-set band_x1 [expr {$sideband_x + $ram_width + $channel}]
+set band_x1 [expr {$sideband_x + $ram_width + $sideband_channel}]
 
 # Stack the two mask macros at mid-height on the west side of the compactor strip, pins facing east
 set mask_height [expr {[[[lindex $mask_macros 0] getMaster] getHeight] / double($dbu)}]
@@ -183,6 +185,143 @@ foreach pair {0 1} {
 }
 create_blockage -region [list [expr {$sideband_x + $ram_width + $halo}] [expr {$band_top_y - $mouth_depth}] \
   [expr {$band_x1 - $halo}] $band_top_y] -soft
+
+# Cap the cell density of the compactor strip where a plan asks for it, so that its
+# wire-bound logic starts below the rest of the core
+set strip_density [plan strip_max_density 0]
+if {$strip_density > 0} {
+  create_blockage -region [list $band_x1 $core_y0 $core_x1 $core_y1] -max_density $strip_density
+}
+
+# Spare cells
+# A plan may ask for clusters of spare gates, so that a later fix can be made in the metal
+# layers alone. Each cluster is one row of combinational cells whose inputs one tie cell holds
+# low, with their outputs open. The clusters stand on grids of their own pitch in each region
+# that the plan names, in the plan's order, and a point whose cluster would meet a macro's
+# keep-out, a blockage or another cluster is left out. They are fixed before the logic is
+# placed, so that placement works round them.
+set spare_area 0.0
+set spare_clusters 0
+set spare_counts {}
+set spare_cells [plan spare_cells {}]
+if {[llength $spare_cells] > 0} {
+  set spare_tie [$db findMaster [plan spare_tie TIELOx1_ASAP7_75t_R]]
+  set spare_masters {}
+  foreach {name count} $spare_cells {
+    for {set copy 0} {$copy < $count} {incr copy} {
+      lappend spare_masters [$db findMaster $name]
+    }
+  }
+  set cluster_width [expr {[$spare_tie getWidth] / double($dbu)}]
+  foreach master $spare_masters {
+    set cluster_width [expr {$cluster_width + [$master getWidth] / double($dbu)}]
+  }
+  # Sites taken before the spares: taps, macros with their keep-outs and the placement blockages
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      set grow [expr {[[$inst getMaster] isBlock] ? $halo + 0.3 : 0.0}]
+      lappend taken [list [expr {[$box xMin] / double($dbu) - $grow}] [expr {[$box yMin] / double($dbu) - $grow}] \
+        [expr {[$box xMax] / double($dbu) + $grow}] [expr {[$box yMax] / double($dbu) + $grow}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend taken [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  proc free_box {box} {
+    lassign $box x0 y0 x1 y1
+    foreach other $::taken {
+      lassign $other ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 - 1e-6 && $ox0 < $x1 - 1e-6 && $y0 < $oy1 - 1e-6 && $oy0 < $y1 - 1e-6} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set row_of {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_of [$box yMin] $row
+  }
+  set regions [string map [list strip_x0 $band_x1] [plan spare_regions {}]]
+  foreach {region x0 y0 x1 y1 pitch_x pitch_y} $regions {
+    set x0 [expr {max($x0, $core_x0)}]
+    set x1 [expr {min($x1, $core_x1)}]
+    set y0 [expr {max($y0, $core_y0)}]
+    set y1 [expr {min($y1, $core_y1)}]
+    set placed_here 0
+    for {set y [expr {$y0 + $pitch_y / 2.0}]} {$y < $y1} {set y [expr {$y + $pitch_y}]} {
+      for {set x [expr {$x0 + $pitch_x / 2.0}]} {$x + $cluster_width < $x1} {set x [expr {$x + $pitch_x}]} {
+        set row_y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+        set start_x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+        set key [expr {round($row_y * $dbu)}]
+        if {![dict exists $row_of $key]} {
+          continue
+        }
+        # Slide east by sites until the cluster fits in one row, at most a quarter pitch
+        set found 0
+        for {set step 0} {$step * $site_width <= $pitch_x / 4.0} {incr step} {
+          set cx [expr {$start_x + $step * $site_width}]
+          set box [list $cx $row_y [expr {$cx + $cluster_width}] [expr {$row_y + $row_height}]]
+          set in_row ""
+          foreach row [dict get $row_of $key] {
+            set row_box [$row getBBox]
+            if {$cx * $dbu >= [$row_box xMin] - 1 && ($cx + $cluster_width) * $dbu <= [$row_box xMax] + 1} {
+              set in_row $row
+            }
+          }
+          if {$in_row ne "" && [free_box $box]} {
+            set found 1
+            break
+          }
+        }
+        if {!$found} {
+          continue
+        }
+        set orient [$in_row getOrient]
+        set tie_net [odb::dbNet_create $block spare_${spare_clusters}_low]
+        set tie [odb::dbInst_create $block $spare_tie spare_${spare_clusters}_tie]
+        [$tie findITerm L] connect $tie_net
+        set cell_x $cx
+        set members [list $tie]
+        set index 0
+        foreach master $spare_masters {
+          set name [string tolower [lindex [split [$master getName] _] 0]]
+          set inst [odb::dbInst_create $block $master spare_${spare_clusters}_${index}_$name]
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+              $iterm connect $tie_net
+            }
+          }
+          lappend members $inst
+          dict incr spare_counts [$master getName]
+          incr index
+        }
+        dict incr spare_counts [$spare_tie getName]
+        foreach inst $members {
+          $inst setOrient $orient
+          $inst setLocation [expr {round($cell_x * $dbu)}] [expr {round($row_y * $dbu)}]
+          $inst setPlacementStatus FIRM
+          $inst setDoNotTouch 1
+          set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+          set cell_x [expr {$cell_x + [[$inst getMaster] getWidth] / double($dbu)}]
+        }
+        $tie_net setDoNotTouch 1
+        lappend taken [list [expr {$cx - 0.5}] [expr {$row_y - 0.27}] [expr {$cx + $cluster_width + 0.5}] [expr {$row_y + 0.54}]]
+        incr spare_clusters
+        incr placed_here
+      }
+    }
+    puts [format "floorplan: %d spare clusters in %s" $placed_here $region]
+  }
+  puts [format "floorplan: %d spare clusters, %.1f um2" $spare_clusters $spare_area]
+}
 
 # Route signals on M2 to M7 only, so M8 and M9 are left to power
 set_routing_layers -signal M2-M7
@@ -260,7 +399,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_area [expr {$core_width * $core_height}]
-set utilization [expr {100.0 * ($cell_area + $scan_growth + $tap_total + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area + $scan_growth + $tap_total + $macro_area + $spare_area) / $core_area}]
 
 # Give M8 and M9 the sign-off sheet resistance (0.4 ohm a square), which the platform leaves at zero
 proc set_grid_rc {} {
@@ -403,6 +542,12 @@ puts $channel_id [format "cells               %.1f um2" $cell_area]
 puts $channel_id [format "scan swap           %.1f um2 over %d flops" $scan_growth $flop_count]
 puts $channel_id [format "taps                %.1f um2 in %d cells" $tap_total $tap_count]
 puts $channel_id [format "macros              %.1f um2" $macro_area]
+if {$spare_clusters > 0} {
+  puts $channel_id [format "spare cells         %.1f um2 in %d clusters" $spare_area $spare_clusters]
+  dict for {name count} $spare_counts {
+    puts $channel_id [format "  %-30s %5d" $name $count]
+  }
+}
 puts $channel_id [format "utilization         %.1f %%" $utilization]
 puts $channel_id ""
 puts $channel_id "Static drop at the floorplan, [expr {$cell_power * 1e3}] mW in cells and 23.7 mW in macros, at $supply V"

@@ -5,8 +5,16 @@ load_stage
 set_routing_layers -signal M2-M7
 set block [ord::get_db_block]
 
-# Place for timing, spreading the cells evenly over the free rows
-global_placement -timing_driven -density uniform
+# Place for timing, spreading the cells evenly over the free rows, or at the density that a plan gives
+global_placement -timing_driven -density [plan place_density uniform]
+
+# A density cap of the plan guides global placement only: the legalizer and the placement
+# check take such a blockage for a hard one over the taps, so it goes once the cells are spread
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Stitch the scan chains by where their flops landed
 source [file join [file dirname [info script]] scan_chains.tcl]

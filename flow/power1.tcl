@@ -1,16 +1,4 @@
-# Power recovery on the routed release 1.1 design
-#
-# Release 1.2 keeps release 1.1's function, placement and clock trees, and spends timing
-# slack that no check needs on standard-cell power:
-#   1. each hold buffer takes the delay cell of its footprint, or a narrower one, that
-#      keeps every setup check within its margin; a delay cell switches a fraction of a
-#      buffer's internal energy and gives more delay on its own
-#   2. hold buffers that no hold check needs any more are removed
-#   3. the other cells off the critical paths take a higher threshold or a smaller size,
-#      by the layout tool's power recovery, within the setup margin
-# No cell moves: a swap keeps the cell's origin and takes a footprint no wider than the
-# old one. The nets of every changed cell are routed again, the design is extracted, and
-# the stage fails unless every mode keeps its closure margins.
+# Power recovery on release 1.1's routed design
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]

@@ -10,9 +10,9 @@ set stage_base [file rootname $::env(FLOW_ODB)]
 # carries only 7% of the demand on average. The macros block M1 to M4, so M6 is the only horizontal
 # layer across the row-buffer band, and every overflow of the trial routes was a single track on M6
 # over the lower macros. M6 and M7 also lose 5% to the supply straps, so they reserve only 10%.
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+foreach {layers reserve} [plan layer_reserves {M2 0.45 M3-M5 0.25 M6-M7 0.10}] {
+  set_global_routing_layer_adjustment $layers $reserve
+}
 
 # Route globally and keep the router's table of demand by layer
 proc route_globally {name} {
@@ -106,8 +106,8 @@ puts "route: first global route, overflow $first_overflow"
 # Repair slews, loads and timing on the global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin [plan route_setup_margin 10]
+repair_timing -hold -hold_margin [plan route_hold_margin 10]
 detailed_placement
 check_placement
 

@@ -35,9 +35,28 @@ foreach macro $macro_masters {
   read_liberty [file join $lib_dir $macro.lib]
 }
 
+# Floorplan and closure settings of a derivative
+# FLOW_PLAN names a settings file that sets entries of the array plan. A stage takes an
+# entry's value where the file sets it, and release 1.0's value, given where it is read,
+# where the file sets none or where no file is named.
+array set ::plan {}
+if {[info exists ::env(FLOW_PLAN)] && $::env(FLOW_PLAN) ne ""} {
+  source $::env(FLOW_PLAN)
+}
+proc plan {name default} {
+  if {[info exists ::plan($name)]} {
+    return $::plan($name)
+  }
+  return $default
+}
+
 # Bar the cells that synthesis bars, so repairs keep to the same set. The scan flops
-# stay free because the scan stage and the repairs size them.
+# stay free because the scan stage and the repairs size them. A plan may free some of
+# the barred cells again, such as the delay cells for hold repair.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+foreach pattern [plan free_cells {}] {
+  unset_dont_use [get_lib_cells $pattern]
+}
 
 # Load the previous stage and the functional constraints
 proc load_stage {} {
