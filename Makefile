@@ -37,6 +37,20 @@ POWER_DIR := $(BUILD)/$(POWER)
 POWER_PNR_DIR := $(POWER_DIR)/pnr
 POWER_CONFIG := signoff/$(TOP)_$(POWER).toml
 
+# Release 2.0 is a new layout of revision 2 on a compact outline, built beside the others
+COMPACT := compact
+COMPACT_DIR ?= $(BUILD)/$(COMPACT)
+COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_PNR_DIR := $(COMPACT_DIR)/pnr
+COMPACT_PLAN ?= flow/plans/$(COMPACT).tcl
+COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT).toml
+
+# compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
+compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
+	FLOW_REPORTS=$(COMPACT_PNR_DIR)/reports FLOW_IN=$(COMPACT_PNR_DIR)/$(1).odb FLOW_ODB=$(COMPACT_PNR_DIR)/$(2).odb \
+	FLOW_DEF=$(COMPACT_PNR_DIR)/$(2).def FLOW_VERILOG=$(COMPACT_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_PLAN=$(COMPACT_PLAN)
+
 .PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci signoff-ci-eco1 early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
@@ -181,14 +195,17 @@ endef
 $(eval $(call view_rules,$(PNR_DIR),$(call stage_env,7_final,views)))
 $(eval $(call view_rules,$(ECO_PNR_DIR),$(call eco_env,$(ECO_PNR_DIR)/7_final.odb,views)))
 $(eval $(call view_rules,$(POWER_PNR_DIR),$(call power_env,$(POWER_PNR_DIR)/7_final.odb,views)))
+$(eval $(call view_rules,$(COMPACT_PNR_DIR),$(call compact_env,7_final,views)))
 
 VIEW_DIR := $(PNR_DIR)/views
 ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views power1-views
-views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR))
+.PHONY: eco1-views power1-views compact-views
+views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR)) \
+	$(call view_all,$(COMPACT_PNR_DIR))
 eco1-views: $(call view_all,$(ECO_PNR_DIR))
 power1-views: $(call view_all,$(POWER_PNR_DIR))
+compact-views: $(call view_all,$(COMPACT_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
@@ -202,6 +219,7 @@ views-check:
 	$(VIEW_CHECK) --work $(VIEW_CHECK_DIR)
 	$(call view_check,$(ECO_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(ECO)
 	$(call view_check,$(POWER_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(POWER)
+	$(call view_check,$(COMPACT_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(COMPACT)
 
 # The bad case is the abstract with its macro renamed, which no model or GDS matches
 views-check-bad:
@@ -227,10 +245,14 @@ $(PNR_DIR)/%.def $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
 CHECK_DIR := $(BUILD)/check
 
 FLOORPLAN_DEF ?= $(PNR_DIR)/3_place.def
+# The derivative's layouts are checked against its own plan, chains and floorplan report
+FLOORPLAN_PLAN ?= release1
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.json
+FLOORPLAN_REPORT ?= $(PNR_DIR)/reports/floorplan.rpt
 
 check-floorplan: $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(PNR_DIR)/scan_chains.json \
-		--floorplan-report $(PNR_DIR)/reports/floorplan.rpt --flow flow
+	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS) \
+		--floorplan-report $(FLOORPLAN_REPORT) --flow flow --plan $(FLOORPLAN_PLAN)
 
 # The bad case must fail exactly the checks that it lists
 check-floorplan-bad:
@@ -243,6 +265,20 @@ check-floorplan-bad:
 	grep -o '^FAIL [^:]*' $(CHECK_DIR)/floorplan_bad.log | cut -c6- | LC_ALL=C sort \
 		| diff <(LC_ALL=C sort tests/cases/floorplan_bad/expected.txt) - \
 		&& echo "check-floorplan-bad: the bad case fails each expected check"
+
+# The derivative's bad case adds a spare register, a spare output with a load and a spare
+# input off its tie cell to release 1.0's bad case, on the derivative's targets
+.PHONY: check-floorplan-bad-compact
+check-floorplan-bad-compact:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; python3 scripts/check_floorplan.py --plan compact --def tests/cases/floorplan_bad_compact/placed.def \
+		--chains tests/cases/floorplan_bad/scan_chains.json \
+		--floorplan-report tests/cases/floorplan_bad/floorplan.rpt \
+		--flow tests/cases/floorplan_bad/flow > $(CHECK_DIR)/floorplan_bad_compact.log || status=$$?; \
+	test $$status -eq 1 || { echo "check-floorplan-bad-compact: exit $$status, expected 1"; exit 1; }; \
+	grep -o '^FAIL [^:]*' $(CHECK_DIR)/floorplan_bad_compact.log | cut -c6- | LC_ALL=C sort \
+		| diff <(LC_ALL=C sort tests/cases/floorplan_bad_compact/expected.txt) - \
+		&& echo "check-floorplan-bad-compact: the bad case fails each expected check"
 
 # Skew and insertion delay of every clock tree, in each mode at SS, TT and FF
 # Each mode and corner is timed in a session of its own. A session that fails, stops
@@ -490,6 +526,81 @@ power1-report:
 		--after $(POWER_SIGNOFF_OUT)/power/instances.tsv --netlist $(ECO_PNR_DIR)/7_final.v \
 		| tee $(POWER_DIR)/power_report.txt
 
+# Release 2.0: the compact derivative of revision 2
+# A new layout from synthesis on, of release 1.1's patched sources with release 1.0's sizing
+# parameter, constraints and synthesis settings, on an outline of its own. The same stage
+# scripts run with the derivative's settings file, which the stages read through FLOW_PLAN.
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final
+compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
+
+COMPACT_SYNTH_COMMAND = $(SYNTH) out=$(COMPACT_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
+
+$(COMPACT_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(COMPACT_SYNTH_COMMAND))
+
+$(COMPACT_SYNTH_DIR)/$(TOP).v: $(COMPACT_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(COMPACT_SYNTH_DIR)/stages
+	$(COMPACT_SYNTH_COMMAND) 2>&1 | tee $(COMPACT_SYNTH_DIR)/synth.log
+
+# compact_stage: stage $(2) of the derivative, run by script $(3) on stage $(1), whose
+# stamp also hashes the files $(4)
+define compact_stage
+$(COMPACT_PNR_DIR)/$(2).sha256: $(if $(filter none,$(1)),$(COMPACT_SYNTH_DIR)/$(TOP).v,$(COMPACT_PNR_DIR)/$(1).odb) FORCE
+	$$(call stamp,$$< $(if $(filter none,$(1)),,$(COMPACT_PNR_DIR)/$(1).def) $(3) $(4) $$(COMPACT_PLAN) $$(FLOW_SETTINGS) $$(SDC),$$(call compact_env,$(1),$(2)) $$(PNR) $(3))
+
+$(COMPACT_PNR_DIR)/$(2).odb: $(COMPACT_PNR_DIR)/$(2).sha256
+	$$(call compact_env,$(1),$(2)) $$(PNR) -log $(COMPACT_PNR_DIR)/$(2).log $(3)
+
+$(COMPACT_PNR_DIR)/$(2).def $(COMPACT_PNR_DIR)/$(2).v: $(COMPACT_PNR_DIR)/$(2).odb
+	@test -f $$@ || { echo "layout: $$@ was not written by its stage"; exit 1; }
+endef
+
+$(eval $(call compact_stage,none,1_floorplan,flow/floorplan.tcl,))
+$(eval $(call compact_stage,1_floorplan,2_scan,flow/scan.tcl,))
+$(eval $(call compact_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call compact_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call compact_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
+$(eval $(call compact_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
+$(eval $(call compact_stage,6_eco,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+
+compact-floorplan: $(COMPACT_PNR_DIR)/1_floorplan.odb
+compact-place: $(COMPACT_PNR_DIR)/3_place.odb
+compact-cts: $(COMPACT_PNR_DIR)/4_cts.odb
+compact-route: $(COMPACT_PNR_DIR)/5_route.odb
+compact-final: $(COMPACT_PNR_DIR)/7_final.odb
+
+$(addprefix $(COMPACT_PNR_DIR)/7_final.,gds spef): $(COMPACT_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# The derivative's power feed points, under its own bumps, as its floorplan writes them
+# make compact-feed renews the committed copy after a change to the floorplan, and the
+# sign-off compares that copy with the one built.
+COMPACT_FEED := signoff/$(TOP)_$(COMPACT).power_feed.toml
+
+$(COMPACT_PNR_DIR)/power_feed.toml: $(COMPACT_PNR_DIR)/1_floorplan.odb
+	{ echo "# Caph-FXS release 2.0 power feed points, written by make from the floorplan stage's report"; \
+	  echo; echo "[power]"; cat $(COMPACT_PNR_DIR)/reports/power_sources.toml; } > $@
+
+.PHONY: compact-feed
+compact-feed: $(COMPACT_PNR_DIR)/power_feed.toml
+	cp $< $(COMPACT_FEED)
+
+# Floorplan, equivalence and early sign-off of the derivative's placed design
+.PHONY: compact-check-floorplan compact-equiv compact-early
+compact-check-floorplan: $(COMPACT_PNR_DIR)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan $(COMPACT_CHECK_VARS)
+
+compact-equiv: $(COMPACT_PNR_DIR)/3_place.v $(COMPACT_SYNTH_DIR)/$(TOP).v
+	$(EQUIV) $(COMPACT_PNR_DIR)/3_place.v $(COMPACT_SYNTH_DIR)/stages $(COMPACT_DIR)/equiv $(ACC_DEPTH) $(THREADS) $(ECO_RTL)
+
+compact-early: $(COMPACT_PNR_DIR)/3_place.odb $(COMPACT_PNR_DIR)/power_feed.toml
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_PNR_DIR)/3_place.def --out $(BUILD)/signoff/$(COMPACT)_early -j $(THREADS)
+
+# The scan stage writes the derivative's own chains beside its placement
+$(COMPACT_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/3_place.odb
+	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
@@ -523,7 +634,7 @@ occ-sim-bad:
 			$(SIM_BASE) $(OCC_RTL) $(OCC_BENCH) $(SIM_TOP) occ_tb $$fault || exit 1; \
 	done < tests/cases/occ_faults.txt
 
-$(SIMCHECK_DIR)/scan/chains.hex: $(PNR_DIR)/scan_chains.json scripts/scan_chain_table.py
+$(SIMCHECK_DIR)/scan/chains.hex: $(SCAN_CHAINS) scripts/scan_chain_table.py
 	@mkdir -p $(@D)
 	python3 scripts/scan_chain_table.py --chains $< --out $@
 
@@ -535,7 +646,7 @@ scan-sim: $(SIMCHECK_DIR)/cells.v $(SIMCHECK_DIR)/scan/chains.hex
 # The bad case gives one chain a wrong length
 scan-sim-bad: $(SIMCHECK_DIR)/cells.v
 	@mkdir -p $(SIMCHECK_DIR)/scan
-	python3 scripts/scan_chain_table.py --chains $(PNR_DIR)/scan_chains.json \
+	python3 scripts/scan_chain_table.py --chains $(SCAN_CHAINS) \
 		--override tests/cases/scan_wrong_length.json --out $(SIMCHECK_DIR)/scan/chains_bad.hex
 	$(SIM_CHECK) fail scan-sim-bad $(SIMCHECK_DIR)/scan/scan_bad.log \
 		$(SIM_BASE) $(NETLIST_SOURCES) tests/scan/scan_tb.sv $(SIM_TOP) scan_tb \
@@ -581,7 +692,8 @@ early: $(PNR_DIR)/3_place.odb
 # broken bench, and release 1.0's placed design with its floorplan, scan, equivalence
 # and early checks follows. The full sign-off of both routed designs (make signoff)
 # runs outside CI.
-ci: signoff-ci signoff-ci-eco1 check-floorplan-bad place check-floorplan equiv early
+ci: signoff-ci signoff-ci-eco1 check-floorplan-bad place check-floorplan equiv early \
+	check-floorplan-bad-compact compact-place compact-check-floorplan compact-equiv compact-early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
@@ -616,6 +728,7 @@ FINAL_DEF := $(PNR_DIR)/7_final.def
 SIGNOFF_OUT := $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO)
 POWER_SIGNOFF_OUT := $(BUILD)/signoff/$(POWER)
+COMPACT_SIGNOFF_OUT := $(BUILD)/signoff/$(COMPACT)
 OWN_CHECKS := check-floorplan check-floorplan-bad check-clocks check-clocks-bad check-slvt check-slvt-bad \
 	occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 FINAL_CHECK_VARS := CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(PNR_DIR)/7_final.spef SLVT_DEF=$(FINAL_DEF) \
@@ -630,19 +743,27 @@ POWER_CHECK_VARS := FLOORPLAN_DEF=$(POWER_PNR_DIR)/7_final.def CLOCK_LAYOUT=$(PO
 	CLOCK_SPEF=$(POWER_PNR_DIR)/7_final.spef SLVT_DEF=$(POWER_PNR_DIR)/7_final.def \
 	CHECK_NETLIST=$(POWER_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ CHECK_DIR=$(POWER_DIR)/check \
 	SIMCHECK_DIR=$(POWER_DIR)/simchecks
+# Release 2.0 has release 1.1's RTL, its own placement, chains, floorplan targets and final layout
+COMPACT_CHECK_VARS := FLOORPLAN_DEF=$(COMPACT_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(COMPACT) \
+	SCAN_CHAINS=$(COMPACT_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(COMPACT_PNR_DIR)/reports/floorplan.rpt \
+	CLOCK_LAYOUT=$(COMPACT_PNR_DIR)/7_final.def CLOCK_SPEF=$(COMPACT_PNR_DIR)/7_final.spef \
+	SLVT_DEF=$(COMPACT_PNR_DIR)/7_final.def CHECK_NETLIST=$(COMPACT_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ \
+	CHECK_DIR=$(COMPACT_DIR)/check SIMCHECK_DIR=$(COMPACT_DIR)/simchecks
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml \
-		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json views
+		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json \
+		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for release in 1.0 1.1 1.2; do \
+	for release in 1.0 1.1 1.2 2.0; do \
 		case $$release in \
 			1.0) variables="$(FINAL_CHECK_VARS)" ;; \
 			1.1) variables="$(ECO_CHECK_VARS)" ;; \
-			*) variables="$(POWER_CHECK_VARS)" ;; \
+			1.2) variables="$(POWER_CHECK_VARS)" ;; \
+			*) variables="$(COMPACT_CHECK_VARS)" ;; \
 		esac; \
 		for check in $(OWN_CHECKS); do \
 			echo "signoff: running $$check on release $$release"; \
@@ -662,6 +783,8 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.1)"; \
 	echo "signoff: running the sign-off command on $(POWER_PNR_DIR)/7_final.def"; \
 	signoff run $(POWER_CONFIG) --out $(POWER_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.2)"; \
+	echo "signoff: running the sign-off command on $(COMPACT_PNR_DIR)/7_final.def"; \
+	signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.0)"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"
