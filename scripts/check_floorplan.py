@@ -26,6 +26,27 @@ MAX_CHAIN = 400
 CHAIN_PORTS = 32
 TOP_SIGNAL_LAYER = 7
 IR_LIMITS = {"all layers": 3.0, "M8, M9": 1.5, "M5 to M7 and macro grid": 0.9, "rails": 0.6}
+SIDEBAND_CHANNEL = CHANNEL
+DIE_AREA_MAX = None
+SPARES = None
+
+# The compact derivative of release 2.0 (Caph-FXS specification, Compact derivative): its own
+# starting and placed utilization, a narrower west offset and sideband channel, a die-area
+# bound and spare cells. Every other target is release 1.0's.
+PLANS = {
+    "release1": {},
+    "compact": {
+        "START_UTILIZATION": 57.4,
+        "PLACED_UTILIZATION_MAX": 62.0,
+        "WEST_OFFSET": (3.0, 7.0),
+        "SIDEBAND_CHANNEL": 12.0,
+        "DIE_AREA_MAX": 17976.0,
+        # share of the other standard cells' area in percent, and the register block's box
+        # from x0, y0 to the strip's west edge and y1
+        "SPARES": {"share": (0.7, 1.5), "registers": (45.0, 2.16, 40.0)},
+    },
+}
+SPARE_REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)")
 
 ROW_MACRO = "fakeregfile_128x64"
 MASK_MACRO = "fakeram7_64x28"
@@ -157,7 +178,9 @@ def main():
     parser.add_argument("--chains", default="build/pnr/scan_chains.json")
     parser.add_argument("--floorplan-report", default="build/pnr/reports/floorplan.rpt")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--plan", default="release1", choices=sorted(PLANS))
     arguments = parser.parse_args()
+    globals().update(PLANS[arguments.plan])
 
     for path in (arguments.def_file, arguments.chains, arguments.floorplan_report, arguments.flow):
         if not os.path.exists(path):
@@ -190,6 +213,9 @@ def main():
     aspect = width / height
     check("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE and width > height,
           f"die {width:.3f} x {height:.3f} um, {aspect:.3f} to 1 (target {ASPECT} east-west)")
+    if DIE_AREA_MAX is not None:
+        check("die area", width * height <= DIE_AREA_MAX,
+              f"{width * height:.1f} um2 (at most {DIE_AREA_MAX:.0f})")
 
     # Check the starting utilization that the floorplan stage measured
     with open(arguments.floorplan_report) as handle:
@@ -217,14 +243,18 @@ def main():
     placed = 100.0 * total / core_area
     check("placed utilization", placed <= PLACED_UTILIZATION_MAX,
           f"{placed:.1f} % of the core (at most {PLACED_UTILIZATION_MAX})")
+    strip = None
     if len(row_macros) == 9:
-        band_east = max(boxes[n][2] for n in row_macros) + CHANNEL
+        band_east = max(boxes[n][2] for n in row_macros) + SIDEBAND_CHANNEL
         strip = (band_east, core[1], core[2], core[3])
         strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
         strip_used = sum(overlap_area(boxes[n], strip) for n in used)
         strip_percent = 100.0 * strip_used / strip_area
         check("compactor strip utilization", abs(strip_percent - STRIP_UTILIZATION) <= STRIP_TOLERANCE,
               f"{strip_percent:.1f} % over x {strip[0]:.1f} to {strip[2]:.1f} um (target {STRIP_UTILIZATION} +- {STRIP_TOLERANCE})")
+
+    if SPARES is not None:
+        check_spares(design, cells, boxes, core, strip, used)
 
     # Check the keep-outs round the macros
     halos = {n: (b[0] - HALO + 0.01, b[1] - HALO + 0.01, b[2] + HALO - 0.01, b[3] + HALO - 0.01)
@@ -316,13 +346,83 @@ def check_macros(row_macros, mask_macros, boxes, core):
                 faults.append(f"channel of {boxes[east][0] - boxes[west][2]:.2f} um between {west} and {east}")
         check(f"{label} row facing pairs", not faults, f"{len(row) // 2} pairs with channels of at least {CHANNEL} um" if not faults else faults[0])
     sideband = top_row[-1]
-    clear = all(boxes[n][0] >= boxes[sideband][2] + CHANNEL - 0.01 for n in mask_macros)
+    clear = all(boxes[n][0] >= boxes[sideband][2] + SIDEBAND_CHANNEL - 0.01 for n in mask_macros)
     check("sideband macro", bank[sideband] == 8 and row_macros[sideband]["orient"] == "FN" and clear,
-          f"bank {bank[sideband]} at the east end, pins facing east over a {CHANNEL} um channel")
+          f"bank {bank[sideband]} at the east end, pins facing east over a {SIDEBAND_CHANNEL} um channel")
     middle = (core[1] + core[3]) / 2.0
-    band_east = boxes[sideband][2] + CHANNEL
+    band_east = boxes[sideband][2] + SIDEBAND_CHANNEL
     faults = [n for n in mask_macros if boxes[n][0] < band_east - 0.01 or abs((boxes[n][1] + boxes[n][3]) / 2.0 - middle) > 10.0]
     check("mask macros", not faults, "both in the compactor strip at mid-height" if not faults else f"misplaced: {faults}")
+
+
+def check_spares(design, cells, boxes, core, strip, used):
+    # Spare cells: combinational, fixed before placement, every input on a spare tie cell's
+    # net, every output open, about 1 % of the other cells' area and denser in the compactor
+    # strip and the register block than elsewhere
+    components = design["components"]
+    spares = sorted(n for n in components if n.startswith("spare_"))
+    check("spare cells", bool(spares), f"{len(spares)} spare instances" if spares else "no instance named spare_*")
+    if not spares:
+        return
+    registers = [n for n in spares if SPARE_REGISTER.match(components[n]["master"])
+                 or cells[components[n]["master"]]["class"].startswith("BLOCK")]
+    check("spare cells combinational", not registers,
+          "no register, latch, clock gate or macro among them" if not registers else f"{len(registers)} not combinational, first {registers[0]}")
+    loose = [n for n in spares if components[n]["status"] not in ("FIXED", "FIRM")]
+    check("spare cells fixed", not loose, "every one fixed in place" if not loose else f"{len(loose)} not fixed, first {loose[0]}")
+    ties = {n for n in spares if components[n]["master"].startswith(("TIELO", "TIEHI"))}
+    tie_nets = set()
+    pins_of = {}
+    for net, data in design["nets"].items():
+        for component, pin in data["connections"]:
+            pins_of.setdefault(component, {})[pin] = net
+            if component in ties:
+                tie_nets.add(net)
+    faults = []
+    for name in spares:
+        if name in ties:
+            continue
+        for pin, direction in cells[components[name]["master"]]["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            net = pins_of.get(name, {}).get(pin)
+            if direction == "INPUT" and net not in tie_nets:
+                faults.append(f"{name}/{pin} is not tied")
+            if direction == "OUTPUT" and net is not None and len(design["nets"][net]["connections"]) > 1:
+                faults.append(f"{name}/{pin} drives a load")
+    check("spare cell pins", not faults and bool(ties),
+          f"inputs held by {len(ties)} tie cells, outputs open" if not faults and ties else (faults[:2] or ["no spare tie cell"]))
+
+    def area(name):
+        box = boxes[name]
+        return (box[2] - box[0]) * (box[3] - box[1])
+
+    spare_area = sum(area(n) for n in spares)
+    other = sum(area(n) for n in used if not n.startswith("spare_")
+                and not cells[components[n]["master"]]["class"].startswith("BLOCK")
+                and not components[n]["master"].startswith("TAPCELL"))
+    share = 100.0 * spare_area / other if other else 0.0
+    low, high = SPARES["share"]
+    check("spare cell area", low <= share <= high,
+          f"{spare_area:.1f} um2, {share:.2f} % of the other cells' {other:.0f} um2 (target {low} to {high})")
+    if strip is None:
+        check("spare cell spread", False, "no compactor strip to compare with")
+        return
+    x0, y0, y1 = SPARES["registers"]
+    regions = {"compactor strip": strip, "register block": (x0, y0, strip[0], y1)}
+    rest_box_area = (core[2] - core[0]) * (core[3] - core[1]) - sum(
+        (b[2] - b[0]) * (b[3] - b[1]) for b in regions.values())
+    in_region = {label: sum(overlap_area(boxes[n], box) for n in spares) for label, box in regions.items()}
+    rest = spare_area - sum(in_region.values())
+    rest_density = rest / rest_box_area
+    lines = []
+    denser = True
+    for label, box in regions.items():
+        density = in_region[label] / ((box[2] - box[0]) * (box[3] - box[1]))
+        denser = denser and density > rest_density
+        lines.append(f"{label} {1000 * density:.2f}")
+    check("spare cell spread", denser,
+          f"{', '.join(lines)} um2 per 1,000 um2, against {1000 * rest_density:.2f} elsewhere")
 
 
 def trace_clock(net_name, design, cells, drivers, seen):
