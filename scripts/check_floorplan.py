@@ -31,13 +31,12 @@ DIE_AREA_MAX = None
 SPARES = None
 
 # The compact derivative of release 2.0 (Caph-FXS specification, Compact derivative): its own
-# starting and placed utilization, a narrower west offset and sideband channel, a die-area
-# bound and spare cells. Every other target is release 1.0's.
+# starting utilization, a narrower west offset and sideband channel, a die-area bound and
+# spare cells. Every other target is release 1.0's.
 PLANS = {
     "release1": {},
     "compact": {
         "START_UTILIZATION": 57.4,
-        "PLACED_UTILIZATION_MAX": 62.0,
         "WEST_OFFSET": (3.0, 7.0),
         "SIDEBAND_CHANNEL": 12.0,
         "DIE_AREA_MAX": 17976.0,
