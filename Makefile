@@ -40,7 +40,7 @@ POWER_CONFIG := signoff/$(TOP)_$(POWER).toml
 # Release 2.0 is a new layout of revision 2 on a compact outline, built beside the others
 COMPACT := compact
 COMPACT_DIR ?= $(BUILD)/$(COMPACT)
-COMPACT_SYNTH_DIR := $(COMPACT_DIR)/synth
+COMPACT_SYNTH_DIR ?= $(COMPACT_DIR)/synth
 COMPACT_PNR_DIR := $(COMPACT_DIR)/pnr
 COMPACT_PLAN ?= flow/plans/$(COMPACT).tcl
 COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT).toml

@@ -446,8 +446,10 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set bump_pitch 50.0
 set pad_size 16.0
-set centre_x [expr {($core_x0 + $core_x1) / 2.0}]
-set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
+# A plan may shift the bump array off the core's centre, to try another phase of the chip's bumps
+lassign [plan bump_offset {0.0 0.0}] bump_shift_x bump_shift_y
+set centre_x [expr {($core_x0 + $core_x1) / 2.0 + $bump_shift_x}]
+set centre_y [expr {($core_y0 + $core_y1) / 2.0 + $bump_shift_y}]
 set sign_off_lines {}
 set feed_lines {}
 foreach {net shift volts} [list VDD -12.5 $supply VSS 12.5 0.0] {
