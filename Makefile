@@ -369,6 +369,24 @@ power1-picture: $(POWER_PNR_DIR)/7_final.def
 
 .PHONY: power1-picture
 
+# Release 2.0's final layout with its spare cells and clock leaves marked, and its
+# global-route congestion map, scaled down from the route stage's picture
+COMPACT_PICTURE := doc/images/caph_fxs_compact.png
+COMPACT_CONGESTION := doc/images/caph_fxs_compact_congestion.png
+
+compact-picture: $(COMPACT_PNR_DIR)/7_final.def
+	@mkdir -p $(dir $(COMPACT_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(COMPACT_PNR_DIR)/7_final_spares.png \
+		PICTURE_MARKS="clkbuf_leaf_* 2 spare_* 0" \
+		openroad -gui -exit flow/marked_picture.tcl > $(COMPACT_PNR_DIR)/7_final_spares.log 2>&1
+	convert $(COMPACT_PNR_DIR)/7_final_spares.png -resize 700x -colors 64 \
+		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
+		-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan" $(COMPACT_PICTURE)
+	convert $(COMPACT_PNR_DIR)/5_route_congestion.png -resize 560x $(COMPACT_CONGESTION)
+	@echo "picture: $(COMPACT_PICTURE) and $(COMPACT_CONGESTION) written from release 2.0's layout"
+
+.PHONY: compact-picture
+
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
 EQUIV_DIR ?= $(BUILD)/equiv
