@@ -29,6 +29,40 @@ puts $channel [format "%-8s %12s %12s %8s %8s %8s" "" "setup (ps)" "hold (ps)" s
 puts $channel [format "%-8s %12.1f %12.1f %8d %8d %8d" before $setup $hold $slews $loads $markers]
 close $channel
 
+# Give LVT clock cells their SLVT twin where they drive a clock pin over a plan's slew limit
+# A plan's LVT gates and leaves are sized by the tree builder before routing, and a few long
+# leaf wires leave their clock pins over the sign-off's limit. The twin has the same footprint
+# and pins, so the routes stay.
+set clock_pin_slew [plan clock_pin_slew 0]
+set clock_swaps 0
+if {$clock_pin_slew > 0} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $clock_pin_slew} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(ICG|BUF).*_ASAP7_75t_L$} $master] && [regsub {_L$} $master _SL twin]} {
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      puts "eco: $name from $master to $twin for its clock pins' slew"
+      incr clock_swaps
+    }
+  }
+  if {$clock_swaps > 0} {
+    lassign [count_failures eco [file join $report_dir eco_clock.rpt]] setup hold slews loads
+  }
+  set channel [open $summary a]
+  puts $channel [format "%-8s %d LVT clock cells to SLVT for a clock-pin slew over %.0f ps" clock $clock_swaps $clock_pin_slew]
+  close $channel
+}
+
 # Closure margins on the router's own extraction
 # Sign-off reads setup about 8 ps better and hold about 2 ps worse than this
 # extraction. These margins keep the routed block at least at +50 ps setup and
@@ -37,7 +71,8 @@ close $channel
 set setup_margin [plan eco_setup_margin 45]
 set hold_margin [plan eco_hold_margin 10]
 
-if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $loads == 0 && $markers == 0} {
+if {$setup >= $setup_margin && $hold >= $hold_margin && $slews == 0 && $loads == 0 && $markers == 0
+    && $clock_swaps == 0} {
   # Pass the routed database on unchanged
   # Extraction has dropped the router's patches from this session's copy, so the files are copied.
   file copy -force $::env(FLOW_IN) $::env(FLOW_ODB)
