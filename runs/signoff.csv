@@ -13,6 +13,20 @@ caph_fxs,setup_slack_ns,0.073332
 caph_fxs,synth_cells,37745
 caph_fxs,timed_endpoints,69434
 caph_fxs,wire_length_um,369651
+caph_fxs_compact,bench_phy_blocks_per_cycle,8
+caph_fxs_compact,cell_area_um2,7574.92
+caph_fxs_compact,core_area_um2,16799.8
+caph_fxs_compact,die_area_um2,17948.7
+caph_fxs_compact,excepted_endpoints,17345
+caph_fxs_compact,exceptions,38
+caph_fxs_compact,hold_slack_ns,0.014137
+caph_fxs_compact,max_delays_ns,6.28
+caph_fxs_compact,period_ns,1
+caph_fxs_compact,power_mw,96.2218
+caph_fxs_compact,setup_slack_ns,0.105836
+caph_fxs_compact,synth_cells,37970
+caph_fxs_compact,timed_endpoints,69416
+caph_fxs_compact,wire_length_um,336732
 caph_fxs_eco1,bench_phy_blocks_per_cycle,8
 caph_fxs_eco1,cell_area_um2,7703.12
 caph_fxs_eco1,core_area_um2,19898.9

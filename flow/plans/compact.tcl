@@ -45,3 +45,9 @@ set plan(gate_master) ICGx2_ASAP7_75t_L
 # (run compact_b).
 set plan(eco_setup_margin) 30
 set plan(eco_hold_margin) 12
+
+# Clock-pin slew at the ECO stage
+# The sign-off holds clock pins to 60 ps at TT, which the flow reads as about 82 ps at SS
+# (1.43 to 1.48 times, run power1); run compact_c's first build had 40 pins over, behind two
+# LVT gate copies and one leaf.
+set plan(clock_pin_slew) 82
