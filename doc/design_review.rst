@@ -4,8 +4,12 @@ Caph-FXS design review
 The plan of Caph-FXS was reviewed against the requirements before design work, by working concrete
 cases through it and recomputing its budgets. Rows 1 to 11 come from that review and rows 12 to 14
 from a second review of the fixed plan. Rows 15 to 18 come from a reading of the signed-off design
-after RTL freeze, and each RTL change after freeze names its row. Every fix is in the Caph-FXS specification. The last column
-names the testbench run (test=NAME) or the flow run that shows the case is handled.
+after RTL freeze, and each RTL change after freeze names its row. Rows 19 to 30 come from a review
+of the specification's Compact derivative section by a reviewer who had no part in it and was given
+only the requirements, the specification and that section, written after the derivative's first
+trial layout (run compact_a). Rows 31 to 35 come from a review of release 2.0's plan against its
+budgets. Every fix is in the Caph-FXS specification. The last column names the testbench run
+(test=NAME), the check or the flow run that shows the case is handled.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +152,120 @@ names the testbench run (test=NAME) or the flow run that shows the case is handl
        through the ports, so no run within the testbench's time reaches it. It is listed in the
        sign-off's open items.
      - none (the mutant bars pass with this survivor)
+   * - 19
+     - The derivative starts at 57.4%, not the 48% that the outline of release 1.x was sized for; 48%
+       would need a core of 20,101 um2, larger than release 1.0's.
+     - serious
+     - The derivative's outline is set by the chip's area (85% of release 1.0's die), and its
+       starting utilization follows from it; 48% stays release 1.x's. The specification's Compact
+       derivative section states the derivative's figure, and the die area is a goal of its
+       sign-off. The placed limit stays release 1.x's 60%.
+     - Floorplan check on the derivative (57.4% start, 59.2% placed, die 17,948.7 um2), die-area
+       goal in its sign-off (run compact_c)
+   * - 20
+     - A density bound of 50% over the compactor strip spreads the strip to 36% and pushes its logic
+       west, where the channels and the lower core reach 70% at placement.
+     - serious
+     - The bound is 70%, which leaves the strip at 45.3% and the regions west of it at 62%.
+     - Runs compact_a and compact_b (region densities, global route with no overflow), floorplan
+       check's strip figure
+   * - 21
+     - The drop figures at the floorplan look low against the early 2.4% estimate, and the feed
+       points assume bumps centred on each instance's core; at another bump phase the drop changes.
+     - serious
+     - The figures are compared with release 1.0's measured floorplan drop, by layer group. The
+       drop was measured at four other bump phases: 25 um east of centre VDD drops 2.59% at the
+       floorplan (M8 and M9 1.70%, over their 1.5% share). The integration notes ask for the bumps
+       centred on each instance's core or a new drop analysis at the chip's phase.
+     - Run compact_bumps, ir check of the derivative's sign-off (run compact_c)
+   * - 22
+     - The M6 demand over the band is argued, not measured.
+     - moderate
+     - Measured on the global routes by layer over the band (scripts/band_demand.py): the peak is
+       release 1.0's, the mean is 0.30 against 0.28 of the tracks. A stronger strip bound and an M6
+       reserve of 20% did not lower the mean.
+     - Runs compact_b, compact_d and compact_e; no overflow and no violation after routing
+   * - 23
+     - core_clk's sink span seems to leave out the row-buffer read side, and phy_clk's trunk got
+       longer, not shorter.
+     - moderate
+     - The span is that of the registers as placed (the middle 98%); the macro clock pins join the
+       trees afterwards as in release 1.x. The trunk figures are restated from the tree stage.
+     - check-clocks on the derivative's final layout (insertion and skew by mode and corner)
+   * - 24
+     - The west column is halved, and about 320 PHY input nets must leave it southward.
+     - moderate
+     - The nets run on M3, M5 and M7 beside and over the macros; the global route decides.
+     - No overflow at global route and no violation after detailed routing (runs compact_b and
+       compact_c)
+   * - 25
+     - The spare-cell counts did not fit the grids as described, and their reach was overstated.
+     - moderate
+     - The coarse grid spans the whole core and takes the points that the finer grids left free;
+       reach is stated by region. The spares serve later metal-only fixes, which is why they are in
+       the design without serving its present function.
+     - Floorplan check's spare-cell items (count, area share, spread)
+   * - 26
+     - The barred delay cells rest on one clean layout at lower density, and which repairs take
+       them is not stated.
+     - moderate
+     - The plan frees them for every repair; hold repair takes them for delay and setup repair for
+       a few side loads. DRC and LVS of the derivative's own layout decide.
+     - drc and lvs checks of the derivative's sign-off (run compact_c)
+   * - 27
+     - Little room is left to 62% for clock, hold and repair cells, and the LVT gate fanout is not
+       derived.
+     - moderate
+     - The placed design is held to release 1.x's 60% (59.2%), and the final layout is measured
+       (61.7% at sign-off). Gate copies keep release 1.x's 20 registers, and the ECO stage gives
+       the 38 LVT clock cells whose pins read over the slew limit their SLVT twin.
+     - clocks and electrical checks of the derivative's sign-off (run compact_c)
+   * - 28
+     - LVT leaves under SLVT trunks may unbalance the three trees in shift mode across corners.
+     - moderate
+     - Shift-mode hold is checked at SS, TT and FF by the sign-off.
+     - slack check, shift mode at every corner (run compact_c)
+   * - 29
+     - The derivative swaps 10,764 flops against the 10,751 of release 1.0's freeze figures,
+       although revision 2 adds no flop.
+     - minor
+     - Release 1.0's present synthesis has 10,764 too; the freeze figures predate the RTL changes
+       after freeze. The specification says so.
+     - Floorplan reports of release 1.0 and the derivative
+   * - 30
+     - The flow's guards are left until the first routed layout.
+     - minor
+     - The flow starts from release 1.x's guards and sets its own from the first comparison with
+       the sign-off, as the derivative's plan asks.
+     - Run compact_b (comparison), run compact_c (sign-off with the guards)
+   * - 31
+     - A 17,976 um2 die at 1.3:1 gives a core of about 148.5 x 113.1 um and a starting
+       utilization of about 57% with the spare cells; ACC_DEPTH 15 would only reach about 53% and
+       changes the design.
+     - serious
+     - The derivative keeps ACC_DEPTH 23 and states its own starting utilization.
+     - The derivative's floorplan check (starting utilization 57.4%)
+   * - 32
+     - The compactor strip would be at 61% with release 1.0's band, against 45% plus or minus 8%.
+     - serious
+     - The band is 9 um narrower and global placement holds the strip to a density bound.
+     - The floorplan check's strip figure (45.3%) and the global route's congestion map (run
+       compact_b)
+   * - 33
+     - The shared settings' power feed points lie partly outside the new die.
+     - serious
+     - Each release takes its own feed points; the derivative's are those that its floorplan
+       writes, checked as a rebuilt view.
+     - The derivative's drop at the floorplan and at sign-off (run compact_c), and the record
+       checks of releases 1.0 to 1.2 (run release_2_0)
+   * - 34
+     - An outline miss listed as pending cannot pass the release bars.
+     - moderate
+     - The release bars run on the derivative only when nothing of it is pending.
+     - Run release_2_0 (no outline miss, so the bars ran)
+   * - 35
+     - Shift hold at FF read +10.0 ps in the flow and +6.1 ps at sign-off on release 1.0's first
+       fresh layout.
+     - serious
+     - The flow's hold guard comes from the comparison at the derivative's first routed layout.
+     - Run compact_b (flow 0.3 ps above the sign-off), run compact_c (hold at sign-off)

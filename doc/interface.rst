@@ -282,7 +282,7 @@ Address           Name                 Access  Domain     Reset        Content
 0x000             ID                   RO      hclk       by revision  Block identifier, 0x4658_5301
                                                                        in revision 1 (release 1.0)
                                                                        and 0x4658_5302 in revision 2
-                                                                       (releases 1.1 and 1.2)
+                                                                       (releases 1.1 to 2.0)
 0x004             CTRL                 RW      hclk       0x0000_00F0  Mode and member control, below
 0x008             OH_PERIOD            RW      hclk       0x0000_03FF  [9:0] calendar cycles between
                                                                        overhead groups. 0 acts as 1
@@ -697,6 +697,7 @@ states.
      - 1.0
      - First revision. Address 0x04C is unmapped and returns ERROR.
    * - 2
-     - 1.1, 1.2
+     - 1.1, 1.2, 2.0
      - IRQ_STATUS is added at 0x04C and ID takes its new value. No other register, port or clock
-       changes. Release 1.2 has release 1.1's function and lower power; its ports behave alike.
+       changes. Release 1.2 has release 1.1's function and lower power, and release 2.0 its function
+       on a smaller outline; their ports behave alike.

@@ -86,7 +86,7 @@ Clock gates, synchronizers, reset synchronizers and macros stand behind the wrap
 ``sync_bit``, ``rst_sync``, ``ram_2c_128x64`` and ``ram_sp_64x28``.
 
 The register block exists in two revisions. Revision 1 is that of release 1.0. Revision 2, that of
-releases 1.1 and 1.2, adds the read-only IRQ_STATUS register, which shows the alarms that IRQ_ENABLE passes to
+releases 1.1, 1.2 and 2.0, adds the read-only IRQ_STATUS register, which shows the alarms that IRQ_ENABLE passes to
 ahb_irq, and gives ID a new value. IRQ_STATUS is decoded from ALARM and IRQ_ENABLE in the hclk domain
 and holds no state, so revision 2 adds no flop, port or clock. The Caph-FXS interface gives both
 revisions, in sections Register map and Revisions.
@@ -680,3 +680,239 @@ takes 130 / 0.22 = about 595 core cycles to drain. The request and the reply eac
 cycles of the receiving clock. An access therefore waits at most about 620 ns, 155 hclk cycles, and
 the interface gives a bound of 170 hclk cycles. The bound is the same for both calendars, and an
 access to the macro of the calendar not in use does not wait.
+
+Compact derivative
+------------------
+
+Release 2.0 is a derivative of the block for the next chip, which carries four Caph-FXS and needs
+area back from each. It has revision 2's function (the register block of release 1.1) and is laid
+out anew from synthesis on, on an outline of at most 85% of release 1.0's die, with spare cells in
+its base layers so that later fixes can be made in the metal layers alone. Releases 1.0, 1.1 and 1.2
+stay as they are. What this section does not change stands as given in Floorplan, Clock trees,
+Power plan and Sizes and margins, whose figures are release 1.x's. The 48% starting utilization of
+the outline is release 1.x's too: the derivative's outline is set by the chip's area, and its
+utilization follows from it.
+
+Outline
+~~~~~~~
+
+The die may take at most 85% of release 1.0's 21,148 um2, 17,976 um2, still at 1.3:1 and wide
+east-west. With release 1.0's margin of 2.16 um on every side, the core is 419 rows of 0.27 um by
+2,750 sites of 0.054 um, 148.500 x 113.130 um (16,799.8 um2), and the die 152.820 x 117.450 um,
+17,948.7 um2 at 1.301 to 1.
+
+Revision 2 synthesizes with release 1.0's sizing parameter (ACC_DEPTH 23), constraints and
+synthesis settings to the same netlist as release 1.1. Its cells take 5,981.7 um2, the scan swap of
+10,764 flops adds 783.3 um2, the taps 93.4 um2, the macros 2,703.6 um2 and the spare cells
+86.5 um2, 9,648.5 um2 in all (floorplan stage, run compact_b), so the derivative starts at
+9,648.5 / 16,799.8 = 57.4%. Release 1.0's present synthesis has the same 10,764 flops; the 10,751
+of the freeze figures in Area and outline predate the RTL changes after freeze, and revision 2 adds
+no flop. A smaller sizing parameter is no answer: ACC_DEPTH 15 would start near 53%, and it changes
+the design.
+
+Wire-bound risk
+~~~~~~~~~~~~~~~
+
+The compactor is wire-bound: its 4,800 flops steer 66-bit blocks between every pair of lanes.
+Release 1.0 gave it a strip of 61.6 x 123.1 um (7,582 um2) east of the band, placed at 44.2% (run
+place_first), within the floorplan check's allowance of 45% plus or minus 8%. Scaled into the
+smaller core with release 1.0's band, the strip would be only 48.5 um wide and about 61% dense; at
+53%, the top of the allowance, that outline would need about 19,250 um2 of die. The floorplan is
+therefore drawn again, not scaled:
+
+* The macro band is 9 um narrower. Both macro rows start 5 um from the core's west edge (10 um in
+  release 1.x), and the sideband macro's channel towards the compactor is 12 um (16 um). The facing
+  channels between the pairs keep 16 um, since narrower channels between facing macros are where pin
+  access failed in run route_first. The strip's west edge moves from 102.2 um to 93.3 um, and the
+  strip is 57.4 x 113.1 um, 6,493 um2.
+* Global placement holds the strip to a density bound of 70% (a placement blockage with that bound,
+  taken away before legalization), which leaves it at 45.3%. A bound of 50% (run compact_a) spread
+  the strip to 36% and pushed its logic west, where the channels and the lower core rose to 70%.
+* The strip must start within 45% plus or minus 8%, and the whole core at most at release 1.x's
+  60% after placement. The project's floorplan check holds the placed design to these figures.
+
+Regions and densities
+~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the cell density of the free rows in each region, without macros and fill
+(``scripts/region_density.py``), at placement and in the final layout of run compact_c, against
+release 1.0's final layout.
+
+========================  ========================  ==========  ========  ===========
+Region                    Extent (um)               Placed      Final     Release 1.0
+========================  ========================  ==========  ========  ===========
+Compactor strip           x 93.3 to 150.7, full     44.4%       46.3%     45.1%
+                          height
+Band with its channels    x 2.2 to 93.3, y 42 to    62.2%       68.1%     50.5%
+and west column           115.3
+Lower core                x 2.2 to 93.3, y 2.2      62.1%       64.9%     46.1%
+                          to 42
+========================  ========================  ==========  ========  ===========
+
+The strip holds the compactor, the mask macros at mid-height and the client output registers on
+the east edge. The band's channels hold the write and read registers of the facing macros, and the
+west column the PHY input registers beside their pins. The lower core holds the rest of the PHY port,
+the overhead unit, the register block south of the centre and the OCCs in the south-west corner.
+The lower core lost 10 um of height to the outline, so the regions west of the strip carry the
+area that the derivative gave up, at about 65% to 69% against release 1.0's 46% to 51%; the
+global route must show no overflow there before detailed routing.
+
+The west column is 5 um wide, half of release 1.x's. The band covers the upper 71 um of the west
+edge, so about 320 of the 528 phy_rx pins lie beside it. Their registers (about 117 um2) fill the
+column and the mouths of the lowest channel, and their nets run south on M3, M5 and M7 beside the
+macros or over them on M5 and M7, which the macros leave free.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The macros keep release 1.x's arrangement: five upright macros against the top edge and four below
+them with a 4.032 um gap, on the M4 track grid and clear of the M5 tracks, in facing pairs with one
+of each pair mirrored, the sideband macro at the east end with its pins facing east, and the two
+mask macros stacked at mid-height on the strip's west side, 1 um east of the sideband channel, their
+pins facing east. Each macro keeps a 1 um keep-out without rows, and soft blockages 3 um deep keep
+cells out of the mouths of the shared channels.
+
+The pins keep their sides, and the pin placer sets each one beside its logic within its side's
+range, as in release 1.x. In the final layout of run compact_c the 529 phy_rx pins on the west edge
+(M4) span 9.5 to 109.3 um, 0.19 um apart on average (release 1.0: 28.7 to 103.1 um, 0.14 um), the
+594 client pins on the east edge span 11.3 to 113.1 um (34.5 to 110.7 um), and the 91 AHB pins on
+the south edge 48.0 to 89.0 um (48.0 to 90.3 um). Clocks stand at 3 to 6 um from the south-west
+corner on M5, and resets and test ports from 8 to 44 um. Signals route on M2 to M7, and M8 and M9
+carry power only.
+
+M6 over the band
+~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so the nets that cross the band east-west go on M6, which was the hottest
+layer over the lower macro row in run route_first and routed clean only with a 10% reserve. The
+band keeps its height (71.2 um) and so release 1.x's number of M6 tracks. Over the band the global
+route uses M6 at release 1.0's peak and slightly more on average:
+
+==========================================  ===========  ==========  ==========
+M6 over the band (scripts/band_demand.py)   Release 1.0  compact_b   compact_c
+==========================================  ===========  ==========  ==========
+Wire (um)                                   21,500       23,161      23,289
+Mean share of the tracks                    0.28         0.30        0.30
+Worst 2.16 um bin                           0.78         0.77        0.77
+Bins above half the tracks                  128          160         170
+==========================================  ===========  ==========  ==========
+
+The rise is local wiring of the fuller channels, not the crossing nets: it stayed at 0.30 with a
+density bound of 80% over the strip (run compact_d), and a reserve of 20% on M6 lowered only the
+peak, to 0.71 (run compact_e).
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.x's: rails on M1 and M2, straps on M5 and M6, a macro grid of M5 over each
+macro's M4 pins, and a mesh on M7, M8 and M9, with the M8 straps widened over the band and the M9
+straps over the strip. The chip's bumps keep their pitch of 50 um for each rail and their 16 um
+pads, and are taken as centred on the core, as for release 1.x. Release 1.x's feed points lie partly
+outside the new die, so the derivative's floorplan writes its own under its own bumps (72 points for
+VDD and 63 for VSS), and its sign-off takes those; releases 1.0 to 1.2 keep theirs.
+
+At the floorplan the estimated 60 mW (est.), now over 0.0168 mm2 (3.6 W/mm2 against 3.0), drops as
+follows, against release 1.0's floorplan figures (the shares are those of Static IR drop):
+
+=============================  =====  ===============  ===============
+Layers                         Share  Compact VDD/VSS  Release 1.0
+=============================  =====  ===============  ===============
+M9 and M8                      1.5%   0.49% / 0.84%    0.45% / 0.36%
+M7 to M5 with the macro grid   0.9%   0.43% / 0.33%    0.50% / 0.44%
+M1 and M2 rails                0.6%   0.46% / 0.39%    0.21% / 0.14%
+Total                          3.0%   1.38% / 1.56%    1.16% / 0.94%
+=============================  =====  ===============  ===============
+
+The estimate of 2.4% in Static IR drop was made before release 1.0's grid existed; release 1.0's
+measured floorplan figures are the ones to scale from, and the rails' share grew with the power
+density as expected. The phase of the bumps matters on the smaller die: with the bump array moved
+25 um east of the core's centre, VDD drops 2.59% at the floorplan, 1.70% of it in M8 and M9, over
+that group's share (run compact_bumps). The chip's bump map must therefore keep the bumps centred on
+each instance's core, or the drop must be measured again at its phase.
+
+Clock trees and insertion delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in Clock trees, from the sinks as placed. In run compact_c core_clk's
+registers span 52.0 to 148.9 um by 2.8 to 114.6 um (the middle 98%), reached by 138.7 um of trunk in
+three buffers (149.6 um in release 1.0), and phy_clk's by 82.1 um in two (85.7 um). The macros'
+clock pins join the trees afterwards, as in release 1.x. The functional clock gates and the leaf
+buffers are LVT from the start, which release 1.2 chose after routing to save their internal power,
+so that the tree builder balances the tree with the cells that it keeps. The leaves stop at BUFx6f
+and each gate copy drives up to 20 registers, as in release 1.x: built in LVT with larger leaves
+and copies of 16 registers, the tree drew 0.76 mW more (run compact_power). A few LVT gates and
+leaves with long wires then drive clock pins over the sign-off's slew limit of 60 ps at TT, as in
+release 1.2, where 36 gates stayed SLVT. The ECO stage gives each LVT clock cell whose clock pins
+read over 82 ps at SS (the flow reads 1.43 to 1.48 times the TT slew there) its SLVT twin, which
+has the same footprint and pins: 38 cells in run compact_c. The OCCs' cells and the trunk and
+H-tree buffers stay SLVT for the insertion budget, and so do hclk's controller and the delay cells
+that balance the three trees on scan_clk in shift mode:
+
+======================================  ===========  ==================
+Part                                    Budget (ps)  Release 1.x (ps)
+======================================  ===========  ==================
+Port buffer, OCC clock gate and muxes   85           85
+M7 trunk from the corner                55           60
+H-tree and local trees, LVT leaves      195          185
+Total, against 350                      335          330
+======================================  ===========  ==================
+
+At the tree stage of run compact_c core_clk's registers and macros were clocked 254.0 to 288.6 ps
+after the port in func at SS, and phy_clk's 186.2 to 212.4 ps; in the final layout the worst
+insertion delay is 314.9 ps (capture, core_clk, SS, make check-clocks). The trees of the three clocks mix
+threshold classes, so the shift-mode balance is checked at every corner by the sign-off's hold in
+shift mode.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix of the logic be made in the metal layers only, on the same base
+layers, which is why they are in the design without serving its present function. They are
+clusters of combinational cells, each in one row: two NAND2x1, two NOR2x1, two INVx2, one INVx4, one
+BUFx2, one BUFx4, one AOI21x1 and one OAI21x1, all RVT, with one TIELOx1 that holds every input low,
+and their outputs open. No register is among them, since a spare register would be an unclocked
+endpoint. Every instance is named spare_*.
+
+The clusters stand on grids of 12 x 12 um over the compactor strip and over the register block (x
+45 um to the strip, y up to 40 um), where fixes are most likely, and then on a grid of 20 x 16 um
+over the whole core, whose points fall where the finer grids left room. A point whose cluster
+would meet a macro's keep-out, a blockage or another cluster is left out. The floorplan places
+them after the macros and the taps and before the logic, and fixes them, so that placement works
+round them; they count in the utilization. Runs compact_b and compact_c have 86 clusters, 1,032 spare cells and 86.5
+um2, 1.3% of the other cells' area: 33 from the strip's grid, 12 from the register block's and 41
+from the coarse grid. A signal in the strip or the register block is at most about 12 um from a
+cluster, and elsewhere at most about 18 um.
+
+A metal-only change can disconnect spare inputs from their tie cell and wire them to signals
+nearby, and wire a spare output to the loads of a net that it cuts: an inverted or buffered copy of
+a signal, an added term of two or three inputs (NAND, NOR, AOI21, OAI21), a changed decode of a
+register bit, some tens of picoseconds of delay on a hold path, or a stronger driver for a long net.
+It cannot add a register, a latch or a clock gate, change a macro, or size or swap the threshold of
+an existing cell, since those change the base layers. The spares are RVT and the wire to them adds
+delay, so a change on a path of the compactor with little setup slack may not close; a change that
+needs more gates than one cluster holds takes neighbouring clusters at the cost of wire.
+
+Hold and power closure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 learned on release 1.1's routed layout where the power goes, and the derivative applies
+it from the start:
+
+* The repairs may take the delay cells HB1xp67 to HB4xp67. The platform bars every cell of a
+  fractional drive from synthesis and repair; these are slow, and on a hold path their delay is what
+  is wanted, at a fraction of a buffer chain's area and power. Release 1.2 used 2,146 of them, and
+  its layout routed clean and passed the sign-off's DRC and LVS (run power1). In run compact_c hold
+  repair placed 3,569 of them and setup repair 477 HB1xp67, to take side loads off critical nets;
+  every other barred cell stays barred. The derivative's layout routed clean at its own density and
+  passed the sign-off's DRC and LVS (runs compact_b and compact_c).
+* The clock gates and leaf buffers take their LVT class at clock tree synthesis, as above.
+* Repair sizes cells up only on the paths that miss their margins; no cell is sized up off the
+  critical paths.
+
+The flow's own timing and the sign-off's differ by extraction and by how each treats the corners.
+At the derivative's first routed layout (run compact_b) the flow read setup 16.4 ps below the
+sign-off in func and capture at SS, and hold 0.3 ps above it at FF in every mode. Its ECO stage
+therefore keeps 30 ps of setup, which the sign-off reads as about 46 ps against the goal of 45 ps,
+and 12 ps of hold, which covers the 0.3 ps and leaves 1.7 ps for a layout whose gap is wider
+(release 1.0's first layout read shift hold 3.9 ps lower at sign-off than in the flow). Run
+compact_power gives the comparison by mode and corner.
