@@ -100,7 +100,8 @@ Hand-off views
 --------------
 
 ``make views`` writes every hand-off view of the routed block into ``build/pnr/views`` for release
-1.0, ``build/eco1/pnr/views`` for release 1.1 and ``build/power1/pnr/views`` for release 1.2, and
+1.0, ``build/eco1/pnr/views`` for release 1.1, ``build/power1/pnr/views`` for release 1.2 and
+``build/compact/pnr/views`` for release 2.0, and
 ``make views-check`` reads each one back in a fresh session of the open tools. Release 1.1 is an ECO
 that keeps release 1.0's pins, outline, scan chains and clock trees, so its abstract and chain table
 are the same, and only its netlist, layout, parasitics and timing models change. Register revision 2
@@ -152,6 +153,47 @@ the views of the release that you integrate.
 
 The make target ``final`` also writes ``7_final_physical.v`` in ``build/pnr``, a netlist that keeps
 taps, fill and supply pins for layout checks.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a new layout of register revision 2 on a smaller outline, so its views replace
+release 1.x's in the chip's floorplan. ``make views`` writes them into ``build/compact/pnr/views``,
+under the same names. What differs from release 1.x:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.0
+   * - Outline
+     - 152.820 x 117.450 um (17,948.7 um2) against 165.942 x 127.440 um. The LEF gives the new size.
+   * - Pins
+     - The same ports on the same sides, each placed beside its logic: the phy_rx pins span 9.5 to
+       109.3 um of the west edge (28.7 to 103.1 um in release 1.x), the client pins 11.3 to 113.1 um
+       of the east edge, the AHB pins 48.0 to 89.0 um of the south edge, and clocks and test pins
+       stand in the south-west corner as before. Take every pin position from the LEF.
+   * - Power
+     - The same grid and layers. The drop of 2.52% (run compact_c) assumes the chip's bumps on the
+       50 um grid of each rail centred on the block's core, as the derivative's sign-off feeds them
+       (``signoff/caph_fxs_compact.power_feed.toml``). With the bump array 25 um east of that,
+       the floorplan's estimate rose from 1.38% to 2.59% on VDD (run compact_bumps), so place the
+       bumps at that phase over each instance or analyse the drop again at the chip's phase.
+   * - Timing models
+     - New models from the new layout, by mode and corner as before. The clock arrivals differ: in
+       run compact_c scan_clk reaches the registers 152.2 to 187.9 ps after its pin at FF in shift
+       mode (157.6 to 194.8 ps in release 1.0), and the worst insertion delay is 314.9 ps (capture,
+       core_clk, SS). Balance scan_clk at the top from the new models.
+   * - Scan chains
+     - 28 chains again, stitched by the new placement, so the order differs: take the chain table
+       of this release.
+   * - Spare cells
+     - 86 clusters of spare gates (1,032 instances named ``spare_*``, each cluster held by a
+       ``TIELOx1`` tie cell) in the base layers, for later metal-only fixes. Keep them in the
+       netlist and the layout: they have no function, their outputs are open, and they add their
+       leakage to the block's power. The specification's Compact derivative section says what a
+       metal-only change can do with them.
 
 Timing models
 ~~~~~~~~~~~~~
