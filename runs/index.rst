@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from a committed state. Slack is setup slack at SS (0.63 V,
 100 C) with 5% derates and the setup uncertainties, ideal clocks before the clock tree. Area is the
 placed standard-cell and macro area. A dash means that the run did not reach the stage that gives
-the figure.
+the figure. The derivative's trials compact_a, compact_d and compact_e ran the committed stage
+scripts with a copy of its settings file that differs in the line that the row names.
 
 .. list-table::
    :header-rows: 1
@@ -102,9 +103,65 @@ the figure.
      - 0
      - 0
      - 10,280
+   * - compact_a (2.0, strip bound 50%)
+     - global route
+     - 23
+     - +77.0 / +70.4 / +988.6
+     - 0
+     - +6.3
+     - 0
+     - -
+     - 10,316
+   * - compact_b (2.0, strip bound 70%)
+     - final views
+     - 23
+     - +105.2 / +81.3 / +1018.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 10,407
+   * - compact_d (2.0, strip bound 80%)
+     - global route
+     - 23
+     - +116.1 / +75.7 / +978.2
+     - 0
+     - +10.3
+     - 0
+     - -
+     - 10,294
+   * - compact_e (2.0, M6 reserve 20%)
+     - global route
+     - 23
+     - +104.2 / +72.6 / +1019.3
+     - 0
+     - +10.0
+     - 0
+     - -
+     - 10,306
+   * - compact_c (release 2.0)
+     - final views
+     - 23
+     - +112.5 / +90.8 / +1049.4
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 10,372
 
 Records
 -------
+
+* compact_floorplan.rst: the derivative's floorplans (compact_a, compact_b), the M6 demand over
+  the band (compact_d, compact_e) and the drop at other bump phases (compact_bumps).
+
+* compact_power.rst: the derivative's first sign-off, the comparison of the flow's timing with the
+  sign-off's that set its guards, and the clock-tree trials that brought its power under the goal.
+
+* compact_c.rst: release 2.0's signed-off layout, with the clock-pin slew step and the figures
+  against release 1.2.
+
+* release_2_0.rst: the release run of release 2.0, a clean-clone sign-off of the four releases.
 
 * power1.rst: release 1.2's power recovery on release 1.1's routed database, with the diagnosis of
   release 1.1's power, the stage, the figures before and after, and what failed on the way.
