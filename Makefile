@@ -442,15 +442,20 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 # Synthesize the patched RTL with release 1.0's settings
 eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
-ECO_SYNTH_COMMAND = $(SYNTH) out=$(ECO_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+# patched_synth_command and patched_synthesis: synthesis of the patched copy into folder $(1)
+patched_synth_command = $(SYNTH) out=$(1) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
 	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(ECO_SYNTH_COMMAND))
+define patched_synthesis
+$(1)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$$(call stamp,$$(ECO_RTL) $$(SDC) tools/synth.tcl tools/tools.mk,$$(call patched_synth_command,$(1)))
 
-$(ECO_SYNTH_DIR)/$(TOP).v: $(ECO_SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(ECO_SYNTH_DIR)/stages
-	$(ECO_SYNTH_COMMAND) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+$(1)/$(TOP).v: $(1)/inputs.sha256
+	rm -rf $$@ $(1)/stages
+	$$(call patched_synth_command,$(1)) 2>&1 | tee $(1)/synth.log
+endef
+
+$(eval $(call patched_synthesis,$(ECO_SYNTH_DIR)))
 
 eco1-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
@@ -551,15 +556,7 @@ power1-report:
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final
 compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
 
-COMPACT_SYNTH_COMMAND = $(SYNTH) out=$(COMPACT_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
-	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
-
-$(COMPACT_SYNTH_DIR)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$(call stamp,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(COMPACT_SYNTH_COMMAND))
-
-$(COMPACT_SYNTH_DIR)/$(TOP).v: $(COMPACT_SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(COMPACT_SYNTH_DIR)/stages
-	$(COMPACT_SYNTH_COMMAND) 2>&1 | tee $(COMPACT_SYNTH_DIR)/synth.log
+$(eval $(call patched_synthesis,$(COMPACT_SYNTH_DIR)))
 
 # compact_stage: stage $(2) of the derivative, run by script $(3) on stage $(1), whose
 # stamp also hashes the files $(4)
