@@ -339,17 +339,21 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 		-stroke white -strokewidth 3 -draw "line 40,470 15,525" $(OVERVIEW_PICTURE)
 	@echo "picture: $(OVERVIEW_PICTURE) written from the final layout, with the units labelled"
 
+# marked_picture: the final layout in folder $(1) with the cells of PICTURE_MARKS $(2) marked,
+# labelled with the convert options $(3), scaled into $(4); the full picture is $(1)/7_final_$(5).png
+define marked_picture
+	@mkdir -p $(dir $(4))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/7_final.def PICTURE_PNG=$(1)/7_final_$(5).png \
+		PICTURE_MARKS="$(2)" openroad -gui -exit flow/marked_picture.tcl > $(1)/7_final_$(5).log 2>&1
+	convert $(1)/7_final_$(5).png -resize 700x -colors 64 \
+		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold $(3) $(4)
+endef
+
 # The ECO's cells over the register block in release 1.1's final layout
 ECO_PICTURE := doc/images/caph_fxs_eco1.png
 
 eco1-picture: $(ECO_PNR_DIR)/7_final.def
-	@mkdir -p $(dir $(ECO_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_PNR_DIR)/7_final_eco1.png \
-		PICTURE_MARKS="u_regs.* 4 eco1* 0" \
-		openroad -gui -exit flow/marked_picture.tcl > $(ECO_PNR_DIR)/7_final_eco1.log 2>&1
-	convert $(ECO_PNR_DIR)/7_final_eco1.png -resize 700x -colors 64 \
-		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
-		-annotate +110+505 "ECO cells" -annotate +420+385 "AHB registers" $(ECO_PICTURE)
+	$(call marked_picture,$(ECO_PNR_DIR),u_regs.* 4 eco1* 0,-annotate +110+505 "ECO cells" -annotate +420+385 "AHB registers",$(ECO_PICTURE),eco1)
 	@echo "picture: $(ECO_PICTURE) written from release 1.1's final layout"
 
 .PHONY: eco1-picture
@@ -358,13 +362,7 @@ eco1-picture: $(ECO_PNR_DIR)/7_final.def
 POWER_PICTURE := doc/images/caph_fxs_power1.png
 
 power1-picture: $(POWER_PNR_DIR)/7_final.def
-	@mkdir -p $(dir $(POWER_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(POWER_PNR_DIR)/7_final_power1.png \
-		PICTURE_MARKS="clkbuf_leaf_* 2 hold* 0" \
-		openroad -gui -exit flow/marked_picture.tcl > $(POWER_PNR_DIR)/7_final_power1.log 2>&1
-	convert $(POWER_PNR_DIR)/7_final_power1.png -resize 700x -colors 64 \
-		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
-		-annotate +430+420 "delay cells: green" -annotate +430+450 "leaf buffers: cyan" $(POWER_PICTURE)
+	$(call marked_picture,$(POWER_PNR_DIR),clkbuf_leaf_* 2 hold* 0,-annotate +430+420 "delay cells: green" -annotate +430+450 "leaf buffers: cyan",$(POWER_PICTURE),power1)
 	@echo "picture: $(POWER_PICTURE) written from release 1.2's final layout"
 
 .PHONY: power1-picture
@@ -375,13 +373,7 @@ COMPACT_PICTURE := doc/images/caph_fxs_compact.png
 COMPACT_CONGESTION := doc/images/caph_fxs_compact_congestion.png
 
 compact-picture: $(COMPACT_PNR_DIR)/7_final.def
-	@mkdir -p $(dir $(COMPACT_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(COMPACT_PNR_DIR)/7_final_spares.png \
-		PICTURE_MARKS="clkbuf_leaf_* 2 spare_* 0" \
-		openroad -gui -exit flow/marked_picture.tcl > $(COMPACT_PNR_DIR)/7_final_spares.log 2>&1
-	convert $(COMPACT_PNR_DIR)/7_final_spares.png -resize 700x -colors 64 \
-		-fill white -stroke black -strokewidth 1 -pointsize 20 -font DejaVu-Sans-Bold \
-		-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan" $(COMPACT_PICTURE)
+	$(call marked_picture,$(COMPACT_PNR_DIR),clkbuf_leaf_* 2 spare_* 0,-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan",$(COMPACT_PICTURE),spares)
 	convert $(COMPACT_PNR_DIR)/5_route_congestion.png -resize 560x $(COMPACT_CONGESTION)
 	@echo "picture: $(COMPACT_PICTURE) and $(COMPACT_CONGESTION) written from release 2.0's layout"
 
