@@ -254,31 +254,28 @@ check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS) \
 		--floorplan-report $(FLOORPLAN_REPORT) --flow flow --plan $(FLOORPLAN_PLAN)
 
-# The bad case must fail exactly the checks that it lists
-check-floorplan-bad:
+# bad_floorplan: target $(1) runs the floorplan check on plan $(2) over the bad case in folder $(3),
+# which must fail exactly the checks that it lists
+define bad_floorplan
 	@mkdir -p $(CHECK_DIR)
-	@status=0; python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	@status=0; python3 scripts/check_floorplan.py --plan $(2) --def $(3)/placed.def \
 		--chains tests/cases/floorplan_bad/scan_chains.json \
 		--floorplan-report tests/cases/floorplan_bad/floorplan.rpt \
-		--flow tests/cases/floorplan_bad/flow > $(CHECK_DIR)/floorplan_bad.log || status=$$?; \
-	test $$status -eq 1 || { echo "check-floorplan-bad: exit $$status, expected 1"; exit 1; }; \
-	grep -o '^FAIL [^:]*' $(CHECK_DIR)/floorplan_bad.log | cut -c6- | LC_ALL=C sort \
-		| diff <(LC_ALL=C sort tests/cases/floorplan_bad/expected.txt) - \
-		&& echo "check-floorplan-bad: the bad case fails each expected check"
+		--flow tests/cases/floorplan_bad/flow > $(CHECK_DIR)/$(1).log || status=$$?; \
+	test $$status -eq 1 || { echo "$(1): exit $$status, expected 1"; exit 1; }; \
+	grep -o '^FAIL [^:]*' $(CHECK_DIR)/$(1).log | cut -c6- | LC_ALL=C sort \
+		| diff <(LC_ALL=C sort $(3)/expected.txt) - \
+		&& echo "$(1): the bad case fails each expected check"
+endef
+
+check-floorplan-bad:
+	$(call bad_floorplan,check-floorplan-bad,release1,tests/cases/floorplan_bad)
 
 # The derivative's bad case adds a spare register, a spare output with a load and a spare
 # input off its tie cell to release 1.0's bad case, on the derivative's targets
 .PHONY: check-floorplan-bad-compact
 check-floorplan-bad-compact:
-	@mkdir -p $(CHECK_DIR)
-	@status=0; python3 scripts/check_floorplan.py --plan compact --def tests/cases/floorplan_bad_compact/placed.def \
-		--chains tests/cases/floorplan_bad/scan_chains.json \
-		--floorplan-report tests/cases/floorplan_bad/floorplan.rpt \
-		--flow tests/cases/floorplan_bad/flow > $(CHECK_DIR)/floorplan_bad_compact.log || status=$$?; \
-	test $$status -eq 1 || { echo "check-floorplan-bad-compact: exit $$status, expected 1"; exit 1; }; \
-	grep -o '^FAIL [^:]*' $(CHECK_DIR)/floorplan_bad_compact.log | cut -c6- | LC_ALL=C sort \
-		| diff <(LC_ALL=C sort tests/cases/floorplan_bad_compact/expected.txt) - \
-		&& echo "check-floorplan-bad-compact: the bad case fails each expected check"
+	$(call bad_floorplan,check-floorplan-bad-compact,compact,tests/cases/floorplan_bad_compact)
 
 # Skew and insertion delay of every clock tree, in each mode at SS, TT and FF
 # Each mode and corner is timed in a session of its own. A session that fails, stops
