@@ -3,14 +3,8 @@
 # PICTURE_MARKS lists pairs of an instance name pattern and a highlight colour group,
 # marked in that order over macros and cell outlines.
 
-set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
-read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_lef [file join $lef_dir $macro.lef]
-}
+source [file join [file dirname [info script]] .. scripts kit.tcl]
+read_kit_lefs
 read_def $::env(PICTURE_DEF)
 
 # Show macros and cell outlines without metal

@@ -1,24 +1,9 @@
 # Power of a trial layout on a sign-off run's workload
 
 # Read the kit at TT and the layout with its parasitics
-set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
-read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_lef [file join $lef_dir $macro.lef]
-}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz OA_%_TT_nldm_211120.lib.gz
-                 SEQ_%_TT_nldm_220123.lib SIMPLE_%_TT_nldm_211120.lib.gz} {
-    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt] $group]]
-  }
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_liberty [file join $lib_dir $macro.lib]
-}
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
+read_kit_liberty TT
 read_def $::env(POWER_DEF)
 read_spef $::env(POWER_SPEF)
 

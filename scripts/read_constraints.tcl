@@ -6,16 +6,8 @@ set netlist $::env(VIEW_NETLIST)
 puts "read_constraints: $sdc on $netlist"
 
 # Read the kit's SS cells and the macros, as the block's own setup does
-set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt] $group]]
-  }
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_liberty [file join $lib_dir $macro.lib]
-}
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_liberty SS
 
 # Link the final netlist and read the written constraints
 read_verilog $netlist

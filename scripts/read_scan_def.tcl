@@ -1,13 +1,7 @@
 # Scan DEF read-back
 
-set lef_dir [file join $::env(FLOW_HOME) platforms asap7 lef]
-read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
-foreach vt {R L SL} {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_lef [file join $lef_dir $macro.lef]
-}
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_lefs
 read_def $::env(VIEW_DEF)
 
 # Add the chains to the routed design
