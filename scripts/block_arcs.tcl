@@ -4,16 +4,8 @@ set corner $::env(VIEW_CORNER)
 puts "block_arcs: $::env(VIEW_NETLIST) with $::env(VIEW_SPEF) at $corner"
 
 # Read the kit's cells at the corner and the macros, as the layout flow does
-set lib_dir [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
-                 SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
-    read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt @ $corner] $group]]
-  }
-}
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
-  read_liberty [file join $lib_dir $macro.lib]
-}
+source [file join [file dirname [info script]] kit.tcl]
+read_kit_liberty $corner
 read_verilog $::env(VIEW_NETLIST)
 link_design $::env(VIEW_DESIGN)
 
