@@ -16,10 +16,11 @@ round the two mask macros, the AHB register block (red) at the south edge, and t
 its OCCs and trunk buffers (green) in the south-west corner. `doc/images/caph_fxs_routed.png` shows
 the same layout with its wiring.
 
-**Sign-off: SIGNOFF PASS for the three releases.** Release 1.0 signs off at commit a6210df, release
-1.1 (register revision 2, an ECO) at commit 968edb1 and release 1.2 (power recovery on release 1.1)
-at commit 6025f68; each was rebuilt from a fresh clone of its commit with an empty build folder
-(runs release_1_0, release_1_1 and release_1_2). `make signoff` rebuilds the design to GDS and runs
+**Sign-off: SIGNOFF PASS for the four releases.** Release 1.0 signs off at commit a6210df, release
+1.1 (register revision 2, an ECO) at commit 968edb1, release 1.2 (power recovery on release 1.1)
+at commit 6025f68 and release 2.0 (revision 2 laid out anew on a compact outline with spare
+cells) at commit 1a4932a; each was rebuilt from a fresh clone of its commit with an empty build
+folder (runs release_1_0, release_1_1, release_1_2 and release_2_0). `make signoff` rebuilds the design to GDS and runs
 the sign-off command `signoff` on each routed design in func, shift and capture at SS, TT and FF,
 with every project check on each layout, and the figures are recorded in `runs/signoff.csv`.
 
@@ -80,11 +81,12 @@ To build any release from a checkout of main:
     make final           # release 1.0's final design in build/pnr
     make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
     make power1-final    # release 1.2's in build/power1/pnr, from release 1.1's
-    make views           # the hand-off views of the three
-    make signoff         # the three, with their sign-offs and the own checks on each layout
+    make compact-final   # release 2.0's in build/compact/pnr, from its own synthesis
+    make views           # the hand-off views of the four
+    make signoff         # the four, with their sign-offs and the own checks on each layout
 
-`signoff run signoff/caph_fxs.toml`, `signoff/caph_fxs_eco1.toml` and
-`signoff/caph_fxs_power1.toml` judge one release each. After a change to the ECO or the power stage,
+`signoff run signoff/caph_fxs.toml`, `signoff/caph_fxs_eco1.toml`,
+`signoff/caph_fxs_power1.toml` and `signoff/caph_fxs_compact.toml` judge one release each. After a change to the ECO or the power stage,
 `make eco1-frozen` or `make power1-frozen` renews the frozen table of that release's sign-off.
 
 ## Release 1.2
@@ -134,6 +136,50 @@ wiring's 3.3 mW are left, which only an RTL change (more clock gating) or anothe
 reduce. The layout tool's own power recovery changed no cell of this design, so the stage sizes
 cells by its own rounds on the same timer.
 
+## Release 2.0
+
+Release 2.0 is the derivative for the next chip: revision 2's function (release 1.1's register
+block) laid out anew from synthesis on a die of 152.820 x 117.450 um, 17,948.7 um2 or 85% of
+release 1.0's, with 86 clusters of spare gates in its base layers for later metal-only fixes.
+Releases 1.0 to 1.2 stay as they are and still sign off. It synthesizes release 1.1's patched
+sources with release 1.0's settings (the same netlist as release 1.1) and runs the same stage
+scripts with its own settings file, `flow/plans/compact.tcl`: the outline, a macro band 9 um
+narrower, a density bound over the compactor strip in global placement, the spare clusters, delay
+cells for hold repair, LVT clock gates and leaf buffers from the tree stage, the ECO stage's guards
+from the comparison of the flow's timing with the sign-off's, and an SLVT twin for the few clock
+cells whose pins would break the slew limit. The specification's Compact derivative section gives
+the plan and its figures, and the design review its findings (rows 19 to 35).
+
+![Release 2.0 layout with its spare cells and leaf buffers](doc/images/caph_fxs_compact.png)
+
+The picture is release 2.0's final layout (`make compact-picture`), with the spare clusters in
+green and the clock trees' leaf buffers in cyan, denser over the compactor strip (east) and the
+register block (south). `doc/images/caph_fxs_compact_congestion.png` is its global route's demand
+map. Its sign-off, `signoff/caph_fxs_compact.toml`, takes the same limits, modes, corners, power
+workload and macro figures, the patched RTL and testbench, and its own power feed points under its
+bumps (`signoff/caph_fxs_compact.power_feed.toml`, written by `make compact-feed`).
+`runs/compact_floorplan.rst`, `runs/compact_power.rst` and `runs/compact_c.rst` record the runs
+that decided it. Release 2.0 is commit 1a4932a: a fresh clone of it with an empty build folder
+rebuilt the four releases with `make signoff`, releases 1.0 to 1.2 bit for bit, the four sign-offs
+passed with their record checks, every own check passed on each layout with its bad case failing,
+`signoff run --release` passed on release 2.0, and the views of the four were read back (run
+release_2_0, in `runs/release_2_0.rst`).
+
+| Release 2.0 figure | Goal or limit | Release 1.2 (run power1) | Release 2.0 (run compact_c) |
+|---|---|---|---|
+| Die area | at most 17,976 um2 | 21,147.6 um2 | 17,948.7 um2 |
+| Starting, placed and final utilization | placed 60% | 48.0%, 49.6%, 51.7% | 57.4%, 59.2%, 61.7% |
+| Compactor strip at placement (make check-floorplan) | 45% +- 8% | 44.2% | 45.3% |
+| Power at TT on the workload | at most 96.5 mW | 96.11 mW | 96.22 mW |
+| Worst setup and hold, every mode and corner | 45 ps, 10 ps | +53.4 ps, +10.6 ps | +105.8 ps, +14.1 ps |
+| Skew core_clk / phy_clk / hclk at SS (make check-clocks) | 80 ps | 48.9 / 30.9 / 7.9 ps | 39.5 / 31.9 / 5.2 ps |
+| Worst insertion delay (capture, core_clk, SS) | 350 ps | 329.9 ps | 314.9 ps |
+| Clock-pin slew at TT | 60 ps | 56.5 ps | 58.4 ps |
+| Static IR drop | 3% | 2.09% | 2.52% |
+| SLVT share | 32% | 0.8% | 4.4% |
+| Spare cells (make check-floorplan) | about 1% | - | 1,032 in 86 clusters, 86.5 um2 (1.2%) |
+| Placed cells, wire length | - | 46,451, 381,013 um | 47,939, 336,732 um |
+
 ## Targets and results
 
 The figures come from run signoff_reset (commit fc40b52) unless the row says otherwise. "Flow"
@@ -169,12 +215,14 @@ specification's estimate of 60 mW for the block with 24 mW in the macros.
 
 - `signoff/pending` keeps two rows, neither a failing check: the limits count the macros' power
   twice (macro-power), and the mutant of bit 27 of the FLUSHES counter survives every bench run of
-  the three releases (flush-mutant).
+  the four releases (flush-mutant).
 - The testbench, locked since release 1.2, samples ahb_irq two hclk edges after the ALARM read, so
   it does not check the exact edge that the Caph-FXS interface states, and it sees each IRQ_STATUS
   bit only across runs, with nothing failing if a bit is never seen.
 - Release 1.2 keeps 0.6 ps of hold over the 10 ps margin at sign-off, where its own stage read
-  2.1 ps; the difference grew from 0.5 ps at the start and was not analysed.
+  2.1 ps; the difference grew from 0.5 ps at the start and was not analysed. Its core_clk skew rose
+  by 9.5 ps against release 1.1, likely between its LVT gates and the 36 that stayed SLVT, and the
+  sign-off counts fewer rerouted nets than the stage destroyed; neither was analysed.
 - The power stage repeats the routed-extraction and repair blocks of the release 1.1 ECO stage and
   its own fill-and-route sequence in three places, its make rules follow the ECO's in shape, and
   the picture scripts repeat their preamble; the earlier files are inputs of the signed-off
@@ -182,6 +230,17 @@ specification's estimate of 60 mW for the block with 24 mW in the macros.
 - The release 1.1 ECO copies whole cones (about 1,800 cells for a change of a few dozen gates), and
   the hclk test mux is a plain mux whose tester rules the specification gives but no simulation
   shows.
+- Release 2.0 starts at 57.4% against the 48% for which release 1.x's outline was sized: the
+  derivative's outline is set by the chip's area. The regions west of its compactor strip end at
+  65% to 68% (46% to 51% in release 1.x), which leaves less room for a later change there, and M6
+  over the macro band carries 0.30 of its tracks on average against release 1.0's 0.28, at the same
+  peak (runs compact_b and compact_c).
+- Release 2.0's drop (2.52%) assumes the chip's bumps centred on each instance's core; with the bump
+  array 25 um east of that, the floorplan's estimate for VDD rose from 1.38% to 2.59%, 1.70% of it in
+  M8 and M9 against their 1.5% share (run compact_bumps). The integration notes ask for that phase.
+- Release 2.0 keeps its flow's 3,569 hold delay cells and the SLVT cells of its setup repair, and
+  its 106 ps of setup slack is unspent: it draws 96.22 mW, 0.11 mW more than release 1.2, inside its
+  goal. The spare cells are RVT and leak, and a fix through them on a compactor path may not close.
 
 ## Using the repository
 
@@ -191,13 +250,15 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1
-(release 1.2 has release 1.1's RTL and testbench), the floorplan and scan check and its bad case,
-release 1.0's flow through placement, the equivalence of the placed netlist with the RTL and the
-sign-off's early checks on the placed design. The full sign-off of the three routed designs,
-`make signoff`, runs outside CI. On a clean checkout of commit
-480d658, with an empty HOME and an empty build folder, `.ci/run` passed in 10 minutes 11 seconds at
-the default 8 threads, and `make signoff` took 96 minutes from an empty build folder for the three
-releases (run release_1_2). Other targets:
+(releases 1.2 and 2.0 have release 1.1's RTL and testbench), the floorplan and scan check and its
+bad case, release 1.0's flow through placement, the equivalence of the placed netlist with the RTL
+and the sign-off's early checks on the placed design, and then the same for release 2.0: the
+derivative's floorplan check and its bad case, its synthesis and flow through placement, the
+equivalence of its placed netlist with the RTL and the early checks. The full sign-off of the four
+routed designs, `make signoff`, runs outside CI. On a clean checkout of commit 6d743bc, with an
+empty HOME and an empty build folder, `.ci/run` passed in 18 minutes 41 seconds at the default 8
+threads, while the release run's sign-off shared the machine, and `make signoff` took 117 minutes
+from an empty build folder for the four releases (run release_2_0). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -209,7 +270,7 @@ releases (run release_1_2). Other targets:
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | Every hand-off view of the three releases in `build/pnr/views`, `build/eco1/pnr/views` and `build/power1/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
+| `make views` | Every hand-off view of the four releases in `build/pnr/views`, `build/eco1/pnr/views`, `build/power1/pnr/views` and `build/compact/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
 | `make views-check`, `views-check-bad` | Reads every view back in the open tools and compares the models' port arcs with the routed block; the bad case renames the abstract's macro and must fail |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
 | `make eco1-src`, `eco1-synth`, `eco1-bench` | Release 1.1's patched copy, its synthesis and its testbench runs |
@@ -218,7 +279,11 @@ releases (run release_1_2). Other targets:
 | `make power1`, `power1-final`, `power1-views`, `power1-picture` | Release 1.2's power stage, its final views, its hand-off views and its picture |
 | `make power1-frozen` | Renews the frozen table of release 1.2's sign-off from the power stage's removed buffers |
 | `make power1-report` | Standard-cell power of releases 1.1 and 1.2 by group, kind and threshold class, from their last sign-off runs |
-| `make signoff` | Rebuilds the three releases to GDS and the views and runs the three sign-offs and the project's own checks on the three layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make compact-synth`, `compact-floorplan`, `compact-place`, `compact-cts`, `compact-route`, `compact-final` | Release 2.0's synthesis and layout stages in `build/compact`, with `flow/plans/compact.tcl` |
+| `make compact-check-floorplan`, `check-floorplan-bad-compact` | Release 2.0's floorplan check on its own targets and its bad case |
+| `make compact-equiv`, `compact-early` | Release 2.0's placed netlist against the RTL, and the sign-off's early checks on it |
+| `make compact-feed`, `compact-views`, `compact-picture` | Renews release 2.0's committed power feed points, writes its hand-off views, and draws its picture and congestion map |
+| `make signoff` | Rebuilds the four releases to GDS and the views and runs the four sign-offs and the project's own checks on the four layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
