@@ -238,6 +238,8 @@ specification's estimate of 60 mW for the block with 24 mW in the macros.
 - Release 2.0's drop (2.52%) assumes the chip's bumps centred on each instance's core; with the bump
   array 25 um east of that, the floorplan's estimate for VDD rose from 1.38% to 2.59%, 1.70% of it in
   M8 and M9 against their 1.5% share (run compact_bumps). The integration notes ask for that phase.
+- The review of release 2.0's plan (design review rows 19 to 30) read the specification's section
+  after the derivative's first trial layout (run compact_a) had run, not before any layout work.
 - Release 2.0 keeps its flow's 3,569 hold delay cells and the SLVT cells of its setup repair, and
   its 106 ps of setup slack is unspent: it draws 96.22 mW, 0.11 mW more than release 1.2, inside its
   goal. The spare cells are RVT and leak, and a fix through them on a compactor path may not close.
