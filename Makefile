@@ -25,7 +25,8 @@ ECO_DIR := $(BUILD)/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PNR_DIR := $(ECO_DIR)/pnr
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1's two patches are named, so that no later revision's patch enters its copy
+ECO_PATCHES := eco/irq_status_rtl.patch eco/irq_status_tb.patch
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
@@ -44,6 +45,20 @@ COMPACT_SYNTH_DIR ?= $(COMPACT_DIR)/synth
 COMPACT_PNR_DIR := $(COMPACT_DIR)/pnr
 COMPACT_PLAN ?= flow/plans/$(COMPACT).tcl
 COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT).toml
+
+# Release 2.1 is revision 3 as a metal-only ECO on release 2.0's final layout, through its
+# spare cells. Revision 3's patches apply on top of release 1.1's patched copy.
+METAL := metal1
+METAL_DIR := $(BUILD)/$(METAL)
+METAL_SRC := $(METAL_DIR)/src
+METAL_SYNTH_DIR := $(METAL_DIR)/synth
+METAL_PNR_DIR := $(METAL_DIR)/pnr
+METAL_PATCHES := $(sort $(wildcard eco/rev3/*.patch))
+METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
+METAL_DESIGN := $(METAL_SRC)/design.json
+METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
+# Bench runs that revision 3's testbench adds to release 1.1's
+METAL_BENCH_RUNS := +test=out_of_service +test=status_reset
 
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -431,20 +446,21 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 # Synthesize the patched RTL with release 1.0's settings
 eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
-# patched_synth_command and patched_synthesis: synthesis of the patched copy into folder $(1)
+# patched_synth_command and patched_synthesis: synthesis into folder $(1) of the patched
+# sources $(2), whose copy's description is $(3)
 patched_synth_command = $(SYNTH) out=$(1) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
-	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(ECO_RTL)
+	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(2)
 
 define patched_synthesis
-$(1)/inputs.sha256: $(ECO_DESIGN) FORCE
-	$$(call stamp,$$(ECO_RTL) $$(SDC) tools/synth.tcl tools/tools.mk,$$(call patched_synth_command,$(1)))
+$(1)/inputs.sha256: $(3) FORCE
+	$$(call stamp,$(2) $$(SDC) tools/synth.tcl tools/tools.mk,$$(call patched_synth_command,$(1),$(2)))
 
 $(1)/$(TOP).v: $(1)/inputs.sha256
 	rm -rf $$@ $(1)/stages
-	$$(call patched_synth_command,$(1)) 2>&1 | tee $(1)/synth.log
+	$$(call patched_synth_command,$(1),$(2)) 2>&1 | tee $(1)/synth.log
 endef
 
-$(eval $(call patched_synthesis,$(ECO_SYNTH_DIR)))
+$(eval $(call patched_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL),$(ECO_DESIGN)))
 
 eco1-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
@@ -545,7 +561,7 @@ power1-report:
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final
 compact-synth: $(COMPACT_SYNTH_DIR)/$(TOP).v
 
-$(eval $(call patched_synthesis,$(COMPACT_SYNTH_DIR)))
+$(eval $(call patched_synthesis,$(COMPACT_SYNTH_DIR),$(ECO_RTL),$(ECO_DESIGN)))
 
 # compact_stage: stage $(2) of the derivative, run by script $(3) on stage $(1), whose
 # stamp also hashes the files $(4)
@@ -604,6 +620,39 @@ compact-early: $(COMPACT_PNR_DIR)/3_place.odb $(COMPACT_PNR_DIR)/power_feed.toml
 # The scan stage writes the derivative's own chains beside its placement
 $(COMPACT_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/3_place.odb
 	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
+# Release 2.1: revision 3 as a metal-only ECO on release 2.0
+# Revision 3's patches in eco/rev3/ are applied to a copy of release 1.1's patched sources,
+# which get a design description of their own with the bench runs that revision 3 adds.
+.PHONY: metal1-src metal1-synth metal1-bench metal1-equiv
+
+metal1-src: $(METAL_DESIGN)
+
+$(METAL_SRC)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(sort $(wildcard $(ECO_SRC)/tb/*.sv)) $(ECO_DESIGN) $(METAL_PATCHES),patch -p1 $(METAL_BENCH_RUNS))
+
+$(METAL_DESIGN): $(METAL_SRC)/inputs.sha256
+	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_SRC)/
+	for patch in $(METAL_PATCHES); do \
+		echo "metal1: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(METAL_SRC) < $$patch; \
+	done
+	python3 -c 'import json, sys; text = open("$(ECO_DESIGN)").read().replace("$(ECO_SRC)/", "$(METAL_SRC)/"); \
+		d = json.loads(text); d["bench"]["plusargs"] += sys.argv[1:]; print(json.dumps(d, indent=2))' \
+		$(METAL_BENCH_RUNS) > $@
+
+# Synthesis of revision 3 with release 1.0's settings: the reference of the ECO's equivalence,
+# which is not laid out
+metal1-synth: $(METAL_SYNTH_DIR)/$(TOP).v
+
+$(eval $(call patched_synthesis,$(METAL_SYNTH_DIR),$(METAL_RTL),$(METAL_DESIGN)))
+
+metal1-bench: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(METAL_DESIGN) BENCH_DIR=$(METAL_DIR)/bench
+
+# Equivalence of revision 3's synthesis with its RTL
+metal1-equiv: $(METAL_SYNTH_DIR)/$(TOP).v
+	$(EQUIV) $(METAL_SYNTH_DIR)/$(TOP).v $(METAL_SYNTH_DIR)/stages $(METAL_DIR)/equiv $(ACC_DEPTH) $(THREADS) $(METAL_RTL)
 
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
