@@ -654,6 +654,36 @@ metal1-bench: $(METAL_DESIGN)
 metal1-equiv: $(METAL_SYNTH_DIR)/$(TOP).v
 	$(EQUIV) $(METAL_SYNTH_DIR)/$(TOP).v $(METAL_SYNTH_DIR)/stages $(METAL_DIR)/equiv $(ACC_DEPTH) $(THREADS) $(METAL_RTL)
 
+# Mask list of release 2.1 against release 2.0
+# The metal-only ECO may change M1 to M4 and the vias between them, and nothing else.
+# The check reads both layouts as make left them and never rebuilds them.
+MASK_BEFORE ?= $(COMPACT_PNR_DIR)/7_final.gds
+MASK_AFTER ?= $(METAL_PNR_DIR)/7_final.gds
+MASK_REPORT ?= $(METAL_DIR)/mask_list.txt
+MASK_ALLOWED := M1,V1,M2,V2,M3,V3,M4
+MASK_BAD_DIR ?= $(METAL_DIR)/mask_list_bad
+mask_list = $(PYTHON_EXE) scripts/mask_list.py --top $(TOP) --allowed $(MASK_ALLOWED) \
+	--layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(THREADS)
+
+mask-list:
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(mask_list) --before $(MASK_BEFORE) --after $(MASK_AFTER) --report $(MASK_REPORT)
+
+# The bad case is MASK_BEFORE with one logic cell moved by a site, which must fail on its
+# base layers and not only on M1
+mask-list-bad:
+	@mkdir -p $(MASK_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/mask_moved_cell.py --gds $(MASK_BEFORE) --top $(TOP) --out $(MASK_BAD_DIR)/moved_cell.gds
+	@status=0; $(mask_list) --before $(MASK_BEFORE) --after $(MASK_BAD_DIR)/moved_cell.gds \
+		--report $(MASK_BAD_DIR)/mask_list.txt > $(MASK_BAD_DIR)/mask_list.log 2>&1 || status=$$?; \
+	grep '^FAIL' $(MASK_BAD_DIR)/mask_list.log || true; \
+	test $$status -eq 1 || { echo "mask-list-bad: exit $$status, expected 1"; exit 1; }; \
+	grep -qE '^FAIL (well|fin|Gate|Dummy|GCut|Active|Nselect|Pselect|LIG|LISD|SDT|BOUNDARY) ' $(MASK_BAD_DIR)/mask_list.log \
+		&& echo "mask-list-bad: the moved cell fails on its base layers" \
+		|| { echo "mask-list-bad: exit 1 without a failure on a base layer"; exit 1; }
+
+.PHONY: mask-list mask-list-bad
+
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
