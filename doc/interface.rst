@@ -154,7 +154,8 @@ Bits [575:528] hold the sideband sb[47:0].
      - Written as zero
 
 The fail flag of instance i is FORCE_FAIL[i] or, when AUTO_FAIL is set and instance i is in service,
-the instance being unlocked or its last frame invalid. The discontinuity flag is set in the first row
+the instance being unlocked or its last frame invalid. In revision 3 it is also set while instance i
+is out of service, so that its kept slots are replaced by EC blocks. The discontinuity flag is set in the first row
 written after alignment, after a row dropped because the buffer was full, and in the first row written
 after the row buffer was emptied by a reset.
 
@@ -280,9 +281,11 @@ domain returns ERROR while that domain is in reset, and a SNAPSHOT access return
 Address           Name                 Access  Domain     Reset        Content
 ================  ===================  ======  =========  ===========  ==============================
 0x000             ID                   RO      hclk       by revision  Block identifier, 0x4658_5301
-                                                                       in revision 1 (release 1.0)
-                                                                       and 0x4658_5302 in revision 2
-                                                                       (releases 1.1 to 2.0)
+                                                                       in revision 1 (release 1.0),
+                                                                       0x4658_5302 in revision 2
+                                                                       (releases 1.1 to 2.0) and
+                                                                       0x4658_5303 in revision 3
+                                                                       (release 2.1)
 0x004             CTRL                 RW      hclk       0x0000_00F0  Mode and member control, below
 0x008             OH_PERIOD            RW      hclk       0x0000_03FF  [9:0] calendar cycles between
                                                                        overhead groups. 0 acts as 1
@@ -341,7 +344,8 @@ Every other address returns ERROR.
    * - [7:4]
      - IN_SERVICE
      - 4'hF
-     - Instance i is in service, so it can vote on a calendar switch and fail automatically
+     - Instance i is in service, so it can vote on a calendar switch and fail automatically. In
+       revision 3 an instance out of service is failed
    * - [11:8]
      - FORCE_FAIL
      - 0
@@ -530,7 +534,24 @@ Configuration changes
 Configuration registers live in the hclk domain. FORCE_FAIL, AUTO_FAIL and IN_SERVICE may change in
 traffic: each bit reaches the PHY domain through its own synchronizer within 4 phy_clk cycles after
 the data phase that writes it, bits that change together can take effect in different cycles, and
-they apply to the rows written from then on. The other registers that the PHY domain reads
+they apply to the rows written from then on.
+
+In revisions 1 and 2 an instance that is taken out of service is no longer checked: its flag then
+follows FORCE_FAIL alone, and while the mask keeps its slots you receive their content as data. A
+write that takes it out of service in the cycles in which it loses lock under AUTO_FAIL can set its
+flag for the rows between the loss of lock and the arrival of IN_SERVICE, and clear it again. A
+write that changes IN_SERVICE and FORCE_FAIL together can give rows with either bit's new value
+alone in between.
+
+In revision 3 an instance out of service is failed. A write that takes it out of service sets its
+flag from the first cycle in which that bit has arrived, or FORCE_FAIL's if the same write sets it
+and it arrives first, or the loss of lock's under AUTO_FAIL, so no row in between is passed as data.
+A write that puts it back in service and clears FORCE_FAIL clears the flag once both bits have
+arrived, and rows written in between are still replaced. The IN_SERVICE synchronizers start at 1 on
+every PHY reset, so STATUS.FAILED reads 0 in the first served reads after phy_rst_n or hresetn with
+IN_SERVICE at its reset value, and shows an instance out of service from the cycle its flag rises.
+
+The other registers that the PHY domain reads
 (MEMBER_MODE, OH_PERIOD, GROUP_ID, INST_ID and PHY_MAP) are static: the PHY domain reads them without
 a synchronizer, so the block changes them only while the PHY logic is held in reset.
 
@@ -683,7 +704,7 @@ Requests that meet
 Revisions
 ---------
 
-The register block has two revisions, which you can tell apart by ID. They differ only as the table
+The register block has three revisions, which you can tell apart by ID. They differ only as the table
 states.
 
 .. list-table::
@@ -701,3 +722,9 @@ states.
      - IRQ_STATUS is added at 0x04C and ID takes its new value. No other register, port or clock
        changes. Release 1.2 has release 1.1's function and lower power, and release 2.0 its function
        on a smaller outline; their ports behave alike.
+   * - 3
+     - 2.1
+     - An instance out of service is failed: its kept slots are replaced by EC blocks, STATUS.FAILED
+       shows it and BLOCKS_REPLACED counts them. Its vote is unchanged. ID takes its third value.
+       No register, port or clock is added. Release 2.1 is release 2.0's layout with the change
+       made in its metal layers.

@@ -85,11 +85,12 @@ Units
 Clock gates, synchronizers, reset synchronizers and macros stand behind the wrappers ``clk_gate``,
 ``sync_bit``, ``rst_sync``, ``ram_2c_128x64`` and ``ram_sp_64x28``.
 
-The register block exists in two revisions. Revision 1 is that of release 1.0. Revision 2, that of
+The register block exists in three revisions. Revision 1 is that of release 1.0. Revision 2, that of
 releases 1.1, 1.2 and 2.0, adds the read-only IRQ_STATUS register, which shows the alarms that IRQ_ENABLE passes to
 ahb_irq, and gives ID a new value. IRQ_STATUS is decoded from ALARM and IRQ_ENABLE in the hclk domain
-and holds no state, so revision 2 adds no flop, port or clock. The Caph-FXS interface gives both
-revisions, in sections Register map and Revisions.
+and holds no state, so revision 2 adds no flop, port or clock. Revision 3, that of release 2.1,
+fails an instance that is out of service and gives ID a third value, as section Revision 3 states.
+The Caph-FXS interface gives every revision, in sections Register map and Revisions.
 
 FlexE formats
 -------------
@@ -213,9 +214,10 @@ The new calendar applies from the first row written after the deciding overhead 
 carries its calendar bit in the sideband, so rows in flight keep the calendar they were written with.
 A switch raises CAL_SWITCH. After a PHY reset the active calendar is A.
 
-The fail flag of instance i is FORCE_FAIL[i], or AUTO_FAIL and IN_SERVICE[i] together with the
-instance unlocked or its last frame invalid. An unlocked member therefore does not hold back the
-switch that moves the clients off it.
+In revisions 1 and 2 the fail flag of instance i is FORCE_FAIL[i], or AUTO_FAIL and IN_SERVICE[i]
+together with the instance unlocked or its last frame invalid. In revision 3 it is also set while
+IN_SERVICE[i] is low. An unlocked member does not hold back the switch that moves the clients off
+it, because it does not vote.
 
 Row buffer
 ----------
@@ -916,3 +918,216 @@ therefore keeps 30 ps of setup, which the sign-off reads as about 46 ps against 
 and 12 ps of hold, which covers the 0.3 ps and leaves 1.7 ps for a layout whose gap is wider
 (release 1.0's first layout read shift hold 3.9 ps lower at sign-off than in the flow). Run
 compact_power gives the comparison by mode and corner.
+
+Revision 3
+----------
+
+Release 2.1 carries revision 3 of the function. Release 2.0's base layers (its cells, their places
+and the fill) are the next chip's, so revision 3 is made on release 2.0's final layout in the metal
+layers alone, through the spare cells that release 2.0 placed for that purpose. Releases 1.0 to 2.0
+keep their revisions and their layouts.
+
+Function
+~~~~~~~~
+
+The fail flag of instance i is FORCE_FAIL[i], or IN_SERVICE[i] low, or AUTO_FAIL with instance i
+unlocked or its last frame invalid. In revision 2 an instance taken out of service is no longer
+checked, and while the mask still keeps its slots the client receives their content as data. In
+revision 3 its kept slots are replaced by EC blocks, as for any failed member, STATUS.FAILED shows it
+and BLOCKS_REPLACED counts them. The vote is unchanged, and an instance out of service still does
+not vote.
+
+IN_SERVICE resets to 4'hF. In revision 2 its four synchronizers in the PHY domain reset to 0, which
+is harmless there because the fail term ANDs them with the instance's other conditions. With the new
+term such a reset value would raise every fail flag for the first phy_clk cycles after each PHY
+reset, and STATUS.FAILED could read 0xF in the first served reads. In revision 3 the IN_SERVICE
+synchronizers therefore reset to 1, IN_SERVICE's own value, as FORCE_FAIL's and AUTO_FAIL's reset to
+theirs. The fail flags still reset to 0, so the new term is gated by the PHY reset like the old one.
+
+ID reads 0x4658_5303.
+
+A write of IN_SERVICE in traffic keeps revision 2's timing. Each bit reaches the PHY domain through
+its own synchronizer within 4 phy_clk cycles after the data phase that writes it, bits that change
+together can take effect in different cycles, and the change applies to the rows written from then
+on. A write that takes an instance out of service and sets its FORCE_FAIL bit, or one that takes it
+out while it loses lock under AUTO_FAIL, sets its flag whichever term arrives first, so its rows are
+replaced from the first cycle that either term reaches and no row in between is passed as data. A
+write that puts an instance back in service and clears FORCE_FAIL in the same data phase clears the
+flag only when both bits have arrived; rows written in between are still replaced.
+
+Registers that change
+~~~~~~~~~~~~~~~~~~~~~
+
+Thirteen registers change their next state. rst is the PHY domain's reset, high while the domain
+runs, and every other register keeps its next state, which the sign-off's equivalence check proves
+against revision 3's synthesized RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register
+     - Revision 2 next state
+     - Revision 3 next state
+   * - ``u_ovh.g_control_sync[i].u_in_service_sync.stage[0]`` and ``stage[1]`` (8)
+     - rst AND d
+     - d OR NOT rst
+   * - ``u_ovh.sts_failed[i]`` (4)
+     - rst AND (F OR A)
+     - rst AND (F OR A OR NOT s), with s the synchronized IN_SERVICE[i]
+   * - ``u_regs.rdata_q[0]`` (1)
+     - D
+     - D OR (R AND I)
+
+F is the synchronized FORCE_FAIL[i], A the automatic term, D the read data bit of revision 2, R
+the read data enable of a served read and I the decode of the ID word (address bits 15 to 2 all 0).
+
+Mapping onto spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new next state is built from signals that release 2.0's netlist already carries, with the
+reset term inside it, and drives the pins that the old next state fed.
+
+* A synchronizer stage takes one NAND of the previous flop's inverted output and the low-active
+  reset (NOT rst): a NAND2, an AOI21 with B tied low or an OAI21 with A2 tied low. The stage-0 gate
+  drives the head of the stage's existing chain of hold buffers. One INVx2 in cluster 54 makes the
+  low-active reset from net4519, a high-active copy of the PHY reset that runs on M1 to M4, for all
+  eight stages.
+* Revision 2 ends each fail flag's logic in NOR2(NOT rst, X), where X is the AO332 output, the
+  inverse of F OR A. Revision 3 is AOI21(X, s, NOT rst), with s from an inverter on the stage-1
+  flop's output QN: two cells. Flag 2 takes an inverter on X and two NOR2 instead (three cells),
+  since cluster 53's one AOI21 serves flag 0. The reset term stays in every flag, so it holds 0
+  while the PHY reset is asserted.
+* The ID bit takes a NAND2 of the two terms of the ID decode, a NOR2 of that with the inverted
+  read enable (net2793) and a NOR2 of the result with the old bit, followed by an inverter: four
+  cells.
+
+Twenty-three spare cells in seven clusters are taken. The fail flags and the synchronizers lie in
+the regions west of the compactor strip, where the spare grid is 20 x 16 um, so they take clusters
+53, 54, 37, 41 and 60 by the count of cells that each needs. Flag 1's AOI21 stands in cluster 60,
+10 um further off than cluster 53, and stage 1 of instance 0 in cluster 37, 6 um further off than
+cluster 54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 44 28
+
+   * - Cluster
+     - Centre (um)
+     - Cells taken
+     - Serves
+   * - 38
+     - 64.6, 20.2
+     - NAND2 0, NOR2 2
+     - ID decode and read enable
+   * - 55
+     - 73.7, 26.2
+     - NOR2 2, INVx2 4
+     - rdata_q[0]
+   * - 54
+     - 53.7, 26.2
+     - INVx2 4, INVx2 5, BUFx2 7, NAND2 0 and 1, AOI21, OAI21
+     - reset, stage 0 of instances 0 to 3, s of instances 1 and 2
+   * - 37
+     - 53.7, 20.2
+     - NAND2 0
+     - stage 1 of instance 0
+   * - 41
+     - 53.7, 32.1
+     - NAND2 0 and 1, OAI21, INVx2 4, AOI21
+     - stage 1 of instances 1 to 3, flag 3
+   * - 53
+     - 33.7, 26.2
+     - INVx2 4 and 5, AOI21, NOR2 2 and 3
+     - flags 0 and 2
+   * - 60
+     - 33.7, 42.1
+     - AOI21
+     - flag 1
+
+The change list, eco/rev3/spare_changes.csv, gives every pin that moves: each spare taken, its
+type and cluster, the net that each of its pins takes and, for an output, the pins that move onto
+it. Pins that it does not name stay on their tie net. Its content is as follows, with the nets of
+release 2.0's netlist and new nets named rev3_*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Spare
+     - Inputs
+     - Output and its loads
+   * - spare_38_0_nand2x1
+     - A _30430_, B _30446_ (ID decode)
+     - rev3_id_word_n
+   * - spare_38_2_nor2x1
+     - A net2793 (NOT R), B rev3_id_word_n
+     - rev3_id_read
+   * - spare_55_2_nor2x1
+     - A _30657_ (D), B rev3_id_read
+     - rev3_rdata0_next_n
+   * - spare_55_4_invx2
+     - A rev3_rdata0_next_n
+     - rev3_rdata0_next to rdata_q[0]/D
+   * - spare_54_4_invx2
+     - A net4519 (NOT rst)
+     - rev3_phy_rst_n
+   * - spare_54_0_nand2x1, spare_54_9_aoi21x1, spare_54_1_nand2x1, spare_54_10_oai21x1
+     - IN_SERVICE[i] register QN (_08500_ to _08503_), rev3_phy_rst_n
+     - rev3_in_service{i}_stage0_next to the first hold buffer of stage 0 (hold7862, hold7869,
+       hold7857, hold7875)
+   * - spare_37_0_nand2x1, spare_41_1_nand2x1, spare_41_10_oai21x1, spare_41_0_nand2x1
+     - stage-0 QN of instance i (_07756_, _07758_, _07760_, _07762_), rev3_phy_rst_n
+     - rev3_in_service{i}_stage1_next to stage[1]/D
+   * - spare_53_4_invx2, spare_54_5_invx2, spare_41_4_invx2
+     - stage-1 QN of instances 0, 1 and 3 (_07757_, _07759_, _07763_)
+     - rev3_in_service0, 1 and 3 (s)
+   * - spare_54_7_bufx2
+     - stage-1 QN of instance 2 (_07761_)
+     - rev3_in_service2_n
+   * - spare_53_9_aoi21x1, spare_60_9_aoi21x1, spare_41_9_aoi21x1
+     - A1 X of flag 0, 1, 3 (_27144_, _27370_, _27795_), A2 s, B NOT rst (net3998, net3998, net4519)
+     - rev3_failed{i}_next to sts_failed[i]/D
+   * - spare_53_5_invx2, spare_53_2_nor2x1, spare_53_3_nor2x1
+     - X of flag 2 (_27581_), rev3_in_service2_n, NOT rst (net3998)
+     - rev3_failed2_next to hold9377/A, the hold buffer in front of sts_failed[2]/D
+
+The gates that fed the changed registers (four AND2 and eight NOR2) keep their places and inputs.
+Their outputs lose every load, so their output nets are removed and the outputs left open, as a
+spare's are.
+
+Masks
+~~~~~
+
+The change may alter M1, V1, M2, V2, M3, V3 and M4: fewer masks cost less, and every connection is
+local. Every base layer, V0, V4 to V8, M5 to M9 and the pin and label layers keep their shapes. A net
+that only gains a load keeps its wiring and takes a branch, so the mapping reads the copies of the
+reset, the read enable and the decode that run on M1 to M3 rather than the upper branches of their
+trees. The stage-1 outputs of instances 1 and 2 run on M5 towards the fail flags, so a spare inverter
+or buffer beside the flop takes each of them, which keeps the branch short and on the lower layers,
+and the new net carries the signal on. The nets that lose a pin (the old gates' outputs, the spares'
+tie nets and _30657_) run on M1 to M3 in release 2.0 and are routed again there. A per-layer
+comparison of the two releases' GDS gives the masks that change, which are the next chip's mask
+order.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths stay inside their clock domains and add one to three gates and up to about 20 um of
+wire each.
+
+* phy_clk (1.28 ns in func and capture): stage 0 to stage 1 through one NAND, stage 1 to a fail flag
+  through an inverter and an AOI21 (a buffer and two NOR2 for flag 2), a flag's revision 2 term
+  through the AOI21 in place of the old NOR2 (an inverter and two NOR2 for flag 2), and the reset
+  through an inverter and a NAND. The fail flags end deep CRC and lock logic, so they carry the
+  smallest slack of the change.
+* hclk (4 ns in func), and scan_clk in capture: the read enable and the ID decode through three
+  gates to rdata_q[0], and the old bit through a NOR2 and an inverter.
+* IN_SERVICE's register to stage 0 is an asynchronous crossing and stays untimed, as in revision 2.
+* Shift mode times no new path, because the synchronizers and the new gates are not in a chain,
+  and hold at FF is checked in every mode.
+
+A trial route of the change list on release 2.0's final layout (run metal1_trial) routed clean and
+read, in the flow's timing at SS, setup 58.0 ps on phy_clk at sts_failed[2], against 90.8 ps on
+release 2.0's CRC paths and the flow's guard of 30 ps; hold at FF stayed 14.6 ps. The sign-off
+reads setup about 16 ps above the flow at SS (section Hold and power closure).
