@@ -8,7 +8,11 @@ after RTL freeze, and each RTL change after freeze names its row. Rows 19 to 30 
 of the specification's Compact derivative section by a reviewer who had no part in it and was given
 only the requirements, the specification and that section, written after the derivative's first
 trial layout (run compact_a). Rows 31 to 35 come from a review of release 2.0's plan against its
-budgets. Every fix is in the Caph-FXS specification. The last column names the testbench run
+budgets. Rows 36 to 43 come from a review of the specification's Revision 3 section, by a reviewer
+who had no part in it and was given only the requirements, the specification and that section,
+before release 2.1's ECO stage was written (a trial route of the change list, run metal1_trial, had
+run). Rows 44 to 49 come from a review of release 2.1's plan against its budgets. Every fix is in
+the Caph-FXS specification. The last column names the testbench run
 (test=NAME), the check or the flow run that shows the case is handled.
 
 .. list-table::
@@ -269,3 +273,103 @@ budgets. Every fix is in the Caph-FXS specification. The last column names the t
      - serious
      - The flow's hold guard comes from the comparison at the derivative's first routed layout.
      - Run compact_b (flow 0.3 ps above the sign-off), run compact_c (hold at sign-off)
+   * - 36
+     - A write that swaps one fail cause for another (FORCE_FAIL 1 to 0 with IN_SERVICE 1 to 0,
+       IN_SERVICE 0 to 1 with FORCE_FAIL 0 to 1, or AUTO_FAIL changed with IN_SERVICE on an unlocked
+       instance) can let the flag fall for one cycle, because the bits cross on separate synchronizers,
+       so one row's kept slots reach the client as data.
+     - minor
+     - No change in metal. The specification and the interface state that rows in the synchronizers'
+       window can carry either value and give the rule: set the new cause first, clear the old one in a
+       later write.
+     - test=out_of_service (the swap cases, window rows checked as either value, rows outside the
+       window replaced)
+   * - 37
+     - The section said that shift mode times no new path and that the crossing into stage 0 stays
+       untimed, but in shift every register runs on scan_clk, so every new path, the crossing into
+       stage 0 with its hold chain included, is timed for hold at FF.
+     - minor
+     - The text is corrected; the ECO stage reports setup at SS and hold at FF in every mode at the D
+       pins of the changed registers.
+     - Run metal1 (hold by mode at the changed registers) and the sign-off's slack check
+   * - 38
+     - Keeping wiring of a net that only gains a load is an intent, not a router setting: a net with M5
+       wiring that gains a pin could be routed anew and change M5 and V4 (seen in run metal1_trial's
+       first attempt).
+     - minor
+     - Nets routed anew or created are held to M2 to M4, nets that keep M5 wiring may take nothing
+       above M5, and the stage-1 outputs of instances 1 and 2 are taken by a spare beside the flop. The
+       [frozen] table fails on any change of M5 to M9 and V4 to V8.
+     - The sign-off's frozen check (layers) and make mask-list on release 2.1
+   * - 39
+     - The text called the synchronizer NAND's reset input NOT rst, which would hold every stage at 1
+       in traffic, where the change list gives rst.
+     - minor
+     - Text corrected to rst; the change list was right.
+     - The sign-off's equivalence check and test=out_of_service
+   * - 40
+     - The ID decode passes four gates, not three, and rev3_in_service1 runs about 36 um, not up to 20
+       um.
+     - note
+     - Text corrected.
+     - Run metal1 (paths through the spares)
+   * - 41
+     - Clusters 37, 38 and 41 stand on the register block's 12 um grid, not on the 20 x 16 um grid; the
+       section named the reset copies' layers inconsistently.
+     - note
+     - Text corrected.
+     - The change list and the floorplan check's spare items on release 2.1
+   * - 42
+     - The ID change is correct only if revision 2's ID has bit 0 low, which the section did not state.
+     - note
+     - The section states revision 2's value, 0x4658_5302.
+     - test=registers and test=status_reset (ID reads 0x4658_5303)
+   * - 43
+     - The 4-cycle latency of an IN_SERVICE write rests on the crossing's delay, which now includes the
+       moved NAND and its hold chain; the twelve old gates with open outputs are not named spare_*.
+     - note
+     - The crossing is bounded by the crossings' maximum delay of the shorter period; the old gates are
+       named in the section.
+     - The sign-off's slack and constrained checks; the floorplan check's spare items read only spare_*
+       cells
+   * - 44
+     - Revision 3's patches would enter release 1.1's copy: the Makefile applied every eco/*.patch to
+       build/eco1/src, so releases 1.1, 1.2 and 2.0 would be rebuilt as revision 3 and revision 3's RTL
+       patch applied twice.
+     - serious
+     - Release 1.1's two patches are named in the Makefile and revision 3's stand in eco/rev3/.
+     - The release run's SHA-256 of releases 1.1 to 2.0 and their record checks (run release_2_1)
+   * - 45
+     - Final files written after extraction lose the router's patches on every layer, which would fail
+       the [frozen] layer comparison, the mask list and DRC.
+     - serious
+     - The ECO stage saves the database straight after the incremental route, and the finish stage
+       writes the DEF, netlist and GDS before it extracts.
+     - The frozen check (layers), make mask-list and the sign-off's DRC on release 2.1
+   * - 46
+     - The floorplan check's placed-utilization item cannot pass on a final layout at 61.7%.
+     - moderate
+     - The check runs in two parts: every item on release 2.0's placed design, and the spare-cell and
+       scan items on release 2.1's final layout, read with the change list.
+     - The check's two runs and their bad cases
+   * - 47
+     - With the IN_SERVICE synchronizers resetting to 0, the new term raises every fail flag for the
+       first phy_clk cycles after a PHY reset, and STATUS.FAILED can read 0xF in the first served
+       reads.
+     - serious
+     - The synchronizers reset to 1.
+     - test=status_reset after phy_rst_n and hresetn, the fault that resets them to 0, and the patched
+       bench in the sign-off
+   * - 48
+     - The fail flags' new term needs the PHY reset in it, or the equivalence fails on
+       u_ovh.sts_failed, and the mapping takes more than one cluster.
+     - serious
+     - Each flag's gate keeps the reset term (AOI21 with B on the reset, or a NOR2 with the reset), and
+       the flags and stages take five clusters by cell count.
+     - The sign-off's equivalence check and the paths through the spares in run metal1
+   * - 49
+     - Reading release 2.0's routed database instead of its final one would miss its clock-cell swaps,
+       hold repair and fill, and fail the clock_tree and base_layers items.
+     - serious
+     - The ECO stage reads release 2.0's final database, which make rebuilds bit for bit.
+     - The frozen check (clock_tree, base_layers) on release 2.1

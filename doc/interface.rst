@@ -547,7 +547,12 @@ In revision 3 an instance out of service is failed. A write that takes it out of
 flag from the first cycle in which that bit has arrived, or FORCE_FAIL's if the same write sets it
 and it arrives first, or the loss of lock's under AUTO_FAIL, so no row in between is passed as data.
 A write that puts it back in service and clears FORCE_FAIL clears the flag once both bits have
-arrived, and rows written in between are still replaced. The IN_SERVICE synchronizers start at 1 on
+arrived, and rows written in between are still replaced. A write that swaps one cause for another
+(FORCE_FAIL cleared as IN_SERVICE is cleared, IN_SERVICE set as FORCE_FAIL is set, or AUTO_FAIL
+changed with IN_SERVICE on an unlocked instance) leaves the flag set before and after, but rows
+written in the 4 phy_clk cycles after the data phase can carry either value. To keep every row of
+such an instance replaced, set the new cause first and clear the old one in a later write. The
+IN_SERVICE synchronizers start at 1 on
 every PHY reset, so STATUS.FAILED reads 0 in the first served reads after phy_rst_n or hresetn with
 IN_SERVICE at its reset value, and shows an instance out of service from the cycle its flag rises.
 

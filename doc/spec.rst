@@ -944,7 +944,7 @@ reset, and STATUS.FAILED could read 0xF in the first served reads. In revision 3
 synchronizers therefore reset to 1, IN_SERVICE's own value, as FORCE_FAIL's and AUTO_FAIL's reset to
 theirs. The fail flags still reset to 0, so the new term is gated by the PHY reset like the old one.
 
-ID reads 0x4658_5303.
+ID reads 0x4658_5303, where revision 2 reads 0x4658_5302, so only bit 0 of ID changes.
 
 A write of IN_SERVICE in traffic keeps revision 2's timing. Each bit reaches the PHY domain through
 its own synchronizer within 4 phy_clk cycles after the data phase that writes it, bits that change
@@ -953,7 +953,13 @@ on. A write that takes an instance out of service and sets its FORCE_FAIL bit, o
 out while it loses lock under AUTO_FAIL, sets its flag whichever term arrives first, so its rows are
 replaced from the first cycle that either term reaches and no row in between is passed as data. A
 write that puts an instance back in service and clears FORCE_FAIL in the same data phase clears the
-flag only when both bits have arrived; rows written in between are still replaced.
+flag only when both bits have arrived; rows written in between are still replaced. A write that
+swaps one cause for another (FORCE_FAIL cleared as the instance is taken out of service, IN_SERVICE
+set as FORCE_FAIL is set, or AUTO_FAIL changed with IN_SERVICE on an unlocked instance) leaves the
+flag set before and after, but the two bits can arrive a cycle apart, so rows written within the
+synchronizers' window can carry either value. Rows outside the window carry the flag of the final
+state. To keep every row of such an instance replaced, set the new cause in one write and clear the
+old one in a later write, at least 4 phy_clk cycles and two hclk cycles after the first.
 
 Registers that change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -988,11 +994,12 @@ Mapping onto spare cells
 Each new next state is built from signals that release 2.0's netlist already carries, with the
 reset term inside it, and drives the pins that the old next state fed.
 
-* A synchronizer stage takes one NAND of the previous flop's inverted output and the low-active
-  reset (NOT rst): a NAND2, an AOI21 with B tied low or an OAI21 with A2 tied low. The stage-0 gate
-  drives the head of the stage's existing chain of hold buffers. One INVx2 in cluster 54 makes the
-  low-active reset from net4519, a high-active copy of the PHY reset that runs on M1 to M4, for all
-  eight stages.
+* A synchronizer stage takes one NAND of the previous flop's inverted output and rst (the
+  low-active reset, high while the domain runs): a NAND2, an AOI21 with B tied low or an OAI21 with
+  A2 tied low. The stage-0 gate
+  drives the head of the stage's existing chain of hold buffers. One INVx2 in cluster 54 makes rst
+  from net4519, a high-active copy of the PHY reset (NOT rst) that runs on M1 to M4, for all eight
+  stages.
 * Revision 2 ends each fail flag's logic in NOR2(NOT rst, X), where X is the AO332 output, the
   inverse of F OR A. Revision 3 is AOI21(X, s, NOT rst), with s from an inverter on the stage-1
   flop's output QN: two cells. Flag 2 takes an inverter on X and two NOR2 instead (three cells),
@@ -1002,11 +1009,13 @@ reset term inside it, and drives the pins that the old next state fed.
   read enable (net2793) and a NOR2 of the result with the old bit, followed by an inverter: four
   cells.
 
-Twenty-three spare cells in seven clusters are taken. The fail flags and the synchronizers lie in
-the regions west of the compactor strip, where the spare grid is 20 x 16 um, so they take clusters
-53, 54, 37, 41 and 60 by the count of cells that each needs. Flag 1's AOI21 stands in cluster 60,
-10 um further off than cluster 53, and stage 1 of instance 0 in cluster 37, 6 um further off than
-cluster 54.
+Twenty-three spare cells in seven clusters are taken. The synchronizers, the ID bit and flag 3 lie
+in the register block, where clusters 37, 38 and 41 stand on its 12 um grid and clusters 54 and 55
+on the coarse grid. Flags 0 to 2 lie further west, where the spare grid is 20 x 16 um. The flags and
+stages take clusters 53, 54, 37, 41 and 60 by the count of cells that each needs. Flag 1's AOI21
+stands in cluster 60, 10 um further off than cluster 53, and stage 1 of instance 0 in cluster 37, 6
+um further off than cluster 54. The longest new net, rev3_in_service1, runs about 36 um from
+cluster 54 to cluster 60.
 
 .. list-table::
    :header-rows: 1
@@ -1092,9 +1101,11 @@ release 2.0's netlist and new nets named rev3_*.
      - X of flag 2 (_27581_), rev3_in_service2_n, NOT rst (net3998)
      - rev3_failed2_next to hold9377/A, the hold buffer in front of sts_failed[2]/D
 
-The gates that fed the changed registers (four AND2 and eight NOR2) keep their places and inputs.
-Their outputs lose every load, so their output nets are removed and the outputs left open, as a
-spare's are.
+The gates that fed the changed registers keep their places and inputs: the four AND2 of stage 0
+(_57304_, _57307_, _57310_, _57313_), the four NOR2 of stage 1 (_57305_, _57308_, _57311_, _57314_)
+and the four NOR2 of the flags (_54315_, _54541_, _54748_, _54959_). Their outputs lose every load,
+so their output nets are removed and the outputs left open, as a spare's are. Their inputs still
+load their nets, which the timing includes.
 
 Masks
 ~~~~~
@@ -1102,18 +1113,21 @@ Masks
 The change may alter M1, V1, M2, V2, M3, V3 and M4: fewer masks cost less, and every connection is
 local. Every base layer, V0, V4 to V8, M5 to M9 and the pin and label layers keep their shapes. A net
 that only gains a load keeps its wiring and takes a branch, so the mapping reads the copies of the
-reset, the read enable and the decode that run on M1 to M3 rather than the upper branches of their
-trees. The stage-1 outputs of instances 1 and 2 run on M5 towards the fail flags, so a spare inverter
+reset (net3998 on M1 to M3, net4519 on M1 to M4), the read enable (net2793) and the decode that
+run on the lower layers rather than the upper branches of their trees. The stage-1 outputs of instances 1 and 2 run on M5 towards the fail flags, so a spare inverter
 or buffer beside the flop takes each of them, which keeps the branch short and on the lower layers,
 and the new net carries the signal on. The nets that lose a pin (the old gates' outputs, the spares'
-tie nets and _30657_) run on M1 to M3 in release 2.0 and are routed again there. A per-layer
-comparison of the two releases' GDS gives the masks that change, which are the next chip's mask
-order.
+tie nets and _30657_) run on M1 to M3 in release 2.0 and are routed again there. Every net that
+the change routes again or creates is held to M2 to M4 (M1 for pin access), and a net that keeps
+wiring on M5 may not take new wiring above M5. The sign-off's [frozen] table fails on any change of
+M5 to M9, V4 to V8 and the base layers, and a per-layer comparison of the two releases' GDS gives
+the masks that change, which are the next chip's mask order. Antenna repair may add metal only: a
+diode would be a new cell.
 
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The new paths stay inside their clock domains and add one to three gates and up to about 20 um of
+The new paths stay inside their clock domains and add one to four gates and up to about 36 um of
 wire each.
 
 * phy_clk (1.28 ns in func and capture): stage 0 to stage 1 through one NAND, stage 1 to a fail flag
@@ -1121,13 +1135,19 @@ wire each.
   through the AOI21 in place of the old NOR2 (an inverter and two NOR2 for flag 2), and the reset
   through an inverter and a NAND. The fail flags end deep CRC and lock logic, so they carry the
   smallest slack of the change.
-* hclk (4 ns in func), and scan_clk in capture: the read enable and the ID decode through three
+* hclk (4 ns in func), and scan_clk in capture: the read enable and the ID decode through four
   gates to rdata_q[0], and the old bit through a NOR2 and an inverter.
-* IN_SERVICE's register to stage 0 is an asynchronous crossing and stays untimed, as in revision 2.
-* Shift mode times no new path, because the synchronizers and the new gates are not in a chain,
-  and hold at FF is checked in every mode.
+* IN_SERVICE's register to stage 0 is an asynchronous crossing in func and capture. Its setup is
+  bounded by the crossings' maximum delay of the shorter period, which keeps the 4-cycle latency,
+  and it has no hold check there, as in revision 2.
+* In shift mode every register runs on scan_clk, so each new path is timed for hold at FF, the
+  crossing into stage 0 (with its chain of hold buffers, now driven by a NAND2x1) included.
+
+The ECO stage reports setup at SS and hold at FF for every mode at the D pins of the thirteen
+changed registers.
 
 A trial route of the change list on release 2.0's final layout (run metal1_trial) routed clean and
 read, in the flow's timing at SS, setup 58.0 ps on phy_clk at sts_failed[2], against 90.8 ps on
-release 2.0's CRC paths and the flow's guard of 30 ps; hold at FF stayed 14.6 ps. The sign-off
-reads setup about 16 ps above the flow at SS (section Hold and power closure).
+release 2.0's CRC paths and the flow's guard of 30 ps. Hold at FF stayed at release 2.0's worst
+figures, 14.6 ps in func, capture and shift. The sign-off reads setup about 16 ps above the flow at
+SS (section Hold and power closure).
