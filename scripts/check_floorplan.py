@@ -53,9 +53,18 @@ CLOCK_PORTS = {"core_clk", "phy_clk", "hclk"}
 TEST_PORTS = re.compile(r"^(core_rst_n|phy_rst_n|hresetn|test_mode|scan_en|test_pulses_.*|scan_in\[\d+\]|scan_out\[\d+\])$")
 
 results = []
+skipped = []
+
+# Items of the spare-cell and scan run on a final layout, whose placed utilization holds the
+# clock, hold and repair cells added after placement
+FINAL_ITEMS = re.compile(r"^(inputs|views|placed|spare cell.*|chain .*|every scan flop chained|unused chain outputs)$")
+ITEMS = None
 
 
 def check(name, passed, detail):
+    if ITEMS is not None and not ITEMS.match(name):
+        skipped.append(name)
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}", flush=True)
 
@@ -178,8 +187,15 @@ def main():
     parser.add_argument("--floorplan-report", default="build/pnr/reports/floorplan.rpt")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--plan", default="release1", choices=sorted(PLANS))
+    parser.add_argument("--items", default="all", choices=["all", "final"],
+                        help="final: only the spare-cell and scan items, on a final layout")
+    parser.add_argument("--spare-changes", help="change list of the spares that a metal-only ECO takes")
     arguments = parser.parse_args()
     globals().update(PLANS[arguments.plan])
+    global ITEMS, SPARE_CHANGES
+    if arguments.items == "final":
+        ITEMS = FINAL_ITEMS
+    SPARE_CHANGES = read_changes(arguments.spare_changes) if arguments.spare_changes else None
 
     for path in (arguments.def_file, arguments.chains, arguments.floorplan_report, arguments.flow):
         if not os.path.exists(path):
@@ -354,6 +370,27 @@ def check_macros(row_macros, mask_macros, boxes, core):
     check("mask macros", not faults, "both in the compactor strip at mid-height" if not faults else f"misplaced: {faults}")
 
 
+def read_changes(path):
+    # Each spare pin of the list with its net; an output also takes over its listed loads
+    changes = {}
+    with open(path) as handle:
+        header = handle.readline().strip()
+        if header != "spare,type,cluster,pin,net,loads,signal":
+            check("spare change list", False, f"unexpected header in {path}")
+            return {}
+        for line in handle:
+            fields = line.rstrip("\n").split(",")
+            if len(fields) != 7:
+                check("spare change list", False, f"a row of {path} has {len(fields)} fields")
+                continue
+            spare, _, _, pin, net, loads, _ = fields
+            changes.setdefault(spare, {})[pin] = (net, [load for load in loads.split(";") if load])
+    return changes
+
+
+SPARE_CHANGES = None
+
+
 def check_spares(design, cells, boxes, core, strip, used):
     # Spare cells: combinational, fixed before placement, every input on a spare tie cell's
     # net, every output open, about 1 % of the other cells' area and denser in the compactor
@@ -378,19 +415,36 @@ def check_spares(design, cells, boxes, core, strip, used):
             if component in ties:
                 tie_nets.add(net)
     faults = []
+    listed = SPARE_CHANGES or {}
+    for name in sorted(set(listed) - set(spares)):
+        faults.append(f"{name} of the change list is no spare cell")
     for name in spares:
         if name in ties:
             continue
+        changed = listed.get(name, {})
         for pin, direction in cells[components[name]["master"]]["pins"].items():
             if pin in ("VDD", "VSS"):
                 continue
             net = pins_of.get(name, {}).get(pin)
+            if pin in changed:
+                wanted, loads = changed[pin]
+                if net is None or plain(net) != wanted:
+                    faults.append(f"{name}/{pin} is on {net}, not on {wanted}")
+                elif direction == "OUTPUT":
+                    readers = {f"{spare}/{p}" for spare, pins in listed.items() for p, (n, _) in pins.items()
+                               if n == wanted and p != pin}
+                    expected = readers | set(loads) | {f"{name}/{pin}"}
+                    found = {plain(f"{c}/{p}") for c, p in design["nets"][net]["connections"]}
+                    if found != expected:
+                        faults.append(f"{name}/{pin} drives {sorted(found - expected)[:2]} and misses {sorted(expected - found)[:2]}")
+                continue
             if direction == "INPUT" and net not in tie_nets:
                 faults.append(f"{name}/{pin} is not tied")
             if direction == "OUTPUT" and net is not None and len(design["nets"][net]["connections"]) > 1:
                 faults.append(f"{name}/{pin} drives a load")
+    taken = f", {len(listed)} taken as the change list gives" if listed else ""
     check("spare cell pins", not faults and bool(ties),
-          f"inputs held by {len(ties)} tie cells, outputs open" if not faults and ties else (faults[:2] or ["no spare tie cell"]))
+          f"inputs held by {len(ties)} tie cells, outputs open{taken}" if not faults and ties else (faults[:2] or ["no spare tie cell"]))
 
     def area(name):
         box = boxes[name]
@@ -623,6 +677,8 @@ def check_layers(flow_dir, design):
 def finish():
     passed = sum(results)
     failed = len(results) - passed
+    if skipped:
+        print(f"not in this run's items, so not checked: {', '.join(sorted(set(skipped)))}", flush=True)
     print(f"{passed} passed, {failed} failed", flush=True)
     return 1 if failed or not results else 0
 
