@@ -59,6 +59,13 @@ METAL_DESIGN := $(METAL_SRC)/design.json
 METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
 # Bench runs that revision 3's testbench adds to release 1.1's
 METAL_BENCH_RUNS := +test=out_of_service +test=status_reset
+METAL_CHANGES := eco/rev3/spare_changes.csv
+
+# metal_env: environment of a stage of release 2.1 that reads $(1) and writes $(2)
+metal_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(METAL_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
+	FLOW_REPORTS=$(METAL_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(METAL_PNR_DIR)/$(2).odb \
+	FLOW_DEF=$(METAL_PNR_DIR)/$(2).def FLOW_VERILOG=$(METAL_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES)
 
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -66,7 +73,7 @@ compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SD
 	FLOW_DEF=$(COMPACT_PNR_DIR)/$(2).def FLOW_VERILOG=$(COMPACT_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_PLAN=$(COMPACT_PLAN)
 
-.PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci signoff-ci-eco1 early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
+.PHONY: all synth floorplan scan place route eco final views equiv bench signoff-ci signoff-ci-eco1 signoff-ci-metal1 early ci tools-check clean check-floorplan check-floorplan-bad picture FORCE
 
 all: place
 
@@ -101,7 +108,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
-	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl,$(wildcard flow/*.tcl))
+	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl flow/metal1.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -211,16 +218,18 @@ $(eval $(call view_rules,$(PNR_DIR),$(call stage_env,7_final,views)))
 $(eval $(call view_rules,$(ECO_PNR_DIR),$(call eco_env,$(ECO_PNR_DIR)/7_final.odb,views)))
 $(eval $(call view_rules,$(POWER_PNR_DIR),$(call power_env,$(POWER_PNR_DIR)/7_final.odb,views)))
 $(eval $(call view_rules,$(COMPACT_PNR_DIR),$(call compact_env,7_final,views)))
+$(eval $(call view_rules,$(METAL_PNR_DIR),$(call metal_env,$(METAL_PNR_DIR)/7_final.odb,views)))
 
 VIEW_DIR := $(PNR_DIR)/views
 ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views power1-views compact-views
+.PHONY: eco1-views power1-views compact-views metal1-views
 views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR)) \
-	$(call view_all,$(COMPACT_PNR_DIR))
+	$(call view_all,$(COMPACT_PNR_DIR)) $(call view_all,$(METAL_PNR_DIR))
 eco1-views: $(call view_all,$(ECO_PNR_DIR))
 power1-views: $(call view_all,$(POWER_PNR_DIR))
 compact-views: $(call view_all,$(COMPACT_PNR_DIR))
+metal1-views: $(call view_all,$(METAL_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
@@ -235,6 +244,7 @@ views-check:
 	$(call view_check,$(ECO_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(ECO)
 	$(call view_check,$(POWER_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(POWER)
 	$(call view_check,$(COMPACT_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(COMPACT)
+	$(call view_check,$(METAL_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(METAL)
 
 # The bad case is the abstract with its macro renamed, which no model or GDS matches
 views-check-bad:
@@ -264,10 +274,12 @@ FLOORPLAN_DEF ?= $(PNR_DIR)/3_place.def
 FLOORPLAN_PLAN ?= release1
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.json
 FLOORPLAN_REPORT ?= $(PNR_DIR)/reports/floorplan.rpt
+# Release 2.1's final layout is held to the spare-cell and scan items alone, read with its change list
+FLOORPLAN_ARGS ?=
 
 check-floorplan: $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --chains $(SCAN_CHAINS) \
-		--floorplan-report $(FLOORPLAN_REPORT) --flow flow --plan $(FLOORPLAN_PLAN)
+		--floorplan-report $(FLOORPLAN_REPORT) --flow flow --plan $(FLOORPLAN_PLAN) $(FLOORPLAN_ARGS)
 
 # bad_floorplan: target $(1) runs the floorplan check on plan $(2) over the bad case in folder $(3),
 # which must fail exactly the checks that it lists
@@ -291,6 +303,19 @@ check-floorplan-bad:
 .PHONY: check-floorplan-bad-compact
 check-floorplan-bad-compact:
 	$(call bad_floorplan,check-floorplan-bad-compact,compact,tests/cases/floorplan_bad_compact)
+
+# Release 2.1's bad case is its change list with one taken spare left out and one pin on another
+# net, which must fail the spare-cell pins on its final layout and nothing else
+.PHONY: check-floorplan-bad-metal1
+check-floorplan-bad-metal1: $(METAL_PNR_DIR)/7_final.def
+	@mkdir -p $(CHECK_DIR)
+	@status=0; python3 scripts/check_floorplan.py --def $(METAL_PNR_DIR)/7_final.def \
+		--chains $(COMPACT_PNR_DIR)/scan_chains.json --floorplan-report $(COMPACT_PNR_DIR)/reports/floorplan.rpt \
+		--flow flow --plan $(COMPACT) --items final --spare-changes tests/cases/spare_changes_bad.csv \
+		> $(CHECK_DIR)/check-floorplan-bad-metal1.log || status=$$?; \
+	test $$status -eq 1 || { echo "check-floorplan-bad-metal1: exit $$status, expected 1"; exit 1; }; \
+	grep -o '^FAIL [^:]*' $(CHECK_DIR)/check-floorplan-bad-metal1.log | cut -c6- | diff <(echo "spare cell pins") - \
+		&& echo "check-floorplan-bad-metal1: the wrong change list fails the spare-cell pins alone"
 
 # Skew and insertion delay of every clock tree, in each mode at SS, TT and FF
 # Each mode and corner is timed in a session of its own. A session that fails, stops
@@ -684,6 +709,42 @@ mask-list-bad:
 
 .PHONY: mask-list mask-list-bad
 
+# The ECO stage rewires release 2.0's spares on its final database, and the finish stage
+# writes the final views beside it
+.PHONY: metal1 metal1-final metal1-picture
+metal1: $(METAL_PNR_DIR)/6_metal.odb
+metal1-final: $(METAL_PNR_DIR)/7_final.odb
+
+$(METAL_PNR_DIR)/6_metal.sha256: $(COMPACT_PNR_DIR)/7_final.odb FORCE
+	$(call stamp,$< $(COMPACT_PNR_DIR)/7_final.def $(METAL_CHANGES) flow/metal1.tcl $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,6_metal) $(PNR) flow/metal1.tcl)
+
+$(METAL_PNR_DIR)/6_metal.odb: $(METAL_PNR_DIR)/6_metal.sha256
+	$(call metal_env,$(COMPACT_PNR_DIR)/7_final.odb,6_metal) $(PNR) -log $(METAL_PNR_DIR)/6_metal.log flow/metal1.tcl
+
+$(METAL_PNR_DIR)/7_final.sha256: $(METAL_PNR_DIR)/6_metal.odb FORCE
+	$(call stamp,$< $(basename $<).def flow/finish.tcl flow/picture.tcl scripts/merge_gds.py $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,7_final) $(PNR) flow/finish.tcl)
+
+$(METAL_PNR_DIR)/7_final.odb: $(METAL_PNR_DIR)/7_final.sha256
+	$(call metal_env,$(METAL_PNR_DIR)/6_metal.odb,7_final) $(PNR) -log $(METAL_PNR_DIR)/7_final.log flow/finish.tcl
+
+$(METAL_PNR_DIR)/6_metal.def $(METAL_PNR_DIR)/6_metal.v: $(METAL_PNR_DIR)/6_metal.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+$(addprefix $(METAL_PNR_DIR)/7_final.,def v gds spef): $(METAL_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# The scan chains are release 2.0's, since no register is added, moved or rewired into a chain
+$(METAL_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/scan_chains.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Release 2.1's final layout with the spare cells that it takes marked among the others
+METAL_PICTURE := doc/images/caph_fxs_metal1.png
+
+metal1-picture: $(METAL_PNR_DIR)/7_final.def
+	$(call marked_picture,$(METAL_PNR_DIR),spare_* 0 $$(cat $(METAL_PNR_DIR)/reports/metal1_marks.txt),-annotate +450+60 "spare cells: green" -annotate +450+90 "spares taken: yellow",$(METAL_PICTURE),metal1)
+	@echo "picture: $(METAL_PICTURE) written from release 2.1's final layout"
+
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
@@ -767,15 +828,20 @@ signoff-ci:
 signoff-ci-eco1: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(ECO) -j $(THREADS)
 
+# The same checks of revision 3's patched RTL and testbench
+signoff-ci-metal1: $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(METAL) -j $(THREADS)
+
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
-# The quick sign-off checks of both releases come first, so that CI stops early on a
-# broken bench, and release 1.0's placed design with its floorplan, scan, equivalence
-# and early checks follows. The full sign-off of both routed designs (make signoff)
-# runs outside CI.
-ci: signoff-ci signoff-ci-eco1 check-floorplan-bad place check-floorplan equiv early \
+# The quick sign-off checks of the three revisions come first, so that CI stops early on
+# a broken bench, then revision 3's synthesis and its equivalence, release 1.0's placed
+# design with its floorplan, scan, equivalence and early checks, and release 2.0's. The
+# full sign-off of the routed designs (make signoff) runs outside CI, and so does release
+# 2.1's ECO, which needs release 2.0's routed design.
+ci: signoff-ci signoff-ci-eco1 signoff-ci-metal1 metal1-synth metal1-equiv check-floorplan-bad place check-floorplan equiv early \
 	check-floorplan-bad-compact compact-place compact-check-floorplan compact-equiv compact-early
 
 tools-check:
@@ -833,24 +899,39 @@ COMPACT_CHECK_VARS := FLOORPLAN_DEF=$(COMPACT_PNR_DIR)/3_place.def FLOORPLAN_PLA
 	SLVT_DEF=$(COMPACT_PNR_DIR)/7_final.def CHECK_NETLIST=$(COMPACT_PNR_DIR)/7_final.v RTL_ROOT=$(ECO_SRC)/ \
 	CHECK_DIR=$(COMPACT_DIR)/check SIMCHECK_DIR=$(COMPACT_DIR)/simchecks
 
+# Release 2.1 has revision 3's RTL, release 2.0's chains and its own final layout, whose
+# floorplan check runs the spare-cell and scan items with the change list. The placement items
+# stand on release 2.0's placed design, which release 2.0's run checks.
+METAL_CHECK_VARS := FLOORPLAN_DEF=$(METAL_PNR_DIR)/7_final.def FLOORPLAN_PLAN=$(COMPACT) \
+	FLOORPLAN_ARGS="--items final --spare-changes $(METAL_CHANGES)" \
+	SCAN_CHAINS=$(METAL_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(COMPACT_PNR_DIR)/reports/floorplan.rpt \
+	CLOCK_LAYOUT=$(METAL_PNR_DIR)/7_final.def CLOCK_SPEF=$(METAL_PNR_DIR)/7_final.spef \
+	SLVT_DEF=$(METAL_PNR_DIR)/7_final.def CHECK_NETLIST=$(METAL_PNR_DIR)/7_final.v RTL_ROOT=$(METAL_SRC)/ \
+	CHECK_DIR=$(METAL_DIR)/check SIMCHECK_DIR=$(METAL_DIR)/simchecks
+METAL_SIGNOFF_OUT := $(BUILD)/signoff/$(METAL)
+
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml \
 		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json \
-		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json views
+		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json \
+		$(METAL_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/scan_chains.json $(METAL_SYNTH_DIR)/$(TOP).v views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for release in 1.0 1.1 1.2 2.0; do \
+	for release in 1.0 1.1 1.2 2.0 2.1; do \
+		checks="$(OWN_CHECKS)"; \
 		case $$release in \
-			1.0) variables="$(FINAL_CHECK_VARS)" ;; \
-			1.1) variables="$(ECO_CHECK_VARS)" ;; \
-			1.2) variables="$(POWER_CHECK_VARS)" ;; \
-			*) variables="$(COMPACT_CHECK_VARS)" ;; \
+			1.0) variables='$(FINAL_CHECK_VARS)' ;; \
+			1.1) variables='$(ECO_CHECK_VARS)' ;; \
+			1.2) variables='$(POWER_CHECK_VARS)' ;; \
+			2.0) variables='$(COMPACT_CHECK_VARS)' ;; \
+			*) variables='$(METAL_CHECK_VARS)'; \
+				checks="$(subst check-floorplan-bad,check-floorplan-bad-metal1,$(OWN_CHECKS)) mask-list mask-list-bad" ;; \
 		esac; \
-		for check in $(OWN_CHECKS); do \
+		for check in $$checks; do \
 			echo "signoff: running $$check on release $$release"; \
-			if $(MAKE) --no-print-directory $$check $$variables; then \
+			if eval $(MAKE) --no-print-directory $$check $$variables; then \
 				echo "signoff: $$check passed on release $$release"; \
 			elif grep -q "^$$check[[:space:]]" signoff/pending; then \
 				echo "signoff: $$check failed on release $$release and is open in signoff/pending"; \
@@ -868,6 +949,8 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 	signoff run $(POWER_CONFIG) --out $(POWER_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(1.2)"; \
 	echo "signoff: running the sign-off command on $(COMPACT_PNR_DIR)/7_final.def"; \
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.0)"; \
+	echo "signoff: running the sign-off command on $(METAL_PNR_DIR)/7_final.def"; \
+	signoff run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.1)"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"
