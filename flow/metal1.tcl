@@ -417,11 +417,13 @@ foreach register $changed_registers {
 }
 set_mode func
 puts $channel ""
+close $channel
+
+# Report the worst setup path of each clock
 foreach clock {core_clk phy_clk hclk} {
   report_checks -path_delay max -scenes func_ss -path_group $clock -format full_clock -digits 1 \
     >> [file join $report_dir metal1_paths.rpt]
 }
-close $channel
 
 set lines [list \
   [format "spare cells taken      %d" [llength $spares]] \
