@@ -57,8 +57,9 @@ METAL_PATCHES := $(sort $(wildcard eco/rev3/*.patch))
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
 METAL_DESIGN := $(METAL_SRC)/design.json
 METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
-# Bench runs that revision 3's testbench adds to release 1.1's
-METAL_BENCH_RUNS := +test=out_of_service +test=status_reset
+# Release 1.1's bench runs that take a second test of revision 3's, as RUN:TEST, since the
+# bench may have twelve runs at most
+METAL_BENCH_RUNS := member:out_of_service phy_reset:status_reset
 METAL_CHANGES := eco/rev3/spare_changes.csv
 
 # metal_env: environment of a stage of release 2.1 that reads $(1) and writes $(2)
@@ -648,7 +649,7 @@ $(COMPACT_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/3_place.odb
 
 # Release 2.1: revision 3 as a metal-only ECO on release 2.0
 # Revision 3's patches in eco/rev3/ are applied to a copy of release 1.1's patched sources,
-# which get a design description of their own with the bench runs that revision 3 adds.
+# which get a design description of their own whose runs also take revision 3's tests.
 .PHONY: metal1-src metal1-synth metal1-bench metal1-equiv
 
 metal1-src: $(METAL_DESIGN)
@@ -663,7 +664,10 @@ $(METAL_DESIGN): $(METAL_SRC)/inputs.sha256
 		echo "metal1: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(METAL_SRC) < $$patch; \
 	done
 	python3 -c 'import json, sys; text = open("$(ECO_DESIGN)").read().replace("$(ECO_SRC)/", "$(METAL_SRC)/"); \
-		d = json.loads(text); d["bench"]["plusargs"] += sys.argv[1:]; print(json.dumps(d, indent=2))' \
+		d = json.loads(text); runs = d["bench"]["plusargs"]; hosts = dict(pair.split(":") for pair in sys.argv[1:]); \
+		assert all("+test=" + host in runs for host in hosts), "a host run is missing"; \
+		d["bench"]["plusargs"] = [run + " +then=" + hosts[run[6:]] if run[6:] in hosts else run for run in runs]; \
+		print(json.dumps(d, indent=2))' \
 		$(METAL_BENCH_RUNS) > $@
 
 # Synthesis of revision 3 with release 1.0's settings: the reference of the ECO's equivalence,
