@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := caph_fxs
+comma := ,
 ACC_DEPTH ?= 23
 BUILD := build
 SYNTH_DIR ?= $(BUILD)/synth
@@ -743,10 +744,15 @@ $(METAL_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/scan_chains.json
 	cp $< $@
 
 # Release 2.1's final layout with the spare cells that it takes marked among the others
+# The rings stand on the seven clusters of the change list, at 4.58 pixels per um.
 METAL_PICTURE := doc/images/caph_fxs_metal1.png
+METAL_RINGS := 296,445 338,418 246,418 246,445 246,391 154,418 154,345
+METAL_PICTURE_OPTIONS = -annotate +450+60 "spare cells: green" -annotate +450+90 "taken: magenta" \
+	-fill none -stroke magenta -strokewidth 2 \
+	$(foreach ring,$(METAL_RINGS),-draw "circle $(ring) $(word 1,$(subst $(comma), ,$(ring)))$(comma)$(shell echo $$(( $(word 2,$(subst $(comma), ,$(ring))) + 14 )))")
 
 metal1-picture: $(METAL_PNR_DIR)/7_final.def
-	$(call marked_picture,$(METAL_PNR_DIR),spare_* 0 $$(cat $(METAL_PNR_DIR)/reports/metal1_marks.txt),-annotate +450+60 "spare cells: green" -annotate +450+90 "spares taken: yellow",$(METAL_PICTURE),metal1)
+	$(call marked_picture,$(METAL_PNR_DIR),spare_* 0 $$(cat $(METAL_PNR_DIR)/reports/metal1_marks.txt),$(METAL_PICTURE_OPTIONS),$(METAL_PICTURE),metal1)
 	@echo "picture: $(METAL_PICTURE) written from release 2.1's final layout"
 
 # Simulation checks of the clock control, the scan chains and the resets
