@@ -62,12 +62,14 @@ METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
 # bench may have twelve runs at most
 METAL_BENCH_RUNS := member:out_of_service phy_reset:status_reset
 METAL_CHANGES := eco/rev3/spare_changes.csv
+# The metal-only ECO's own router hooks; only its stage reads them
+PNR_METAL_HOOKS := tools/metal_hooks.tcl
 
 # metal_env: environment of a stage of release 2.1 that reads $(1) and writes $(2)
 metal_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(METAL_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(METAL_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(METAL_PNR_DIR)/$(2).odb \
 	FLOW_DEF=$(METAL_PNR_DIR)/$(2).def FLOW_VERILOG=$(METAL_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
-	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES)
+	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES) FLOW_METAL_HOOKS=$(PNR_METAL_HOOKS)
 
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -721,7 +723,7 @@ metal1: $(METAL_PNR_DIR)/6_metal.odb
 metal1-final: $(METAL_PNR_DIR)/7_final.odb
 
 $(METAL_PNR_DIR)/6_metal.sha256: $(COMPACT_PNR_DIR)/7_final.odb FORCE
-	$(call stamp,$< $(COMPACT_PNR_DIR)/7_final.def $(METAL_CHANGES) flow/metal1.tcl $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,6_metal) $(PNR) flow/metal1.tcl)
+	$(call stamp,$< $(COMPACT_PNR_DIR)/7_final.def $(METAL_CHANGES) flow/metal1.tcl $(PNR_METAL_HOOKS) $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,6_metal) $(PNR) flow/metal1.tcl)
 
 $(METAL_PNR_DIR)/6_metal.odb: $(METAL_PNR_DIR)/6_metal.sha256
 	$(call metal_env,$(COMPACT_PNR_DIR)/7_final.odb,6_metal) $(PNR) -log $(METAL_PNR_DIR)/6_metal.log flow/metal1.tcl

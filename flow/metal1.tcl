@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
+source $::env(FLOW_METAL_HOOKS)
 load_clocked_stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -323,16 +324,16 @@ foreach name $gained_pin {
     error "metal1: $name gains a pin and has wiring on level $level"
   }
 }
-set_net_routing -layers M2-M4 [get_nets $low_nets]
+keep_net_layers $low_nets M2-M4
 if {[llength $upper_nets]} {
   puts "metal1: [join $upper_nets {, }] keep their wiring up to M5"
-  set_net_routing -layers M2-M5 [get_nets $upper_nets]
+  keep_net_layers $upper_nets M2-M5
 }
 
 # Route the changed nets
 # Antenna violations may be cured with metal alone, since a diode would be a new cell.
 global_route -end_incremental
-detailed_route -output_drc [file join $report_dir metal1_drc.rpt] -bridge_antennas -verbose 1
+route_metal_only [file join $report_dir metal1_drc.rpt]
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   error "metal1: $violations routing violations are left"
