@@ -41,6 +41,20 @@ caph_fxs_eco1,setup_slack_ns,0.073683
 caph_fxs_eco1,synth_cells,37970
 caph_fxs_eco1,timed_endpoints,69436
 caph_fxs_eco1,wire_length_um,382174
+caph_fxs_metal1,bench_phy_blocks_per_cycle,8
+caph_fxs_metal1,cell_area_um2,7574.92
+caph_fxs_metal1,core_area_um2,16799.8
+caph_fxs_metal1,die_area_um2,17948.7
+caph_fxs_metal1,excepted_endpoints,17393
+caph_fxs_metal1,exceptions,38
+caph_fxs_metal1,hold_slack_ns,0.014137
+caph_fxs_metal1,max_delays_ns,6.28
+caph_fxs_metal1,period_ns,1
+caph_fxs_metal1,power_mw,95.8625
+caph_fxs_metal1,setup_slack_ns,0.074754
+caph_fxs_metal1,synth_cells,37335
+caph_fxs_metal1,timed_endpoints,69440
+caph_fxs_metal1,wire_length_um,337028
 caph_fxs_power1,bench_phy_blocks_per_cycle,8
 caph_fxs_power1,cell_area_um2,7473.11
 caph_fxs_power1,core_area_um2,19898.9
