@@ -195,6 +195,39 @@ under the same names. What differs from release 1.x:
        leakage to the block's power. The specification's Compact derivative section says what a
        metal-only change can do with them.
 
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is release 2.0's layout with register revision 3 made in its metal layers, so it drops
+into the same place of the chip's floorplan as release 2.0. ``make views`` writes its views into
+``build/metal1/pnr/views``, under the same names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 2.1
+   * - Function
+     - An instance out of service is failed: its kept slots are replaced by EC blocks, STATUS.FAILED
+       shows it and BLOCKS_REPLACED counts them, and the IN_SERVICE synchronizers start at 1 on
+       every PHY reset. ID reads 0x4658_5303. The Caph-FXS interface gives the rules of an
+       IN_SERVICE write in traffic (section Configuration changes). Software that took an instance
+       out of service to pass its slots through as data must fail or drop them in the mask instead.
+   * - Masks
+     - Only V1, M2, V2, M3, V3 and M4 differ from release 2.0 (``make mask-list``, run metal1).
+       Every base layer, M1, V0 and M5 to M9 with their vias are release 2.0's, so a chip that
+       carries release 2.0 takes release 2.1 by those six masks.
+   * - What stays
+     - The LEF (outline and pins), the capture-mode SDC, the scan chain table and scan DEF are
+       identical to release 2.0's files. The power grid, the cells, their places and the clock trees
+       are unchanged.
+   * - What differs
+     - The GDS, DEF, netlist and SPEF carry the new wiring. The timing models are written anew
+       from release 2.1's layout and their arcs differ from release 2.0's, so time the chip with
+       them. The func and shift SDC differ only in the register chosen as each port budget's
+       reference pin.
+
 Timing models
 ~~~~~~~~~~~~~
 

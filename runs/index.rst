@@ -148,9 +148,31 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 10,372
+   * - metal1_trial (three routes)
+     - ECO route
+     - 23
+     - +112.5 / +53.9 to +58.0 / +1039.7 (flow, extracted)
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 10,372
+   * - metal1 (release 2.1)
+     - final views
+     - 23
+     - +112.5 / +58.0 / +1039.7
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 10,372
 
 Records
 -------
+
+* metal1.rst: release 2.1, revision 3 made through 23 of release 2.0's spare cells in M2 to M4,
+  with the trial routes that set how the layers are held, the paths through the spares, the masks
+  and the figures against release 2.0.
 
 * compact_floorplan.rst: the derivative's floorplans (compact_a, compact_b), the M6 demand over
   the band (compact_d, compact_e) and the drop at other bump phases (compact_bumps).
@@ -162,6 +184,8 @@ Records
   against release 1.2.
 
 * release_2_0.rst: the release run of release 2.0, a clean-clone sign-off of the four releases.
+
+* release_2_1.rst: the release run of release 2.1, a clean-clone sign-off of the five releases.
 
 * power1.rst: release 1.2's power recovery on release 1.1's routed database, with the diagnosis of
   release 1.1's power, the stage, the figures before and after, and what failed on the way.
