@@ -180,6 +180,45 @@ release_2_0, in `runs/release_2_0.rst`).
 | Spare cells (make check-floorplan) | about 1% | - | 1,032 in 86 clusters, 86.5 um2 (1.2%) |
 | Placed cells, wire length | - | 46,451, 381,013 um | 47,939, 336,732 um |
 
+## Release 2.1
+
+Release 2.1 is register revision 3 made in the metal layers of release 2.0, whose base layers are
+the next chip's: an instance out of service is failed, so its kept slots are replaced by EC blocks,
+STATUS.FAILED shows it and BLOCKS_REPLACED counts them, the IN_SERVICE synchronizers reset to 1,
+and ID reads 0x4658_5303. Revision 3 is a patch on release 1.1's patched sources (`eco/rev3/`),
+which make applies to a copy in `build/metal1/src` with its testbench patch; releases 1.0 to 2.0
+keep their revisions. The ECO stage, `flow/metal1.tcl`, reads release 2.0's final database,
+finds the thirteen changed registers' next-state gates, and rewires 23 of its 1,032 spare cells
+from the change list `eco/rev3/spare_changes.csv`, routing only the changed nets in M2 to M4; the
+finish stage then writes the final views. The specification's Revision 3 section gives the mapping,
+the masks and the timing, and the design review its findings (rows 36 to 49).
+
+![Release 2.1 layout with the spare clusters that it takes](doc/images/caph_fxs_metal1.png)
+
+The picture is release 2.1's final layout (`make metal1-picture`): the spare cells in green, the
+23 taken in magenta, with rings on their seven clusters west of the compactor strip, near the
+overhead unit's fail flags, the IN_SERVICE synchronizers and the register block. Its sign-off,
+`signoff/caph_fxs_metal1.toml`, takes the same limits, modes, corners, workload, macro figures and
+release 2.0's feed points, revision 3's sources and their synthesis with release 1.0's settings as
+the equivalence's reference, a [frozen] table on release 2.0's final database (ports, pins, pin
+order, outline, clock trees, base layers, and M5 to M9 with their vias), no cell added, removed,
+moved or resized, and release 2.0's area, power and margins. `make mask-list` compares the two
+releases' GDS layer by layer; `runs/metal1.rst` records the run.
+
+| Release 2.1 figure | Goal or limit | Release 2.0 (run compact_c) | Release 2.1 (run metal1) |
+|---|---|---|---|
+| Cells added, removed, moved, resized | 0 | - | 0, 0, 0, 0 |
+| Masks changed (make mask-list) | within M1 to M4, V1 to V3 | - | V1, M2, V2, M3, V3, M4 |
+| Spare cells taken | - | - | 23 in 7 clusters, 1,009 left |
+| Nets rerouted (sign-off) | - | - | 64 (23 new, 12 removed) |
+| Worst setup and hold, every mode and corner | 45 ps, 10 ps | +105.8 ps, +14.1 ps | +74.8 ps, +14.1 ps |
+| Worst path through the spares (sts_failed[2], phy_clk, SS) | 45 ps | - | +74.8 ps (flow +58.0 ps) |
+| Power at TT on the workload | at most 96.5 mW | 96.22 mW | 95.86 mW |
+| Skew core_clk / phy_clk / hclk at SS (make check-clocks) | 80 ps | 39.5 / 31.9 / 5.2 ps | 39.5 / 31.9 / 5.2 ps |
+| Worst insertion delay, clock-pin slew at TT | 350 ps, 60 ps | 314.9 ps, 58.4 ps | 314.9 ps, 58.4 ps |
+| Static IR drop, SLVT share | 3%, 32% | 2.52%, 4.4% | 2.51%, 4.4% |
+| Die area | at most 17,976 um2 | 17,948.7 um2 | 17,948.7 um2 |
+
 ## Targets and results
 
 The figures come from run signoff_reset (commit fc40b52) unless the row says otherwise. "Flow"
@@ -215,7 +254,7 @@ specification's estimate of 60 mW for the block with 24 mW in the macros.
 
 - `signoff/pending` keeps two rows, neither a failing check: the limits count the macros' power
   twice (macro-power), and the mutant of bit 27 of the FLUSHES counter survives every bench run of
-  the four releases (flush-mutant).
+  the five releases (flush-mutant).
 - The testbench, locked since release 1.2, samples ahb_irq two hclk edges after the ALARM read, so
   it does not check the exact edge that the Caph-FXS interface states, and it sees each IRQ_STATUS
   bit only across runs, with nothing failing if a bit is never seen.
@@ -240,6 +279,23 @@ specification's estimate of 60 mW for the block with 24 mW in the macros.
   M8 and M9 against their 1.5% share (run compact_bumps). The integration notes ask for that phase.
 - The review of release 2.0's plan (design review rows 19 to 30) read the specification's section
   after the derivative's first trial layout (run compact_a) had run, not before any layout work.
+- The review of release 2.1's Revision 3 section (design review rows 36 to 43) came after three
+  trial routes of its change list in a scratch copy of the stage (run metal1_trial), and before the
+  committed ECO stage was written.
+- A write that swaps one fail cause for another can pass one row's kept slots as data in release
+  2.1; the specification gives the rule that avoids it. In simulation both bits cross in the same
+  cycle, so no such row was seen in the design, and the bench's acceptance of them was shown only
+  on throwaway copies of the RTL with longer synchronizers. The bench checks the synchronizers'
+  window as the interface states it, so up to about three cycles of extra latency would go unseen.
+  It also changes one CTRL value at a time, does not exercise the vote within the window, reads
+  STATUS once after each change in traffic and polls it after a reset without traffic.
+- Revision 3's two new tests run behind release 1.1's member and phy_reset tests in the same runs,
+  because the sign-off allows twelve runs: they start from the bench's time-zero state, but with
+  the macros' contents of the first test and different random traffic from a run of their own.
+- The mask list compares the layers' shapes, and the macros are empty cells in the GDS, so it would
+  not see a moved macro; the sign-off's frozen check of the base layers would.
+- Release 2.1's power (95.86 mW) is 0.36 mW below release 2.0's because revision 3's bench sequence
+  changes the workload's activity slightly, not because of the change, which adds no cell.
 - Release 2.0 keeps its flow's 3,569 hold delay cells and the SLVT cells of its setup repair, and
   its 106 ps of setup slack is unspent: it draws 96.22 mW, 0.11 mW more than release 1.2, inside its
   goal. The spare cells are RVT and leak, and a fix through them on a compactor path may not close.
@@ -251,13 +307,15 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0 and 1.1
-(releases 1.2 and 2.0 have release 1.1's RTL and testbench), the floorplan and scan check and its
+It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 2.1
+(releases 1.2 and 2.0 have release 1.1's RTL and testbench), revision 3's synthesis and its
+equivalence with its RTL, the floorplan and scan check and its
 bad case, release 1.0's flow through placement, the equivalence of the placed netlist with the RTL
 and the sign-off's early checks on the placed design, and then the same for release 2.0: the
 derivative's floorplan check and its bad case, its synthesis and flow through placement, the
-equivalence of its placed netlist with the RTL and the early checks. The full sign-off of the four
-routed designs, `make signoff`, runs outside CI. On a clean checkout of commit 6d743bc, with an
+equivalence of its placed netlist with the RTL and the early checks. The full sign-off of the five
+routed designs, `make signoff`, runs outside CI, and so does release 2.1's ECO, which needs release
+2.0's routed database. On a clean checkout of commit 6d743bc, with an
 empty HOME and an empty build folder, `.ci/run` passed in 18 minutes 41 seconds at the default 8
 threads, while the release run's sign-off shared the machine, and `make signoff` took 117 minutes
 from an empty build folder for the four releases (run release_2_0). Other targets:
@@ -272,7 +330,7 @@ from an empty build folder for the four releases (run release_2_0). Other target
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make picture` | Writes the small routing and placement pictures of this page |
 | `make cts`, `route`, `eco`, `final` | Clock trees, routing, the ECO stage and the final views (GDS, DEF, netlists, SPEF) |
-| `make views` | Every hand-off view of the four releases in `build/pnr/views`, `build/eco1/pnr/views`, `build/power1/pnr/views` and `build/compact/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
+| `make views` | Every hand-off view of the five releases in `build/pnr/views`, `build/eco1/pnr/views`, `build/power1/pnr/views`, `build/compact/pnr/views` and `build/metal1/pnr/views`: GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, the resolved constraints of each mode and the scan chain table and DEF |
 | `make views-check`, `views-check-bad` | Reads every view back in the open tools and compares the models' port arcs with the routed block; the bad case renames the abstract's macro and must fail |
 | `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck` | The project's own checks, each with a `-bad` target that must fail |
 | `make eco1-src`, `eco1-synth`, `eco1-bench` | Release 1.1's patched copy, its synthesis and its testbench runs |
@@ -285,7 +343,11 @@ from an empty build folder for the four releases (run release_2_0). Other target
 | `make compact-check-floorplan`, `check-floorplan-bad-compact` | Release 2.0's floorplan check on its own targets and its bad case |
 | `make compact-equiv`, `compact-early` | Release 2.0's placed netlist against the RTL, and the sign-off's early checks on it |
 | `make compact-feed`, `compact-views`, `compact-picture` | Renews release 2.0's committed power feed points, writes its hand-off views, and draws its picture and congestion map |
-| `make signoff` | Rebuilds the four releases to GDS and the views and runs the four sign-offs and the project's own checks on the four layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make metal1-src`, `metal1-synth`, `metal1-bench`, `metal1-equiv` | Revision 3's patched copy, its synthesis with release 1.0's settings, its testbench runs and the synthesis against its RTL |
+| `make metal1`, `metal1-final`, `metal1-views`, `metal1-picture` | Release 2.1's ECO stage on release 2.0's final database, its final views, its hand-off views and its picture |
+| `make mask-list`, `mask-list-bad` | The layers whose shapes differ between release 2.0's and release 2.1's GDS, and the bad case with one cell moved |
+| `make check-floorplan-bad-metal1` | The floorplan check's final items on release 2.1 with a wrong change list, which must fail |
+| `make signoff` | Rebuilds the five releases to GDS and the views and runs the five sign-offs and the project's own checks on the five layouts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
