@@ -16,11 +16,12 @@ round the two mask macros, the AHB register block (red) at the south edge, and t
 its OCCs and trunk buffers (green) in the south-west corner. `doc/images/caph_fxs_routed.png` shows
 the same layout with its wiring.
 
-**Sign-off: SIGNOFF PASS for the four releases.** Release 1.0 signs off at commit a6210df, release
+**Sign-off: SIGNOFF PASS for the five releases.** Release 1.0 signs off at commit a6210df, release
 1.1 (register revision 2, an ECO) at commit 968edb1, release 1.2 (power recovery on release 1.1)
-at commit 6025f68 and release 2.0 (revision 2 laid out anew on a compact outline with spare
-cells) at commit 1a4932a; each was rebuilt from a fresh clone of its commit with an empty build
-folder (runs release_1_0, release_1_1, release_1_2 and release_2_0). `make signoff` rebuilds the design to GDS and runs
+at commit 6025f68, release 2.0 (revision 2 laid out anew on a compact outline with spare cells) at
+commit 1a4932a and release 2.1 (register revision 3 made through release 2.0's spare cells in its
+metal layers) at commit 6649d5a; each was rebuilt from a fresh clone of its commit with an empty
+build folder (runs release_1_0, release_1_1, release_1_2, release_2_0 and release_2_1). `make signoff` rebuilds the design to GDS and runs
 the sign-off command `signoff` on each routed design in func, shift and capture at SS, TT and FF,
 with every project check on each layout, and the figures are recorded in `runs/signoff.csv`.
 
@@ -203,7 +204,12 @@ release 2.0's feed points, revision 3's sources and their synthesis with release
 the equivalence's reference, a [frozen] table on release 2.0's final database (ports, pins, pin
 order, outline, clock trees, base layers, and M5 to M9 with their vias), no cell added, removed,
 moved or resized, and release 2.0's area, power and margins. `make mask-list` compares the two
-releases' GDS layer by layer; `runs/metal1.rst` records the run.
+releases' GDS layer by layer; `runs/metal1.rst` records the run. Release 2.1 is commit 6649d5a: a
+fresh clone of it with an empty build folder rebuilt the five releases with `make signoff`,
+releases 1.0 to 2.0 bit for bit, the five sign-offs passed with their record checks, every own
+check passed with its bad case failing, the mask list passed, and `signoff run --release` passed
+on releases 2.0 and 2.1 in that clone's build (run release_2_1). `make views-check` was not run on
+release 2.1's views.
 
 | Release 2.1 figure | Goal or limit | Release 2.0 (run compact_c) | Release 2.1 (run metal1) |
 |---|---|---|---|
@@ -315,10 +321,10 @@ and the sign-off's early checks on the placed design, and then the same for rele
 derivative's floorplan check and its bad case, its synthesis and flow through placement, the
 equivalence of its placed netlist with the RTL and the early checks. The full sign-off of the five
 routed designs, `make signoff`, runs outside CI, and so does release 2.1's ECO, which needs release
-2.0's routed database. On a clean checkout of commit 6d743bc, with an
-empty HOME and an empty build folder, `.ci/run` passed in 18 minutes 41 seconds at the default 8
-threads, while the release run's sign-off shared the machine, and `make signoff` took 117 minutes
-from an empty build folder for the four releases (run release_2_0). Other targets:
+2.0's routed database. On a clean checkout of commit 6649d5a, with an empty HOME and an empty build
+folder, `.ci/run` passed in 21 minutes 24 seconds at the default 8 threads, while the release run
+shared the machine, and `make signoff` took 145 minutes from an empty build folder for the five
+releases (run release_2_1). Other targets:
 
 | Target | What it does |
 |---|---|
