@@ -2,9 +2,10 @@
 
 set constraint_mode func
 set constraint_dir [file dirname [info script]]
+source [file join $constraint_dir grade.sdc]
 
-# Define core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# Define core_clk at the grade's period
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

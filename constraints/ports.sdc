@@ -62,8 +62,8 @@ if {$constraint_mode eq "func"} {
 
 # Resets
 # Asynchronous inputs must reach every register that reads them within one
-# core_clk period.
-set async_bound 1000
+# core_clk period of the grade.
+set async_bound $core_clk_period
 set domain_resets [get_ports {core_rst_n phy_rst_n}]
 set bus_reset [get_ports hresetn]
 if {$constraint_mode eq "func"} {

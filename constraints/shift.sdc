@@ -2,6 +2,7 @@
 
 set constraint_mode shift
 set constraint_dir [file dirname [info script]]
+source [file join $constraint_dir grade.sdc]
 
 # Define scan_clk
 # The tester's edge is given 100 ps of setup uncertainty because the sign-off
