@@ -435,6 +435,8 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON
 BENCH_SOURCES = $(call design_field,["files"]) $(sort $(wildcard rtl/models/*.sv)) $(call design_field,["bench"]["files"])
 SIM_CACHE = $(BENCH_DIR)/cache
 SIM_TIMESCALE = 1ns/1ps
+# core_clk's period in the bench runs, in ns
+BENCH_PERIOD ?= 1.0
 
 bench: $(DESIGN_JSON)
 	@mkdir -p $(BENCH_DIR)
@@ -442,7 +444,7 @@ bench: $(DESIGN_JSON)
 	@failed=0; \
 	while IFS= read -r run; do \
 		name=$$(echo "$$run" | tr -d '+' | tr -c 'A-Za-z0-9=\n' '_'); \
-		if $(SIM) $(BENCH_SOURCES) --top $(BENCH_TOP) $$run +period_ns=1.0 > $(BENCH_DIR)/$$name.log 2>&1 \
+		if $(SIM) $(BENCH_SOURCES) --top $(BENCH_TOP) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 \
 			&& tail -n 1 $(BENCH_DIR)/$$name.log | grep -qx 'BENCH PASS'; then \
 			echo "bench: $$run passed"; \
 		else \
@@ -757,6 +759,117 @@ metal1-picture: $(METAL_PNR_DIR)/7_final.def
 	$(call marked_picture,$(METAL_PNR_DIR),spare_* 0 $$(cat $(METAL_PNR_DIR)/reports/metal1_marks.txt),$(METAL_PICTURE_OPTIONS),$(METAL_PICTURE),metal1)
 	@echo "picture: $(METAL_PICTURE) written from release 2.1's final layout"
 
+# Release 3.0: the 1.2 GHz speed grade of revision 3, laid out anew
+# Revision 3's patched copy, with the grade's own RTL patches from eco/fast/ on top, is
+# synthesized and laid out with core_clk at 833 ps by the same stage scripts, with the
+# grade's settings file. The bench runs take the grade's period.
+FAST := fast
+FAST_DIR := $(BUILD)/$(FAST)
+FAST_SRC := $(FAST_DIR)/src
+FAST_SYNTH_DIR ?= $(FAST_DIR)/synth
+FAST_PNR_DIR ?= $(FAST_DIR)/pnr
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL))
+FAST_DESIGN := $(FAST_SRC)/design.json
+FAST_CONFIG := signoff/$(TOP)_$(FAST).toml
+FAST_PLAN ?= flow/plans/$(FAST).tcl
+FAST_PERIOD_PS := 833
+FAST_BENCH_PERIOD := 0.833
+FAST_ACC_DEPTH ?= $(ACC_DEPTH)
+
+# fast_env: environment of a stage of the grade that reads $(1) and writes $(2)
+fast_env = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_TOP=$(TOP) FLOW_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v \
+	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(FAST_PNR_DIR)/reports FLOW_IN=$(FAST_PNR_DIR)/$(1).odb \
+	FLOW_ODB=$(FAST_PNR_DIR)/$(2).odb FLOW_DEF=$(FAST_PNR_DIR)/$(2).def FLOW_VERILOG=$(FAST_PNR_DIR)/$(2).v \
+	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(FAST_PLAN)
+
+.PHONY: fast-src fast-synth fast-bench fast-equiv
+
+fast-src: $(FAST_DESIGN)
+
+$(FAST_SRC)/inputs.sha256: $(METAL_DESIGN) FORCE
+	$(call stamp,$(METAL_RTL) $(sort $(wildcard $(METAL_SRC)/tb/*.sv)) $(METAL_DESIGN) $(FAST_PATCHES),patch -p1 period $(FAST_BENCH_PERIOD))
+
+$(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
+	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(FAST_SRC)/
+	for patch in $(FAST_PATCHES); do \
+		echo "fast: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(FAST_SRC) < $$patch; \
+	done
+	python3 -c 'import json, sys; d = json.loads(open("$(METAL_DESIGN)").read().replace("$(METAL_SRC)/", "$(FAST_SRC)/")); \
+		d["bench"]["plusargs"] = [run + " +period_ns=$(FAST_BENCH_PERIOD)" for run in d["bench"]["plusargs"]]; \
+		[clock.update(period_ns=$(FAST_BENCH_PERIOD), target_ns=$(FAST_BENCH_PERIOD)) for clock in d["clocks"] if clock["port"] == "core_clk"]; \
+		print(json.dumps(d, indent=2))' > $@
+
+# Synthesis of the grade with release 1.0's settings and core_clk at the grade's period
+fast_synth_command = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) $(SYNTH) out=$(FAST_SYNTH_DIR) acc_depth=$(FAST_ACC_DEPTH) \
+	threads=$(THREADS) effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(FAST_RTL)
+
+fast-synth: $(FAST_SYNTH_DIR)/$(TOP).v
+
+$(FAST_SYNTH_DIR)/inputs.sha256: $(FAST_DESIGN) FORCE
+	$(call stamp,$(FAST_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(fast_synth_command))
+
+$(FAST_SYNTH_DIR)/$(TOP).v: $(FAST_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(FAST_SYNTH_DIR)/stages
+	$(fast_synth_command) 2>&1 | tee $(FAST_SYNTH_DIR)/synth.log
+
+# fast_stage: stage $(2) of the grade, run by script $(3) on stage $(1), whose stamp also
+# hashes the files $(4)
+define fast_stage
+$(FAST_PNR_DIR)/$(2).sha256: $(if $(filter none,$(1)),$(FAST_SYNTH_DIR)/$(TOP).v,$(FAST_PNR_DIR)/$(1).odb) FORCE
+	$$(call stamp,$$< $(if $(filter none,$(1)),,$(FAST_PNR_DIR)/$(1).def) $(3) $(4) $$(FAST_PLAN) $$(FLOW_SETTINGS) $$(SDC),$$(call fast_env,$(1),$(2)) $$(PNR) $(3))
+
+$(FAST_PNR_DIR)/$(2).odb: $(FAST_PNR_DIR)/$(2).sha256
+	$$(call fast_env,$(1),$(2)) $$(PNR) -log $(FAST_PNR_DIR)/$(2).log $(3)
+
+$(FAST_PNR_DIR)/$(2).def $(FAST_PNR_DIR)/$(2).v: $(FAST_PNR_DIR)/$(2).odb
+	@test -f $$@ || { echo "layout: $$@ was not written by its stage"; exit 1; }
+endef
+
+$(eval $(call fast_stage,none,1_floorplan,flow/floorplan.tcl,))
+$(eval $(call fast_stage,1_floorplan,2_scan,flow/scan.tcl,))
+$(eval $(call fast_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call fast_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call fast_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
+$(eval $(call fast_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
+$(eval $(call fast_stage,6_eco,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+
+.PHONY: fast-floorplan fast-place fast-cts fast-route fast-eco fast-final
+fast-floorplan: $(FAST_PNR_DIR)/1_floorplan.odb
+fast-place: $(FAST_PNR_DIR)/3_place.odb
+fast-cts: $(FAST_PNR_DIR)/4_cts.odb
+fast-route: $(FAST_PNR_DIR)/5_route.odb
+fast-eco: $(FAST_PNR_DIR)/6_eco.odb
+fast-final: $(FAST_PNR_DIR)/7_final.odb
+
+$(addprefix $(FAST_PNR_DIR)/7_final.,gds spef): $(FAST_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# The trial places the grade's first synthesis on release 1.0's outline and settings, to
+# sort its failing paths by cause before the RTL and the outline are fixed
+.PHONY: fast-trial
+fast-trial:
+	$(MAKE) --no-print-directory fast-place FAST_PNR_DIR=$(FAST_DIR)/trial FAST_PLAN=flow/plans/fast_trial.tcl
+
+# The grade's power feed points, under its own bumps, as its floorplan writes them
+FAST_FEED := signoff/$(TOP)_$(FAST).power_feed.toml
+
+$(FAST_PNR_DIR)/power_feed.toml: $(FAST_PNR_DIR)/1_floorplan.odb
+	{ echo "# Caph-FXS release 3.0 power feed points, written by make from the floorplan stage's report"; \
+	  echo; echo "[power]"; cat $(FAST_PNR_DIR)/reports/power_sources.toml; } > $@
+
+.PHONY: fast-feed
+fast-feed: $(FAST_PNR_DIR)/power_feed.toml
+	cp $< $(FAST_FEED)
+
+# The scan stage writes the grade's own chains beside its placement
+$(FAST_PNR_DIR)/scan_chains.json: $(FAST_PNR_DIR)/3_place.odb
+	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
+fast-bench: $(FAST_DESIGN)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(FAST_DESIGN) BENCH_DIR=$(FAST_DIR)/bench BENCH_PERIOD=$(FAST_BENCH_PERIOD)
+
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
@@ -767,6 +880,8 @@ MACRO_MODELS = $(sort $(wildcard rtl/models/*.sv))
 OCC_RTL := tests/models/kit_cells.sv rtl/sync_bit.sv rtl/clk_gate.sv rtl/clk_mux.sv rtl/fxs_occ.sv \
 	tests/occ/occ_dut_rtl.sv
 OCC_BENCH := tests/occ/occ_monitor.sv tests/occ/occ_tb.sv
+# core_clk's period in the OCC runs, in ns
+OCC_CORE_PERIOD ?= 1.000
 NETLIST_SOURCES = $(SIMCHECK_DIR)/cells.v $(MACRO_MODELS) $(CHECK_NETLIST)
 XCHECK_SEQUENCES := all core_rst_n phy_rst_n hresetn
 # RTL_ROOT is the folder that holds the rtl/ of the design checked, with its closing slash
@@ -780,14 +895,14 @@ $(SIMCHECK_DIR)/cells.v: $(CHECK_NETLIST) scripts/cell_models.py
 
 occ-sim: $(SIMCHECK_DIR)/cells.v
 	$(SIM_CHECK) pass occ-sim-rtl $(SIMCHECK_DIR)/occ/rtl.log \
-		$(SIM_BASE) $(OCC_RTL) $(OCC_BENCH) $(SIM_TOP) occ_tb
+		$(SIM_BASE) $(OCC_RTL) $(OCC_BENCH) $(SIM_TOP) occ_tb +core_period_ns=$(OCC_CORE_PERIOD)
 	$(SIM_CHECK) pass occ-sim-netlist $(SIMCHECK_DIR)/occ/netlist.log \
-		$(SIM_BASE) $(NETLIST_SOURCES) tests/occ/occ_dut_netlist.sv $(OCC_BENCH) $(SIM_TOP) occ_tb
+		$(SIM_BASE) $(NETLIST_SOURCES) tests/occ/occ_dut_netlist.sv $(OCC_BENCH) $(SIM_TOP) occ_tb +core_period_ns=$(OCC_CORE_PERIOD)
 
 occ-sim-bad:
 	@while IFS= read -r fault; do \
 		$(SIM_CHECK) fail "occ-sim-bad $$fault" $(SIMCHECK_DIR)/occ/bad_$${fault#+fault=}.log \
-			$(SIM_BASE) $(OCC_RTL) $(OCC_BENCH) $(SIM_TOP) occ_tb $$fault || exit 1; \
+			$(SIM_BASE) $(OCC_RTL) $(OCC_BENCH) $(SIM_TOP) occ_tb +core_period_ns=$(OCC_CORE_PERIOD) $$fault || exit 1; \
 	done < tests/cases/occ_faults.txt
 
 $(SIMCHECK_DIR)/scan/chains.hex: $(SCAN_CHAINS) scripts/scan_chain_table.py

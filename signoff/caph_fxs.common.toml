@@ -202,8 +202,3 @@ reason = "each fail and service control bit is an independent level that crosses
 scheme = "static"
 from = ["test_pulses_core", "test_pulses_phy"]
 reason = "the tester sets the pulse counts of a pattern before its shift and holds them until its capture ends, and each OCC loads them only while its synchronized scan_en is high"
-
-# Power and drop
-
-[power]
-workload = "test=workload"

@@ -1,6 +1,6 @@
 # Caph-FXS sign-off configuration
 
-include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.modes.toml", "signoff/caph_fxs.power_feed.toml"]
+include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.grade.toml", "signoff/caph_fxs.power_feed.toml"]
 design = "design.json"
 patience = 3
 

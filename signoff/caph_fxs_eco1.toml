@@ -1,6 +1,6 @@
 # Caph-FXS release 1.1 sign-off configuration: the revision 2 ECO
 
-include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.modes.toml", "signoff/caph_fxs.power_feed.toml", "signoff/caph_fxs_eco1.frozen.toml"]
+include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.grade.toml", "signoff/caph_fxs.power_feed.toml", "signoff/caph_fxs_eco1.frozen.toml"]
 design = "build/eco1/src/design.json"
 patience = 3
 

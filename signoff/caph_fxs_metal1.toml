@@ -1,6 +1,6 @@
 # Caph-FXS release 2.1 sign-off configuration: revision 3 as a metal-only ECO on release 2.0
 
-include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.modes.toml", "signoff/caph_fxs_compact.power_feed.toml"]
+include = ["signoff/caph_fxs.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.grade.toml", "signoff/caph_fxs_compact.power_feed.toml"]
 design = "build/metal1/src/design.json"
 patience = 3
 

@@ -2,7 +2,6 @@
 
 module occ_monitor #(
   parameter string NAME = "core",
-  parameter real   FUNC_PERIOD = 1.0,
   parameter real   SCAN_PERIOD = 10.0
 ) (
   input logic clk_out,
@@ -10,6 +9,7 @@ module occ_monitor #(
   input logic scan_en,
   input logic checking,
   input logic [1:0] expect_source,
+  input var real func_period,
   input var real func_rise,
   input var real scan_rise
 );
@@ -33,13 +33,13 @@ module occ_monitor #(
 
   function automatic real period_of(logic [1:0] source);
     if (source == SOURCE_FUNC) begin
-      return FUNC_PERIOD;
+      return func_period;
     end
     if (source == SOURCE_SCAN) begin
       return SCAN_PERIOD;
     end
     // Hold an edge made by a select change to the longer period
-    return (FUNC_PERIOD > SCAN_PERIOD) ? FUNC_PERIOD : SCAN_PERIOD;
+    return (func_period > SCAN_PERIOD) ? func_period : SCAN_PERIOD;
   endfunction
 
   function automatic string source_name(logic [1:0] source);

@@ -2,7 +2,6 @@
 
 module occ_tb;
 
-  localparam real CORE_PERIOD = 1.000;
   localparam real PHY_PERIOD = 1.280;
   localparam real SCAN_PERIOD = 10.000;
 
@@ -31,6 +30,13 @@ module occ_tb;
   int   windows = 0;
   bit   fault_three_pulses;
 
+  // core_clk's period in ns, 1.000 unless +core_period_ns names a speed grade's
+  real  core_period = 1.000;
+  initial begin
+    if ($value$plusargs("core_period_ns=%f", core_period))
+      $display("occ: core_clk period %.3f ns", core_period);
+  end
+
   occ_dut dut (
     .core_clk(core_clk),
     .phy_clk(phy_clk),
@@ -45,10 +51,10 @@ module occ_tb;
 
   occ_monitor #(
     .NAME("core"),
-    .FUNC_PERIOD(CORE_PERIOD),
     .SCAN_PERIOD(SCAN_PERIOD)
   ) u_core_monitor (
     .clk_out(core_out),
+    .func_period(core_period),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .checking(checking),
@@ -59,10 +65,10 @@ module occ_tb;
 
   occ_monitor #(
     .NAME("phy"),
-    .FUNC_PERIOD(PHY_PERIOD),
     .SCAN_PERIOD(SCAN_PERIOD)
   ) u_phy_monitor (
     .clk_out(phy_out),
+    .func_period(PHY_PERIOD),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .checking(checking),
@@ -77,10 +83,10 @@ module occ_tb;
   initial begin
     #0.231;
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_rise = $realtime;
       core_clk = 1'b1;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
     end
   end
