@@ -230,4 +230,4 @@ Not checked
 
 * The stage's power figures are the sign-off's; the stage itself times but does not compute power.
 * The testbench is locked for this release: it still samples ahb_irq two edges after the ALARM read
-  and sees the IRQ_STATUS bits only across runs (listed in the README's open points).
+  and sees the IRQ_STATUS bits only across runs (listed in the open points of the Release 1.2 guide).

@@ -34,7 +34,7 @@ nothing may be open) gave the same verdict in 21 minutes::
 and ``make views-check-bad`` failed on the renamed abstract as it must (run views_readback has the
 arc table).
 
-The figures equal those of run signoff_reset exactly, so the README's targets table holds for this
+The figures equal those of run signoff_reset exactly, so the targets table of the Release 1.0 guide holds for this
 release. The commits after a6210df up to baae81a, the last of release 1.0, change only the README,
 tools/README.rst and runs/, no file that the build reads.
 

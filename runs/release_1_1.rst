@@ -54,7 +54,7 @@ check passes either way.
 passed, and ``make views-check-bad`` failed on the renamed abstract as it must. Release 1.1's
 abstract and scan chain table equal release 1.0's.
 
-The figures equal those of run eco1 exactly, so the README's tables hold for this release.
+The figures equal those of run eco1 exactly, so the tables of the Release 1.1 guide hold for this release.
 
 Open items
 ----------
