@@ -355,7 +355,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 3.0
+# A plan may halve the M7 pitch, where the macros' draw sets the drop through M5 to M7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch [plan m7_pitch 10.8] -offset 3.0
 
 set mesh_pitch 7.0
 set narrow 1.6
@@ -420,20 +421,53 @@ filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R D
                   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 
+# A plan may place its cell power by region instead, each region's part spread over the fillers in
+# its box (corners in um, or the names core_x0, core_y0, core_x1, core_y1, strip_x0 and band_y0),
+# and give each macro a power of its own
 set cell_power 36.3e-3
-set macro_power {fakeregfile_128x64 2.5e-3 fakeram7_64x28 0.6e-3}
-set fill_total 0.0
+set power_regions [plan power_regions [list core core_x0 core_y0 core_x1 core_y1 [expr {$cell_power * 1e3}]]]
+set power_regions [string map [list core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 \
+  strip_x0 $band_x1 band_y0 $band_low_y] $power_regions]
+set macro_power [plan macro_power {fakeregfile_128x64 2.5e-3 fakeram7_64x28 0.6e-3}]
+set fillers {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [$inst getName]]} {
-    set fill_total [expr {$fill_total + [master_area [$inst getMaster]]}]
+    lappend fillers $inst
   }
 }
+set filler_power [dict create]
+set cell_power 0.0
+foreach {name x0 y0 x1 y1 milliwatts} $power_regions {
+  set inside {}
+  set fill_total 0.0
+  foreach inst $fillers {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend inside $inst
+      set fill_total [expr {$fill_total + [master_area [$inst getMaster]]}]
+    }
+  }
+  if {$fill_total == 0.0} {
+    error "floorplan: power region $name holds no free site"
+  }
+  foreach inst $inside {
+    set filler [$inst getName]
+    set before [expr {[dict exists $filler_power $filler] ? [dict get $filler_power $filler] : 0.0}]
+    dict set filler_power $filler [expr {$before + $milliwatts * 1e-3 * [master_area [$inst getMaster]] / $fill_total}]
+  }
+  set cell_power [expr {$cell_power + $milliwatts * 1e-3}]
+  puts [format "floorplan: power region %-12s %7.2f mW over %8.1f um2 of free sites" $name $milliwatts $fill_total]
+}
+set macro_total 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match FILLER* [$inst getName]]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$cell_power * [master_area $master] / $fill_total}]
+  if {[dict exists $filler_power [$inst getName]]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $filler_power [$inst getName]]
   } elseif {[dict exists $macro_power [$master getName]]} {
     set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power [$master getName]]
+    set macro_total [expr {$macro_total + [dict get $macro_power [$master getName]]}]
   }
 }
 
@@ -552,7 +586,7 @@ if {$spare_clusters > 0} {
 }
 puts $channel_id [format "utilization         %.1f %%" $utilization]
 puts $channel_id ""
-puts $channel_id "Static drop at the floorplan, [expr {$cell_power * 1e3}] mW in cells and 23.7 mW in macros, at $supply V"
+puts $channel_id "Static drop at the floorplan, [format %.1f [expr {$cell_power * 1e3}]] mW in cells and [format %.1f [expr {$macro_total * 1e3}]] mW in macros, at $supply V"
 puts $channel_id "(shares from the top down: each group's resistance is taken away in turn, M8 and M9 first)"
 foreach line $feed_lines {
   puts $channel_id $line

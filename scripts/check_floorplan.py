@@ -44,6 +44,14 @@ PLANS = {
         # from x0, y0 to the strip's west edge and y1
         "SPARES": {"share": (0.7, 1.5), "registers": (45.0, 2.16, 40.0)},
     },
+    # The 1.2 GHz grade (Caph-FXS specification, Speed grade): release 1.0's structure on an
+    # outline of its own at 48%, release 2.0's spare cells with the strip at most at its share,
+    # and the drop estimate at the grade's power, which the macros dominate
+    "fast": {
+        "DIE_AREA_MAX": 21588.0,
+        "IR_LIMITS": {"all layers": 2.7, "M8, M9": 0.8, "M5 to M7 and macro grid": 1.8, "rails": 0.5},
+        "SPARES": {"share": (0.7, 1.5), "registers": (45.0, 2.16, 40.0), "strip_at_most_share": True},
+    },
 }
 SPARE_REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)")
 
@@ -470,12 +478,19 @@ def check_spares(design, cells, boxes, core, strip, used):
     rest_density = rest / rest_box_area
     lines = []
     denser = True
+    core_density = spare_area / ((core[2] - core[0]) * (core[3] - core[1]))
     for label, box in regions.items():
         density = in_region[label] / ((box[2] - box[0]) * (box[3] - box[1]))
-        denser = denser and density > rest_density
+        if label == "compactor strip" and SPARES.get("strip_at_most_share"):
+            # A wire-bound strip takes no more than its share of the area
+            denser = denser and density <= core_density
+        else:
+            denser = denser and density > rest_density
         lines.append(f"{label} {1000 * density:.2f}")
+    rule = (f"the strip at most the core's {1000 * core_density:.2f}, the register block above "
+            if SPARES.get("strip_at_most_share") else "each above ")
     check("spare cell spread", denser,
-          f"{', '.join(lines)} um2 per 1,000 um2, against {1000 * rest_density:.2f} elsewhere")
+          f"{', '.join(lines)} um2 per 1,000 um2, {rule}{1000 * rest_density:.2f} elsewhere")
 
 
 def trace_clock(net_name, design, cells, drivers, seen):
