@@ -120,6 +120,31 @@ def check_constraints(args, failures):
     return remarks
 
 
+MODE_CLOCKS = {'func': ('core_clk', 'phy_clk', 'hclk'), 'capture': ('core_clk', 'phy_clk', 'scan_clk'),
+               'shift': ('scan_clk',)}
+CREATE_CLOCK = re.compile(r'^create_clock\s.*?-name\s+\{?(\w+)\}?.*?-period\s+([\d.]+)')
+
+
+def check_periods(args, failures):
+    # Hold every create_clock of each written mode to the period that the release names
+    periods = dict((name, float(value)) for name, value in (pair.split('=') for pair in args.periods.split(',')))
+    for mode in MODES:
+        sdc = os.path.join(args.views, '%s_%s.sdc' % (args.top, mode))
+        found = {}
+        with open(sdc) as handle:
+            for line in handle:
+                match = CREATE_CLOCK.match(line.strip())
+                if match:
+                    found[match.group(1)] = float(match.group(2))
+        for name in MODE_CLOCKS[mode]:
+            if name not in found:
+                failures.append('constraints of %s define no %s' % (mode, name))
+            elif abs(found[name] - periods[name]) > 0.01:
+                failures.append('constraints of %s give %s a period of %.3f ps, not %.3f'
+                                % (mode, name, found[name], periods[name]))
+        log('%s: clock periods %s' % (mode, ', '.join('%s %.1f' % item for item in sorted(found.items()))))
+
+
 def time_block(args, failures):
     # Time the same probes on the routed block with its parasitics
     block_arcs = {}
@@ -242,17 +267,28 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--abstract-only', action='store_true', help='read only the LEF-bound views')
+    parser.add_argument('--periods-only', action='store_true', help='check only the clock periods of the constraints')
+    parser.add_argument('--periods', default='core_clk=1000,phy_clk=1280,hclk=4000,scan_clk=10000',
+                        help='the period in ps that each clock must have in the written constraints')
     args = parser.parse_args()
     args.lef = args.lef or os.path.join(args.views, args.top + '.lef')
     args.gds = args.gds or os.path.join(args.views, args.top + '.gds')
     os.makedirs(args.work, exist_ok=True)
     failures = []
 
+    if args.periods_only:
+        check_periods(args, failures)
+        for failure in failures:
+            log('FAIL %s' % failure)
+        log('FAIL, %d periods wrong' % len(failures) if failures else 'PASS, every clock period as named')
+        return 1 if failures else 0
+
     log('abstract %s' % args.lef)
     check_gds(args, failures)
     model_arcs = check_models(args, failures)
     if not args.abstract_only:
         check_constraints(args, failures)
+        check_periods(args, failures)
         check_scan(args, failures)
         block_arcs = time_block(args, failures)
         write_table(os.path.join(args.work, 'arcs.txt'), model_arcs, block_arcs)
