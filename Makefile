@@ -223,17 +223,19 @@ $(eval $(call view_rules,$(ECO_PNR_DIR),$(call eco_env,$(ECO_PNR_DIR)/7_final.od
 $(eval $(call view_rules,$(POWER_PNR_DIR),$(call power_env,$(POWER_PNR_DIR)/7_final.odb,views)))
 $(eval $(call view_rules,$(COMPACT_PNR_DIR),$(call compact_env,7_final,views)))
 $(eval $(call view_rules,$(METAL_PNR_DIR),$(call metal_env,$(METAL_PNR_DIR)/7_final.odb,views)))
+$(eval $(call view_rules,$(FAST_PNR_DIR),$(call fast_env,7_final,views)))
 
 VIEW_DIR := $(PNR_DIR)/views
 ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views power1-views compact-views metal1-views
+.PHONY: eco1-views power1-views compact-views metal1-views fast-views
 views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR)) \
-	$(call view_all,$(COMPACT_PNR_DIR)) $(call view_all,$(METAL_PNR_DIR))
+	$(call view_all,$(COMPACT_PNR_DIR)) $(call view_all,$(METAL_PNR_DIR)) $(call view_all,$(FAST_PNR_DIR))
 eco1-views: $(call view_all,$(ECO_PNR_DIR))
 power1-views: $(call view_all,$(POWER_PNR_DIR))
 compact-views: $(call view_all,$(COMPACT_PNR_DIR))
 metal1-views: $(call view_all,$(METAL_PNR_DIR))
+fast-views: $(call view_all,$(FAST_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
@@ -249,6 +251,17 @@ views-check:
 	$(call view_check,$(POWER_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(POWER)
 	$(call view_check,$(COMPACT_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(COMPACT)
 	$(call view_check,$(METAL_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(METAL)
+	$(call view_check,$(FAST_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(FAST) --periods $(FAST_PERIODS)
+
+# The grade's hand-off constraints read against release 1.x's periods must fail on core_clk
+views-check-bad-period:
+	@mkdir -p $(VIEW_CHECK_DIR)/bad_period
+	@status=0; $(call view_check,$(FAST_PNR_DIR)) --work $(VIEW_CHECK_DIR)/bad_period --periods-only \
+		> $(VIEW_CHECK_DIR)/bad_period/check.log 2>&1 || status=$$?; \
+	grep 'FAIL' $(VIEW_CHECK_DIR)/bad_period/check.log || true; \
+	test $$status -eq 1 || { echo "views-check-bad-period: exit $$status, expected 1"; exit 1; }; \
+	grep -q 'core_clk a period of 833.000 ps, not 1000.000' $(VIEW_CHECK_DIR)/bad_period/check.log \
+		&& echo "views-check-bad-period: 833 ps against 1,000 ps fails as it must"
 
 # The bad case is the abstract with its macro renamed, which no model or GDS matches
 views-check-bad:
@@ -308,6 +321,12 @@ check-floorplan-bad:
 check-floorplan-bad-compact:
 	$(call bad_floorplan,check-floorplan-bad-compact,compact,tests/cases/floorplan_bad_compact)
 
+# The grade's bad case is release 2.0's with a die over the grade's outline and the spare
+# cells outside the register block, on the grade's targets
+.PHONY: check-floorplan-bad-fast
+check-floorplan-bad-fast:
+	$(call bad_floorplan,check-floorplan-bad-fast,fast,tests/cases/floorplan_bad_fast)
+
 # Release 2.1's bad case is its change list with one taken spare left out and one pin on another
 # net, which must fail the spare-cell pins on its final layout and nothing else
 .PHONY: check-floorplan-bad-metal1
@@ -359,6 +378,32 @@ check-clocks-bad: $(CLOCK_LAYOUT)
 		&& grep -q '^check_clocks: FAIL func ss phy_clk skew' $(CHECK_DIR)/clocks_bad.log \
 		&& echo "check-clocks-bad: the tightened limit fails core_clk and phy_clk" \
 		|| { echo "check-clocks-bad: exit $$status without the expected failures"; exit 1; }
+
+# Arrival of scan_en at every load of the final layout at SS, which no mode times because
+# scan_en is a constant in each. The 1.2 GHz grade's window before the first capture pulse is
+# 2.5 ns, and the check holds it to 2.0 ns.
+SCAN_ENABLE_LAYOUT ?= $(PNR_DIR)/7_final.odb
+SCAN_ENABLE_LIMIT ?= 2000
+.PHONY: check-scan-enable check-scan-enable-bad
+
+check-scan-enable: $(SCAN_ENABLE_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	FLOW_REPORTS=$(CHECK_DIR) SCAN_ENABLE_LAYOUT=$(SCAN_ENABLE_LAYOUT) SCAN_ENABLE_LIMIT=$(SCAN_ENABLE_LIMIT) \
+		$(PNR) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable.log 2>&1 || true
+	@grep '^check_scan_enable: [0-9]* endpoints' $(CHECK_DIR)/scan_enable.log | head -n 1
+	@grep -q '^check_scan_enable: PASS' $(CHECK_DIR)/scan_enable.log \
+		&& grep '^check_scan_enable: PASS' $(CHECK_DIR)/scan_enable.log \
+		|| { grep '^check_scan_enable: FAIL' $(CHECK_DIR)/scan_enable.log || tail -n 5 $(CHECK_DIR)/scan_enable.log; \
+			echo "check-scan-enable: FAILED, see $(CHECK_DIR)/scan_enable.log"; exit 1; }
+
+# A limit of 10 ps must fail
+check-scan-enable-bad: $(SCAN_ENABLE_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	FLOW_REPORTS=$(CHECK_DIR) SCAN_ENABLE_LAYOUT=$(SCAN_ENABLE_LAYOUT) SCAN_ENABLE_LIMIT=10 \
+		$(PNR) scripts/check_scan_enable.tcl > $(CHECK_DIR)/scan_enable_bad.log 2>&1 || true
+	@grep -q '^check_scan_enable: FAIL latest arrival' $(CHECK_DIR)/scan_enable_bad.log \
+		&& echo "check-scan-enable-bad: a 10 ps limit fails as it must" \
+		|| { echo "check-scan-enable-bad: the 10 ps limit did not fail"; exit 1; }
 
 # Small placement and routing pictures for the README, scaled down from the stages' own pictures
 PICTURE := doc/images/caph_fxs_place.png
@@ -775,6 +820,7 @@ FAST_CONFIG := signoff/$(TOP)_$(FAST).toml
 FAST_PLAN ?= flow/plans/$(FAST).tcl
 FAST_PERIOD_PS := 833
 FAST_BENCH_PERIOD := 0.833
+FAST_PERIODS := core_clk=$(FAST_PERIOD_PS),phy_clk=1280,hclk=4000,scan_clk=10000
 FAST_ACC_DEPTH ?= $(ACC_DEPTH)
 
 # fast_env: environment of a stage of the grade that reads $(1) and writes $(2)
@@ -866,6 +912,24 @@ fast-feed: $(FAST_PNR_DIR)/power_feed.toml
 # The scan stage writes the grade's own chains beside its placement
 $(FAST_PNR_DIR)/scan_chains.json: $(FAST_PNR_DIR)/3_place.odb
 	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
+# Floorplan, equivalence and early sign-off of the grade's placed design
+.PHONY: fast-check-floorplan fast-equiv fast-early
+fast-check-floorplan: $(FAST_PNR_DIR)/3_place.def
+	$(MAKE) --no-print-directory check-floorplan $(FAST_CHECK_VARS)
+
+# The spare-cell and scan items again on the grade's final layout, with the clock, hold and
+# repair cells that the stages after placement add
+.PHONY: fast-check-floorplan-final
+fast-check-floorplan-final: $(FAST_PNR_DIR)/7_final.def
+	$(MAKE) --no-print-directory check-floorplan $(FAST_CHECK_VARS) FLOORPLAN_DEF=$(FAST_PNR_DIR)/7_final.def \
+		FLOORPLAN_ARGS="--items final"
+
+fast-equiv: $(FAST_PNR_DIR)/3_place.v $(FAST_SYNTH_DIR)/$(TOP).v
+	$(EQUIV) $(FAST_PNR_DIR)/3_place.v $(FAST_SYNTH_DIR)/stages $(FAST_DIR)/equiv $(FAST_ACC_DEPTH) $(THREADS) $(FAST_RTL)
+
+fast-early: $(FAST_PNR_DIR)/3_place.odb $(FAST_PNR_DIR)/power_feed.toml
+	signoff run $(FAST_CONFIG) --early $(FAST_PNR_DIR)/3_place.def --out $(BUILD)/signoff/$(FAST)_early -j $(THREADS)
 
 fast-bench: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(FAST_DESIGN) BENCH_DIR=$(FAST_DIR)/bench BENCH_PERIOD=$(FAST_BENCH_PERIOD)
@@ -965,11 +1029,12 @@ early: $(PNR_DIR)/3_place.odb
 # Continuous integration
 # The quick sign-off checks of the three revisions come first, so that CI stops early on
 # a broken bench, then revision 3's synthesis and its equivalence, release 1.0's placed
-# design with its floorplan, scan, equivalence and early checks, and release 2.0's. The
-# full sign-off of the routed designs (make signoff) runs outside CI, and so does release
-# 2.1's ECO, which needs release 2.0's routed design.
+# design with its floorplan, scan, equivalence and early checks, release 2.0's and release
+# 3.0's. The full sign-off of the routed designs (make signoff) runs outside CI, and so does
+# release 2.1's ECO, which needs release 2.0's routed design.
 ci: signoff-ci signoff-ci-eco1 signoff-ci-metal1 metal1-synth metal1-equiv check-floorplan-bad place check-floorplan equiv early \
-	check-floorplan-bad-compact compact-place compact-check-floorplan compact-equiv compact-early
+	check-floorplan-bad-compact compact-place compact-check-floorplan compact-equiv compact-early \
+	check-floorplan-bad-fast fast-place fast-check-floorplan fast-equiv fast-early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
@@ -996,7 +1061,7 @@ check-slvt-bad:
 
 .PHONY: check-slvt check-slvt-bad
 
-# Full sign-off of both releases and the project's own checks on both final layouts
+# Full sign-off of every release and the project's own checks on each final layout
 # Every check runs whatever the others give. A check that fails and stands in
 # signoff/pending under its own name is reported as open, any other failure
 # fails the target.
@@ -1037,24 +1102,38 @@ METAL_CHECK_VARS := FLOORPLAN_DEF=$(METAL_PNR_DIR)/7_final.def FLOORPLAN_PLAN=$(
 	CHECK_DIR=$(METAL_DIR)/check SIMCHECK_DIR=$(METAL_DIR)/simchecks
 METAL_SIGNOFF_OUT := $(BUILD)/signoff/$(METAL)
 
+# Release 3.0 has its own RTL copy, outline, chains and final layout, and its checks read the
+# constraints and run the OCC at the grade's period
+FAST_CHECK_VARS := FLOORPLAN_DEF=$(FAST_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(FAST) \
+	SCAN_CHAINS=$(FAST_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(FAST_PNR_DIR)/reports/floorplan.rpt \
+	CLOCK_LAYOUT=$(FAST_PNR_DIR)/7_final.def CLOCK_SPEF=$(FAST_PNR_DIR)/7_final.spef \
+	SLVT_DEF=$(FAST_PNR_DIR)/7_final.def CHECK_NETLIST=$(FAST_PNR_DIR)/7_final.v RTL_ROOT=$(FAST_SRC)/ \
+	CHECK_DIR=$(FAST_DIR)/check SIMCHECK_DIR=$(FAST_DIR)/simchecks \
+	CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) OCC_CORE_PERIOD=$(FAST_BENCH_PERIOD) SCAN_ENABLE_LAYOUT=$(FAST_PNR_DIR)/7_final.odb
+FAST_SIGNOFF_OUT := $(BUILD)/signoff/$(FAST)
+
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen.toml \
 		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json \
 		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json \
-		$(METAL_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/scan_chains.json $(METAL_SYNTH_DIR)/$(TOP).v views
+		$(METAL_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/scan_chains.json $(METAL_SYNTH_DIR)/$(TOP).v \
+		$(FAST_PNR_DIR)/7_final.odb $(FAST_PNR_DIR)/power_feed.toml $(FAST_PNR_DIR)/scan_chains.json views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for release in 1.0 1.1 1.2 2.0 2.1; do \
+	for release in 1.0 1.1 1.2 2.0 2.1 3.0; do \
 		checks="$(OWN_CHECKS)"; \
 		case $$release in \
 			1.0) variables='$(FINAL_CHECK_VARS)' ;; \
 			1.1) variables='$(ECO_CHECK_VARS)' ;; \
 			1.2) variables='$(POWER_CHECK_VARS)' ;; \
 			2.0) variables='$(COMPACT_CHECK_VARS)' ;; \
-			*) variables='$(METAL_CHECK_VARS)'; \
+			2.1) variables='$(METAL_CHECK_VARS)'; \
 				checks="$(subst check-floorplan-bad,check-floorplan-bad-metal1,$(OWN_CHECKS)) mask-list mask-list-bad" ;; \
+			*) variables='$(FAST_CHECK_VARS)'; \
+				checks="$(subst check-floorplan-bad,check-floorplan-bad-fast,$(OWN_CHECKS)) fast-check-floorplan-final \
+					check-scan-enable check-scan-enable-bad" ;; \
 		esac; \
 		for check in $$checks; do \
 			echo "signoff: running $$check on release $$release"; \
@@ -1078,6 +1157,8 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 	signoff run $(COMPACT_CONFIG) --out $(COMPACT_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.0)"; \
 	echo "signoff: running the sign-off command on $(METAL_PNR_DIR)/7_final.def"; \
 	signoff run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.1)"; \
+	echo "signoff: running the sign-off command on $(FAST_PNR_DIR)/7_final.def"; \
+	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(3.0)"; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"
