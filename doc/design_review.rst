@@ -11,8 +11,11 @@ trial layout (run compact_a). Rows 31 to 35 come from a review of release 2.0's 
 budgets. Rows 36 to 43 come from a review of the specification's Revision 3 section, by a reviewer
 who had no part in it and was given only the requirements, the specification and that section,
 before release 2.1's ECO stage was written (a trial route of the change list, run metal1_trial, had
-run). Rows 44 to 49 come from a review of release 2.1's plan against its budgets. Every fix is in
-the Caph-FXS specification. The last column names the testbench run
+run). Rows 44 to 49 come from a review of release 2.1's plan against its budgets. Rows 50 to 61
+come from a review of the specification's Speed grade section, by a reviewer who had no part in it
+and was given only the requirements, the specification and that section, before any placement of
+release 3.0 (a trial synthesis at 0.833 ns had run). Rows 62 to 66 come from a review of release
+3.0's plan against its budgets. Every fix is in the Caph-FXS specification. The last column names the testbench run
 (test=NAME), the check or the flow run that shows the case is handled.
 
 .. list-table::
@@ -373,3 +376,133 @@ the Caph-FXS specification. The last column names the testbench run
      - serious
      - The ECO stage reads release 2.0's final database, which make rebuilds bit for bit.
      - The frozen check (clock_tree, base_layers) on release 2.1
+   * - 50
+     - The grade's RTL changes and the period variable could reach releases 1.0 to 2.1. A change in the
+       common RTL renumbers release 2.0's nets, so release 2.1's change list no longer applies, and an
+       edit of the mode constraints could change what the frozen releases read.
+     - serious
+     - The grade's RTL changes are patches of their own in eco/fast/, applied by make to a copy in
+       build/fast/src only. The constraints read core_clk's period from CORE_CLK_PERIOD_PS with 1,000
+       ps as default, so releases 1.0 to 2.1 read the same values.
+     - The release run's SHA-256 of the final DEF, netlist and SPEF of releases 1.0 to 2.1 and their
+       record checks
+   * - 51
+     - Nothing kept the cycle counts when the RTL changes. Splitting stage 3 moves a completing block
+       to edge 9 and a flushed one past the bound of 9, and a register on the stall enable puts a third
+       row in flight beyond the two-row skid buffer.
+     - moderate
+     - The grade keeps the stage table of section Pipeline exactly. A change may only replicate or
+       restructure logic within a stage. The one change made (two positions per copy of the append
+       position) is a replication.
+     - The testbench at 0.833 ns (test=sparse, test=backpressure, test=flush), the compactor's bound
+       assertions and the equivalence of the grade's netlist with its RTL. The testbench is fixed for
+       this grade, so no exact-latency test was added (listed as a weak point).
+   * - 52
+     - The Caph-FXS interface still gave core_clk at 1.0 GHz, 21.96 ns port to port and about 600 core
+       cycles of drain, and listed revision 3 only as release 2.1.
+     - moderate
+     - The interface gives release 3.0's clock, 19.79 ns, about 373 core cycles and a Revisions row.
+     - The Caph-FXS interface (Ports, Latency and throughput, Mask words, Revisions)
+   * - 53
+     - scan_en must reach the core domain's clock gates, scan enables and macro enables within the 2.5
+       ns before the first capture pulse, and no mode times the net because it is a constant in each.
+     - moderate
+     - The scan-enable arrival at every load is reported on the final layout at SS against 2.5 ns less
+       a margin of 0.5 ns (make check-scan-enable).
+     - make check-scan-enable on release 3.0's final layout, with its bad case (a 10 ps limit)
+   * - 54
+     - The row-buffer and mask read paths lose 167 ps while the macros have a typical-only timing view.
+     - moderate
+     - The constraints derate the macros' cell delays by 10% late and early at every corner, as in
+       releases 1.0 to 2.1. The macros' Liberty minimum period of 157 ps lies far below 833 ps. The
+       figures on paths through the macros are marked as estimates.
+     - The sign-off's setup at SS, and the worst paths of each clock in the run record of release 3.0
+   * - 55
+     - The outline method gave no outline for placements before freeze and no rule when the cell total
+       passes the 10,532.7 um2 that the die limit allows at 48%.
+     - moderate
+     - The trial placements use release 1.0's outline. A freeze total above 10,532.7 um2 must be
+       brought down in synthesis or RTL before layout. The freeze total is 9,757.9 um2.
+     - The floorplan stage's report at every synthesis and the check's starting-utilization and die-
+       area items
+   * - 56
+     - The budget scales all of core_clk's dynamic power by 1.2, although the input limits the
+       workload, so the data part switches at the same rate at both clocks. The 95.86 mW also counts
+       the macros twice.
+     - moderate
+     - Kept, because the method errs high: the data part of core_clk's 44.16 mW is counted at 1.2
+       times. The sign-off's power counts the macros' Liberty power and the limits' 23.7 mW, so the
+       budget counts them the same way. The repair's cost is taken from the trial placement against
+       release 1.0's at the same stage, and the ceiling of 108 mW stands as the chip's allowance for
+       the unit.
+     - The sign-off's power on release 3.0 against the goal
+   * - 57
+     - The drop estimate was not calibrated, and only its total was compared with the trigger, while M5
+       to M7 and the rails have shares of their own.
+     - moderate
+     - The domain-placed estimate was run on release 2.1's outline with its 95.86 mW and read 3.30%
+       against the sign-off's 2.51%, so it errs high by about 31%. The grade's estimate is compared by
+       layer group, and the grid is strengthened in the group that carries the drop.
+     - The calibration run and the grade's floorplan estimate in the run record, the floorplan check's
+       drop items, and the sign-off's ir check
+   * - 58
+     - The section listed the PHY and client ports among the ports held in capture mode, which would
+       give them the 4,000 ps bound where their port delays apply.
+     - minor
+     - The PHY and client ports keep their port delays in func and capture and are held in shift only.
+       The AHB ports and the resets are held in both test modes.
+     - The sign-off's port-budget and exceptions checks in capture
+   * - 59
+     - The Gray pointer bound of 833 ps ignores clock latency and the skew between the launching flops,
+       so a pointer's bits could arrive in a spread close to the launching period.
+     - minor
+     - Kept as the crossing bound of every release. The pointer paths are short against the bound, and
+       the run record gives their worst delay on the final layout.
+     - The sign-off's crossings check and the path delays in the run record
+   * - 60
+     - The goal of 10 ps slack was not derived and the ECO stage had no guards of its own. Release
+       1.0's shift hold read 3.9 ps lower at sign-off than in the flow.
+     - minor
+     - The ECO stage works to 30 ps of setup and 14 ps of hold.
+     - The sign-off's slack by mode and corner against the flow's in the run record
+   * - 61
+     - The insertion budget of 330 ps assumes SLVT clock cells, while the power base, release 2.1, has
+       LVT gates and leaves.
+     - minor
+     - The grade uses release 2.0's LVT clock gates and leaves, with its budget of 335 ps, and the
+       larger outline adds a few ps of trunk.
+     - make check-clocks on release 3.0's final layout
+   * - 62
+     - Release 1.0's outline cannot hold 48% with spares and the faster synthesis: it starts at 47.98%,
+       spares take it to 48.4% and a few percent more logic to about 49%.
+     - moderate
+     - The outline is derived from the grade's freeze synthesis with spares, at 48% and 1.3:1, within
+       the locked ceiling of 23,260 um2. The strip takes no more than its share of the spares.
+     - The floorplan check's starting-utilization and spare items on release 3.0, and the die goal
+   * - 63
+     - The power ceiling was not tied to the drop, so a layout inside the power goal could reach the
+       drop limit with nothing failing before routing.
+     - moderate
+     - The floorplan's drop estimate runs with the grade's budget, placed by domain, before placement,
+       and the grid is strengthened if it passes 2.7%. The goal is the budget plus 2 mW.
+     - The floorplan estimate in the run record, the floorplan check's drop items and the sign-off's ir
+       check
+   * - 64
+     - A hand-off SDC written from the default would define core_clk at 1,000 ps, so a path at -100 ps
+       against 833 ps would read +67 ps at the top.
+     - moderate
+     - The grade's hand-off SDC of each mode is written with 833 ps in it, and the views read-back
+       checks each create_clock's period.
+     - make views-check on release 3.0's views
+   * - 65
+     - The reset's asynchronous bound kept 1,000 ps while its written reason is one core period.
+     - minor
+     - The bound follows the period variable.
+     - The sign-off's exceptions and constrained checks on release 3.0
+   * - 66
+     - A period goal of at most 0.8334 ns would pass 1.1999 GHz and bind the first clock of a mode,
+       which in shift is scan_clk.
+     - minor
+     - core_clk's period stands in the grade's limits as 0.8333 ns in func and capture, bound by name
+       and mode.
+     - The sign-off's sdc check on release 3.0

@@ -18,7 +18,7 @@ Every input is sampled and every output driven on the rising edge of the clock g
 ====================  ====  =====  ========  =====================================================
 Port                  Dir   Width  Clock     Meaning
 ====================  ====  =====  ========  =====================================================
-``core_clk``          in    1                Core clock, 1.0 GHz
+``core_clk``          in    1                Core clock, 1.0 GHz (1.2 GHz in release 3.0)
 ``phy_clk``           in    1                PCS clock, 781.25 MHz, asynchronous to core_clk
 ``hclk``              in    1                AHB clock, 250 MHz, asynchronous to both
 ``scan_clk``          in    1                Tester clock, 100 MHz, test only
@@ -230,7 +230,7 @@ high. The latency bounds below hold with cli_ready high.
      - 9 core_clk cycles
    * - phy_clk edge that takes the last block of a row, buffer otherwise empty
      - Transfer of any kept block of that row
-     - 7 phy_clk + 13 core_clk cycles (21.96 ns)
+     - 7 phy_clk + 13 core_clk cycles (21.96 ns, 19.79 ns in release 3.0)
 
 The last line includes one phy_clk cycle of queueing behind the row written before.
 
@@ -285,7 +285,7 @@ Address           Name                 Access  Domain     Reset        Content
                                                                        0x4658_5302 in revision 2
                                                                        (releases 1.1 to 2.0) and
                                                                        0x4658_5303 in revision 3
-                                                                       (release 2.1)
+                                                                       (releases 2.1 and 3.0)
 0x004             CTRL                 RW      hclk       0x0000_00F0  Mode and member control, below
 0x008             OH_PERIOD            RW      hclk       0x0000_03FF  [9:0] calendar cycles between
                                                                        overhead groups. 0 acts as 1
@@ -414,7 +414,7 @@ word.
 
 A mask access gets wait states until a core cycle in which the datapath does not read that macro. The
 datapath reads the macro of each row's calendar once per row. An access waits at most about 600 core
-cycles plus the crossing both ways, at most 170 hclk cycles in all. The derivation is in the Caph-FXS
+cycles (about 373 in release 3.0) plus the crossing both ways, at most 170 hclk cycles in all. The derivation is in the Caph-FXS
 specification, section Mask access wait.
 
 Counters
@@ -728,8 +728,11 @@ states.
        changes. Release 1.2 has release 1.1's function and lower power, and release 2.0 its function
        on a smaller outline; their ports behave alike.
    * - 3
-     - 2.1
+     - 2.1, 3.0
      - An instance out of service is failed: its kept slots are replaced by EC blocks, STATUS.FAILED
        shows it and BLOCKS_REPLACED counts them. Its vote is unchanged. ID takes its third value.
        No register, port or clock is added. Release 2.1 is release 2.0's layout with the change
-       made in its metal layers.
+       made in its metal layers. Release 3.0 is the 1.2 GHz speed grade of revision 3, laid out
+       anew with core_clk at 0.833 ns. Its ports behave as release 2.1's, every bound in core_clk
+       cycles keeps its count, and every other clock and budget stays in ns (Caph-FXS
+       specification, Speed grade).

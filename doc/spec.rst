@@ -1151,3 +1151,633 @@ read, in the flow's timing at SS, setup 58.0 ps on phy_clk at sts_failed[2], aga
 release 2.0's CRC paths and the flow's guard of 30 ps. Hold at FF stayed at release 2.0's worst
 figures, 14.6 ps in func, capture and shift. The sign-off reads setup about 16 ps above the flow at
 SS (section Hold and power closure).
+
+Speed grade
+-----------
+
+The chip's faster product runs its core PLL, and with it the client demux, at 1.2 GHz. The demux
+takes rows on core_clk and counts the latency bound in its own cycles, so the block's core_clk must
+run at 1.2 GHz too, and the layouts of releases 1.0 to 2.1, closed at 1.0 GHz, cannot serve that
+product. Release 3.0 is the speed grade for it. It carries revision 3 (release 2.1's function and
+registers, ID 0x4658_5303) and is synthesized and laid out anew with core_clk at 0.833 ns. Releases
+1.0 to 2.1 keep their clock, constraints and layouts.
+
+Every other figure of this specification stays as written, in absolute terms. phy_clk, hclk and
+scan_clk keep their periods, and the uncertainties, port delays, skew, insertion delay, SLVT share,
+IR drop, macro power and scan limits keep their values. A bound given in core_clk cycles keeps its
+count and so changes in ns, as derived below. The floorplan keeps release 1.0's structure on an
+outline of its own, and the spare cells follow release 2.0's practice.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - Release 3.0
+     - Releases 1.0 to 2.1
+     - Modes
+   * - core_clk
+     - 0.833 ns (1.2 GHz)
+     - 1.000 ns
+     - func, capture
+   * - phy_clk
+     - 1.280 ns
+     - 1.280 ns
+     - func, capture
+   * - hclk
+     - 4.000 ns
+     - 4.000 ns
+     - func
+   * - scan_clk
+     - 10.000 ns
+     - 10.000 ns
+     - shift, capture
+
+The constraints of each mode take core_clk's period in ps from the variable CORE_CLK_PERIOD_PS,
+which is 1,000 unless the run sets it, so releases 1.0 to 2.1 read the same values as before. The
+grade's synthesis, layout and sign-off set it to 833. The sign-off's limits give the period as
+0.8333 ns, the 1.2 GHz period to four places, and the constraints' 833 ps lies 0.3 ps inside it.
+
+A port path gets the period less the setup uncertainty and the outside delay, counted from the mean
+clock arrival at the port registers. Only the client port loses time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 26 16
+
+   * - Port
+     - Clock
+     - Outside delay
+     - Left inside at 1.2 GHz
+     - At 1.0 GHz
+   * - cli_data, cli_tag, cli_cal, cli_valid (out)
+     - core_clk
+     - 500 ps, 60% of the period
+     - 833 - 30 - 500 = 303 ps
+     - 470 ps
+   * - cli_ready (in)
+     - core_clk
+     - 450 ps, 54%
+     - 833 - 30 - 450 = 353 ps
+     - 520 ps
+   * - phy_rx_data, phy_rx_valid (in)
+     - phy_clk
+     - 550 ps, 43%
+     - 1,280 - 25 - 550 = 705 ps
+     - 705 ps
+   * - AHB inputs and hresetn
+     - hclk
+     - 1,800 ps, 45%
+     - 4,000 - 100 - 1,800 = 2,100 ps
+     - 2,100 ps
+   * - AHB outputs
+     - hclk
+     - 1,600 ps, 40%
+     - 4,000 - 100 - 1,600 = 2,300 ps
+     - 2,300 ps
+
+The row-buffer and mask macros have a typical view only, which every corner reads with 10% more
+delay late and 10% less early in the constraints, as in releases 1.0 to 2.1, so figures on
+paths through the macros are estimates. Their Liberty minimum period of 157 ps lies far below
+833 ps.
+
+The client port loses 167 ps on each side. Its outputs leave the output registers on the east edge
+and cli_ready is registered at the port (section Pipeline), so each of these paths is one register,
+a port buffer and the wire to the pin. An output register clocked later than the mean arrival, or a
+cli_ready register clocked earlier, loses the difference from these figures. The minimum delays of
+0 and the hold uncertainty of 8 ps are unchanged.
+
+Crossings and asynchronous inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing is bounded by the shorter period of its two clocks, with clock latency ignored, and
+has no hold check (section Clocks). The bounds that involve core_clk shrink by 167 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clocks, either direction
+     - Modes
+     - Release 3.0
+     - Releases 1.0 to 2.1
+   * - core_clk and phy_clk
+     - func, capture
+     - 833 ps
+     - 1,000 ps
+   * - core_clk and hclk
+     - func
+     - 833 ps
+     - 1,000 ps
+   * - core_clk and scan_clk
+     - capture
+     - 833 ps
+     - 1,000 ps
+   * - phy_clk and hclk
+     - func
+     - 1,280 ps
+     - 1,280 ps
+   * - phy_clk and scan_clk
+     - capture
+     - 1,280 ps
+     - 1,280 ps
+
+Shift mode has scan_clk alone and no crossing. The three shorter bounds cover the row-buffer
+pointers and the combined pointer reset between the core and PHY sides, and the mask bridge and the
+core domain's alarm and snapshot handshakes towards the register block, which runs on scan_clk in
+capture. The reason for the bound still holds at 833 ps. A Gray pointer settles within one cycle of
+its receiver, and held data settles before the synchronized request that qualifies it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Inputs
+     - Modes
+     - Release 3.0
+     - Releases 1.0 to 2.1
+   * - core_rst_n, phy_rst_n
+     - func
+     - 833 ps
+     - 1,000 ps
+   * - test_pulses_core, test_pulses_phy
+     - every mode
+     - 833 ps
+     - 1,000 ps
+   * - hresetn
+     - func
+     - AHB input, 1,800 ps
+     - AHB input, 1,800 ps
+   * - PHY and client ports, held by the PCS and the client demux
+     - shift
+     - 4,000 ps
+     - 4,000 ps
+   * - AHB ports and resets, held by the fabric and the tester
+     - shift, capture
+     - 4,000 ps
+     - 4,000 ps
+
+The reason for the reset and static-input bound is one core period, so it follows
+CORE_CLK_PERIOD_PS. Both domain resets share it, and phy_rst_n is therefore held to 833 ps as well,
+although its own registers run on phy_clk. The held ports keep the longest functional period,
+hclk's. The PHY and client ports keep their port delays in capture, so at-speed capture is timed
+at those ports too.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The latency bound stays 9 core cycles from the row-buffer read to the client port, because the
+client demux counts it in its own cycles, and 9 of them are now 7.5 ns. The pipeline keeps its eight
+stages and ACC_DEPTH 23, so every figure of section Latency keeps its count and is tighter in ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 18 16 16
+
+   * - From
+     - To
+     - Cycles
+     - 1.2 GHz
+     - 1.0 GHz
+   * - Read edge of a row
+     - Transfer of a kept block that completes its output row
+     - 8 core (7 when the bound forces the row out)
+     - 6.67 ns (5.83 ns)
+     - 8.00 ns (7.00 ns)
+   * - Read edge of a row
+     - Transfer of any kept block
+     - 9 core
+     - 7.50 ns
+     - 9.00 ns
+   * - Write edge of a row, buffer otherwise empty
+     - Read edge of the row
+     - 4 core
+     - 3.33 ns
+     - 4.00 ns
+   * - phy_clk edge that takes the last block of a row
+     - Write edge of the row
+     - 6 phy_clk
+     - 7.68 ns
+     - 7.68 ns
+   * - phy_clk edge that takes the last block of a row, buffer otherwise empty
+     - Transfer of any kept block of that row
+     - 7 phy_clk + 13 core
+     - 8.96 + 13 x 0.833 = 19.79 ns
+     - 21.96 ns
+
+The Caph-FXS interface gives the 1.0 GHz figure of 21.96 ns for the last line. For release 3.0 the
+bound at the ports is 19.79 ns.
+
+The input still brings one row per phy_clk cycle, 781.25 M rows/s, and the core drains one row per
+cycle, now 1.2 G rows/s (9.6 G blocks/s). Rows therefore arrive at most 1 / (1.28 x 1.2) = 1 / 1.536
+= 0.65 times per core cycle, which leaves 35% of the core cycles for pipeline bubbles and flushed
+rows, against 22% at 1.0 GHz. The sustained workload must still show 8 blocks per phy_clk cycle.
+With the client stalled, the 128 rows still fill in 163.8 ns, which is now about 197 core cycles of
+backpressure (164 at 1.0 GHz).
+
+Each input row causes at most one flush (section Flush), so flushed rows come at most 0.65 times per
+core cycle. The client port never offers more rows than arrive either. The blocks of one input row,
+eight at most, are appended together and leave in order, so the output row that starts with a row's
+first block holds all of that row's blocks, and no input row starts two output rows. Rows therefore
+leave at most 0.65 times per core cycle, 781.25 M rows/s, as at 1.0 GHz.
+
+A sparse calendar flushes more often than at 1.0 GHz with the same traffic. A leftover block can
+wait two core cycles, now 1.67 ns, for the rows in stages 3 and 4 to complete its row (section
+Latency). With the buffer otherwise empty, rows are read as they arrive, on average 1.536 core
+cycles apart, so the second row behind a leftover comes 3.07 cycles later and normally only one row
+can join it in time. At 1.0 GHz the second row came 2.56 cycles later, within the two cycles in
+about 44% of the windows. A leftover that needs two more rows to complete its row is therefore
+flushed where at 1.0 GHz it was sometimes completed. The bound and the limit of one flush per input
+row still hold, and FLUSHES shows the rate.
+
+Mask access wait
+~~~~~~~~~~~~~~~~
+
+A mask access waits at most while a full buffer drains at the full input rate (section Mask access
+wait). The backlog of about 130 rows shrinks by 1 - 0.651 = 0.349 rows per core cycle, so it drains
+in 130 / 0.349 = about 373 core cycles, 310 ns, against about 595 core cycles and 595 ns at 1.0
+GHz. The request crosses into core_clk in up to 3 core cycles (2.5 ns) and the reply into hclk in up
+to 3 hclk cycles (12 ns). An access therefore waits at most about 325 ns, 82 hclk cycles. The
+interface's bound of 170 hclk cycles stays, and it is looser at 1.2 GHz, since the wait falls both
+in ns and in hclk cycles. The interface's estimate of about 600 core cycles for the drain becomes
+about 373.
+
+Clocks in test and the trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees keep their structure and their budget in ps (sections Clock trees and Clock
+insertion delay), which become larger shares of the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Limit or budget
+     - Share at 1.2 GHz
+     - Share at 1.0 GHz
+   * - Insertion delay, OCC included, func and capture
+     - 350 ps
+     - 42.0%
+     - 35.0%
+   * - Insertion budget
+     - 330 ps
+     - 39.6%
+     - 33.0%
+   * - Skew per domain, macro clock pins included
+     - 80 ps
+     - 9.6%
+     - 8.0%
+
+The grade takes release 2.0's LVT clock gates and leaf buffers (ICGx2, BUFx4 and BUFx6f), whose
+insertion budget is 335 ps (section Compact derivative, Clock trees and insertion delay). The outline
+is 10% wider and taller than release 2.0's, which adds a few ps of trunk, still inside 350 ps.
+Port delays count from the mean clock arrival and the crossing bounds ignore clock latency, so the
+larger share of insertion delay costs no budget. Skew is taken from the 833 - 30 = 803 ps that a
+register path has after the setup uncertainty.
+
+OCC A now gives its capture pulses at 1.2 GHz, and at-speed capture is closed at full rate in both
+fast domains. The OCC simulation runs with core_clk at 0.833 ns and checks exactly the programmed
+pulse count and every phase against 45% of the new period. The windows of section Mode changes,
+which count functional cycles, become:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - core_clk at 1.2 GHz
+     - core_clk at 1.0 GHz
+     - phy_clk
+   * - Spacing of two capture pulses (launch to capture)
+     - 833 ps
+     - 1,000 ps
+     - 1,280 ps
+   * - Shortest phase allowed, 45% of the period
+     - 375 ps
+     - 450 ps
+     - 576 ps
+   * - Fall of scan_en to the first pulse, more than 3 cycles
+     - 2.50 ns
+     - 3.00 ns
+     - 3.84 ns
+   * - Capture window after which the gate is closed when scan_en rises, 7 cycles
+     - 5.83 ns
+     - 7.00 ns
+     - 8.96 ns
+   * - One mode-mux enable off before the other turns on, half a cycle
+     - 417 ps
+     - 500 ps
+     - 640 ps
+
+A tester window of 9 ns, set for phy_clk, still covers core_clk. The scan_en net must reach the core
+domain's clock gates and macro enables within the 2.5 ns before the first pulse, where it had 3 ns.
+No mode times this net, because scan_en is a constant in each. The project's own check therefore
+reports the arrival of scan_en at every load on the final layout at SS, and holds it to 2.0 ns, the
+2.5 ns window less 0.5 ns for the OCC's synchronizer and the tester's edge (make check-scan-enable).
+
+Bounds in core cycles
+~~~~~~~~~~~~~~~~~~~~~
+
+Every other bound that this specification or the Caph-FXS interface gives in core_clk cycles keeps
+its count and is tighter in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Bound
+     - Cycles
+     - 1.2 GHz
+     - 1.0 GHz
+   * - core_rst_n falls, core logic in reset
+     - 3 edges
+     - 2.50 ns
+     - 3.00 ns
+   * - core_rst_n rises, core logic running
+     - 6 edges
+     - 5.00 ns
+     - 6.00 ns
+   * - Both domains out of reset, core side of the pointer reset released
+     - 8
+     - 6.67 ns
+     - 8.00 ns
+   * - Fourth hclk edge after hresetn falls, core logic in reset
+     - 3 edges
+     - 2.50 ns
+     - 3.00 ns
+   * - hresetn rises, core logic running after the hclk logic
+     - 6 edges
+     - 5.00 ns
+     - 6.00 ns
+   * - Full buffer drained with the input stopped
+     - 130
+     - 108 ns
+     - 130 ns
+
+Bounds in hclk cycles that contain steps in the core domain keep their counts and gain margin, so
+they are looser: the mask access wait of 170 hclk cycles, an alarm set within 10 hclk cycles, and
+the first served core access after core_rst_n (sixth hclk edge) or hresetn (third hclk edge). Bounds
+in phy_clk cycles do not change.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC of each mode (func, capture and shift) is written from that mode's constraints
+read with CORE_CLK_PERIOD_PS at 833, so every figure in it is a number and it reads no variable. You
+can therefore time the unit and its crossings at 1.2 GHz from it alone. It contains:
+
+* core_clk with a period of 833 ps in func and capture, phy_clk with 1,280 ps in func and capture,
+  hclk with 4,000 ps in func and scan_clk with 10,000 ps in shift and capture, each with the
+  uncertainties of section Timing targets.
+* The port delays of the port table above, counted from the mean clock arrival.
+* The crossing bounds of the crossing table, 833 ps between core_clk and every other clock and
+  1,280 ps between phy_clk and hclk or scan_clk, without hold checks.
+* 833 ps on core_rst_n and phy_rst_n in func and on the test pulse inputs in every mode, and
+  4,000 ps on the ports held in test.
+* The case analysis of the mode, the boundary drive, load and derates and the 250 ps slew limit,
+  as for releases 1.0 to 2.1.
+
+The read-back of the views checks the period of every create_clock against this list.
+
+Sign-off limits
+~~~~~~~~~~~~~~~
+
+The grade is signed off against limits of its own, which are those of this specification with
+core_clk at 0.8333 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Limit
+     - Value
+   * - core_clk period
+     - 0.8333 ns in func and capture
+   * - phy_clk, hclk and scan_clk periods
+     - 1.28 ns in func and capture, 4.0 ns in func, 10.0 ns in shift and capture
+   * - Setup uncertainty, at least
+     - 30 ps core_clk, 25 ps phy_clk, 100 ps hclk
+   * - Hold uncertainty, at least
+     - 8 ps
+   * - PHY input delay
+     - 0 to 0.55 ns, in func and capture
+   * - cli_ready input delay, client output delay
+     - 0 to 0.45 ns, 0 to 0.5 ns, in func and capture
+   * - AHB input delay, output delay
+     - 0 to 1.8 ns, 0 to 1.6 ns, in func
+   * - Static IR drop
+     - At most 3% per rail, with 2.5 mW per row-buffer macro and 0.6 mW per mask macro
+   * - Routing layers
+     - Signals up to M7, power up to M9
+   * - Cells
+     - At most 100,000
+   * - Sustained input
+     - At least 8 blocks per phy_clk cycle
+   * - Die area
+     - At most 23,260 um2
+
+The grade's sign-off goals go further. Setup and hold slack must be at least 10 ps in every mode and
+corner, the margin that release 1.0 closed hold to, and the ECO stage works to 30 ps of setup and
+14 ps of hold, which covers the 3.9 ps by which release 1.0's shift hold read lower at sign-off than
+in the flow, the die at most the outline derived below (21,587.3 um2), and the power at most
+107.5 mW (section Power budget). The project's own checks hold the starting utilization,
+the strip density, skew, insertion delay, the SLVT share, the scan chains and the OCC simulation to
+the figures above.
+
+Outline
+~~~~~~~
+
+The outline is derived as release 1.0's was (section Area and outline), from the grade's synthesis
+at its RTL freeze with the scan swap, taps, macros and spare cells counted, at 48% starting
+utilization and 1.3:1, wide east-west, with a margin of 2.16 um on every side. Release 1.0's outline
+cannot be kept. It started at 9,547.5 / 19,898.9 = 47.98%, release 2.0's 86.5 um2 of spare cells
+alone take it to 48.4%, and the synthesis at 0.833 ns adds logic area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Cells of the freeze synthesis at 0.833 ns
+     - 6,097.7
+   * - Scan swap of 10,864 flops
+     - 790.5
+   * - Taps
+     - 103.9
+   * - Spare cells, 572 cells in 52 clusters
+     - 52.3
+   * - Macros
+     - 2,703.6
+   * - Total
+     - 9,748.0
+
+At 48% the core needs 9,748.0 / 0.48 = 20,308 um2. In whole rows of 0.27 um and
+sites of 0.054 um at 1.3:1 it is 461 rows by 3,024 sites, 163.296 x 124.470 um,
+and the die is 167.616 x 128.790 um, 21,587.3 um2, 1.301 to 1, which the floorplan stage reports at
+47.96% starting utilization. The outline stays fixed from the freeze on, and the floorplan stage
+reports the starting utilization of every new synthesis against 48%. The trial placements before
+the freeze used release 1.0's outline, on which the first synthesis at 0.833 ns started at 48.1%.
+
+The sign-off's limits hold the die to 23,260 um2, 10% over release 1.0's 21,148 um2. At 1.3:1 the
+largest such die is 173.988 x 133.650 um (23,253.5 um2), whose core of 479 rows by 3,142 sites is
+169.668 x 129.330 um (21,943.2 um2). At 48% that core holds 10,532.7 um2, so the grade's total may
+exceed release 1.0's freeze figure of 9,547.5 um2 by at most 985 um2, 10.3%. A freeze total above
+10,532.7 um2 must be brought down in synthesis or in the RTL before layout. The grade's total lies
+783.7 um2 below it.
+
+The floorplan keeps release 1.0's structure (section Floorplan). The row buffer stands in two rows
+of facing pairs on the north side, starting 10 um from the west edge, and the compactor strip lies
+east of it, with the mask macros at mid-height and the output registers on the east edge. The PHY
+port is on the west edge, AHB on the south, and the clocks enter with their OCCs at the south-west
+corner. Signals use up to M7, and M8 and M9 carry power. The band keeps its size, so the strip and
+the lower core take the added width and height. The strip is 63.3 x 124.5 um, and the floorplan
+check holds it to 45% plus or minus 8% after placement, as for release 2.0.
+
+The spare cells follow release 2.0's practice (section Spare cells). They are clusters of RVT
+combinational cells with their inputs tied low and their outputs open, placed and fixed before the
+logic, and they take about 1% of the other cells' area (1.3% in release 2.0). They stand denser over
+the register block, where fixes are most likely, on a grid of 12 x 12 um against 20 x 16 um in the
+rest of the core. The wire-bound compactor strip takes a 24 x 16 um grid, so it holds no more than
+its share of them in proportion to its part of the core area, which the floorplan check holds.
+The grade places 52
+clusters (52.3 um2, 0.8% of the other cells' area), 16 of them in the strip.
+
+Power budget
+~~~~~~~~~~~~
+
+The grade's power is budgeted before layout from release 2.1's sign-off power, 95.86 mW at TT on
+the sustained workload (run metal1), split by clock domain. Registers, clock gates, clock buffers
+and the mask macros count with their clock, and logic with the domains of the registers and macros
+that launch into it, shared equally where there are several. The row-buffer macros' dynamic power
+is split between core_clk and phy_clk by the energy of their read and write clock pins at each
+clock's rate. Ties, spares, fill and taps belong to no domain. core_clk's dynamic power is scaled by
+1.2, and leakage and the other parts stay. The 23.7 mW that the limits add for the macros (9 x 2.5 +
+2 x 0.6) is a fixed figure and is not scaled either. The repair of the faster paths (larger and
+lower-threshold cells, buffers and added flops on core_clk paths) costs power of its own, which is
+added as an expected figure from the grade's synthesis against release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 12 28
+
+   * - Part
+     - Release 2.1 (mW)
+     - Factor
+     - Release 3.0 (mW)
+   * - core_clk
+     - 44.16
+     - 1.2 on dynamic power
+     - 52.81
+   * - phy_clk
+     - 27.40
+     - 1
+     - 27.40
+   * - hclk
+     - 0.40
+     - 1
+     - 0.40
+   * - No domain (ties, spares, fill, taps)
+     - 0.21
+     - 1
+     - 0.21
+   * - Macro figure of the limits
+     - 23.7
+     - 1
+     - 23.7
+   * - Repair of the faster paths, expected
+     -
+     -
+     - 1.0
+   * - Budget
+     - 95.86
+     -
+     - 105.5
+
+The split comes from the sign-off power table of release 2.1's final layout (95.86 mW, of which
+72.16 mW in the table and the limits' 23.7 mW) with the script scripts/power_domains.py. The
+row-buffer macros' clock pins give core_clk 56.1% of their dynamic power, and each row-buffer macro
+draws 4.94 mW (5.49 mW scaled) and each mask macro 2.82 mW (3.36 mW scaled). The repair is taken
+from the trial placement at 0.833 ns on release 1.0's outline, which placed 168 um2 (1.7%) more cell
+area than release 1.0 at the same stage. Taken as core_clk logic, that is about 0.6 mW at the
+scaled rate, and the budget doubles it for the hold buffers and the tree that follow.
+
+The method errs high. The workload is limited by the input, which brings the same rows per second at
+either clock, so only the clock network and the clock pins draw 1.2 times as much, while the data
+part of core_clk's 44.16 mW switches at the same rate. It counts the macros' Liberty power and the
+limits' 23.7 mW both, as the sign-off's power does, so the budget and the goal compare alike.
+
+The goal of the grade's sign-off is the budget plus 2 mW, 107.5 mW, and never above
+108 mW, the chip's allowance for the unit. The budget stays within 106 mW only while 0.2 x core_clk's dynamic power plus the repair
+stays within 106 - 95.86 = 10.14 mW, which allows at most 50.7 mW of core_clk's dynamic power with
+no repair. Above that the goal is 108 mW and the layout must save the difference.
+
+The floorplan's drop estimate runs with this budget, not with the 60 mW of section Static IR drop,
+before placement. Each macro carries its scaled power and the limits' figure, 7.98 mW for a
+row-buffer macro and 3.96 mW for a mask macro, and the cells carry 25.7 mW. Each part is placed over the region of its domain: core_clk's over the compactor
+strip, phy_clk's over the west column and the lower core west of the register block, hclk's over the
+register block, the band's channel registers shared between the two fast clocks, the macros' power
+on the macros, and the part of no domain evenly over the core. If the worse rail passes 2.7%, the M8
+and M9 straps over the strip are widened and the estimate is run again before placement. The 0.3
+points below the limit cover the estimate's error. Scaled from 60 mW to the sign-off's power, the
+floorplan figures read 1.16 x 97.9 / 60 = 1.89% for release 1.0 against 2.10% at its sign-off, and
+1.56 x 96.22 / 60 = 2.50% for release 2.0 against 2.52%. The bumps keep their 50 um pitch and 16 um
+pads, centred on the core, and the grade's sign-off takes feed points of its own under them, as
+release 2.0's does.
+
+=============================  ===========  ===========  =====================
+Layers                         Share (1.x)  Share (3.0)  Release 3.0 VDD/VSS
+=============================  ===========  ===========  =====================
+M9 and M8                      1.5%         0.8%         0.54 / 0.49%
+M7 to M5 with the macro grid   0.9%         1.8%         1.61 / 1.42%
+M1 and M2 rails                0.6%         0.5%         0.30 / 0.30%
+Total                          3.0%         2.7%         2.45 / 2.21%
+=============================  ===========  ===========  =====================
+
+With release 1.0's grid the estimate read 3.07% on VDD and 2.85% on VSS, 2.19 points of VDD's in
+M5 to M7 and the macro grid, under the macros' 79.8 mW. M8 and M9 over the strip and the band are
+at their widest already (2.0 um, the layer's maximum), so widening them over the strip gains
+nothing. The M7 straps run instead at 5.4 um, half release 1.0's pitch, which takes 10% of M7's
+tracks, and the estimate reads 2.45% and 2.21% (table above). The grid over the strip stays as in
+release 1.0.
+
+The same estimate on release 2.1's outline with its own 95.86 mW read 2.78% on VDD and 3.30% on
+VSS against 2.51% at its sign-off, so the domain-placed method errs high by about 31%, and 2.45%
+stands for about 1.9% at sign-off. At the grade's power the macros carry three quarters of the
+current through the macro grid and M5 to M7, so the floorplan check holds the grade's estimate by
+group to its own shares: 2.7% in all, 0.8% in M8 and M9, 1.8% in M5 to M7 with the macro grid and
+0.5% in the rails. The sign-off judges the whole 3%.
+
+RTL
+~~~
+
+The grade's RTL is revision 3's, changed only where the placed paths at 0.833 ns show logic depth or
+fan-out as their cause. The changes stand as patches of their own in eco/fast/, which make applies
+to a copy of revision 3's sources for this grade alone, so releases 1.0 to 2.1 build from unchanged
+sources. Each change keeps the behaviour at the ports and the stage table of section Pipeline
+exactly: it may replicate or restructure logic within a stage, never add a stage or a register on
+the stall enable. Revision 3's testbench passes unchanged with core_clk at 0.833 ns, and each change
+names the path report that called for it. Drive and wire problems are fixed in the layout by
+sizing, threshold within the SLVT limit, placement and buffering. Flops that a change adds join
+their domain's scan chains, which keep at most 400 flops each within the top's 32 chain ports.
+ACC_DEPTH stays 23. The accepted range is 15 to 24, but the accumulator is built only at 15 or 23
+(section Accumulator depth), and 15 would take away the cycle of slack that 23 gives the fill loop
+and the stall enable.
+
+The first synthesis at 0.833 ns with release 1.0's settings gave 37,845 cells and 8,605.8 um2
+(release 1.0: 37,756 cells, 8,591.7 um2). Placed on release 1.0's outline it met core_clk with
++49.3 ps behind an ideal tree, and 36 of the 41 core_clk paths under 100 ps ran from one copy of
+the accumulator's append position (base) through a chain of repair buffers with nets of fan-out 10
+to 23 to the steering of its four positions. The row-buffer read pointer, the worst path after
+synthesis (-149.5 ps through an INVx1 with a fan-out of 12), was a drive problem that placement
+repaired. The core statistics' snapshot load enable and the stall enable did not come near.
+
+One change was made, eco/fast/acc_base_copies.patch: each copy of the append position and its
+full flag serves two positions instead of four, which halves the fan-out. It adds 100 flops (10,884
+in all, 37,845 to 38,679 cells, 8,724.9 um2), every chain keeps at most 396 flops, and the same
+trial placement met core_clk with +70.5 ps with 16 paths under 100 ps. The RTL of the grade was
+frozen with that change at commit c3b5488, and the outline above comes from its synthesis.
