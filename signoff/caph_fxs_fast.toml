@@ -32,7 +32,7 @@ vars = { CORE_CLK_PERIOD_PS = "833" }
 
 # The workload runs at the grade's period
 [power]
-workload = "test=workload +period_ns=0.833"
+workload = "test=workload,period_ns=0.833"
 
 # The committed feed points are those that the grade's floorplan writes under its bumps
 [[rebuilt]]

@@ -12,8 +12,8 @@ set plan(spare_cells) {
 }
 set plan(spare_tie) TIELOx1_ASAP7_75t_R
 set plan(spare_regions) {
-  registers  45.0 2.16 strip_x0 40.0      12.0 12.0
-  core       2.16 2.16 strip_x0 999.0    20.0 16.0
+  registers  45.0 2.16 strip_x0 40.0      10.0 10.0
+  core       2.16 2.16 strip_x0 999.0    18.0 14.0
   compactor  strip_x0 2.16 999.0 999.0    24.0 16.0
 }
 
