@@ -71,6 +71,29 @@ metal_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(METAL_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(
 	FLOW_DEF=$(METAL_PNR_DIR)/$(2).def FLOW_VERILOG=$(METAL_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
 	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES) FLOW_METAL_HOOKS=$(PNR_METAL_HOOKS)
 
+# Release 3.0 is the 1.2 GHz speed grade of revision 3, laid out anew from revision 3's sources
+# with the grade's own patches, built beside the others
+FAST := fast
+FAST_DIR := $(BUILD)/$(FAST)
+FAST_SRC := $(FAST_DIR)/src
+FAST_SYNTH_DIR ?= $(FAST_DIR)/synth
+FAST_PNR_DIR ?= $(FAST_DIR)/pnr
+FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL))
+FAST_DESIGN := $(FAST_SRC)/design.json
+FAST_CONFIG := signoff/$(TOP)_$(FAST).toml
+FAST_PLAN ?= flow/plans/$(FAST).tcl
+FAST_PERIOD_PS := 833
+FAST_BENCH_PERIOD := 0.833
+FAST_PERIODS := core_clk=$(FAST_PERIOD_PS),phy_clk=1280,hclk=4000,scan_clk=10000
+FAST_ACC_DEPTH ?= $(ACC_DEPTH)
+
+# fast_env: environment of a stage of the grade that reads $(1) and writes $(2)
+fast_env = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_TOP=$(TOP) FLOW_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v \
+	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(FAST_PNR_DIR)/reports FLOW_IN=$(FAST_PNR_DIR)/$(1).odb \
+	FLOW_ODB=$(FAST_PNR_DIR)/$(2).odb FLOW_DEF=$(FAST_PNR_DIR)/$(2).def FLOW_VERILOG=$(FAST_PNR_DIR)/$(2).v \
+	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(FAST_PLAN)
+
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(COMPACT_PNR_DIR)/reports FLOW_IN=$(COMPACT_PNR_DIR)/$(1).odb FLOW_ODB=$(COMPACT_PNR_DIR)/$(2).odb \
@@ -808,27 +831,6 @@ metal1-picture: $(METAL_PNR_DIR)/7_final.def
 # Revision 3's patched copy, with the grade's own RTL patches from eco/fast/ on top, is
 # synthesized and laid out with core_clk at 833 ps by the same stage scripts, with the
 # grade's settings file. The bench runs take the grade's period.
-FAST := fast
-FAST_DIR := $(BUILD)/$(FAST)
-FAST_SRC := $(FAST_DIR)/src
-FAST_SYNTH_DIR ?= $(FAST_DIR)/synth
-FAST_PNR_DIR ?= $(FAST_DIR)/pnr
-FAST_PATCHES := $(sort $(wildcard eco/fast/*.patch))
-FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL))
-FAST_DESIGN := $(FAST_SRC)/design.json
-FAST_CONFIG := signoff/$(TOP)_$(FAST).toml
-FAST_PLAN ?= flow/plans/$(FAST).tcl
-FAST_PERIOD_PS := 833
-FAST_BENCH_PERIOD := 0.833
-FAST_PERIODS := core_clk=$(FAST_PERIOD_PS),phy_clk=1280,hclk=4000,scan_clk=10000
-FAST_ACC_DEPTH ?= $(ACC_DEPTH)
-
-# fast_env: environment of a stage of the grade that reads $(1) and writes $(2)
-fast_env = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_TOP=$(TOP) FLOW_NETLIST=$(FAST_SYNTH_DIR)/$(TOP).v \
-	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(FAST_PNR_DIR)/reports FLOW_IN=$(FAST_PNR_DIR)/$(1).odb \
-	FLOW_ODB=$(FAST_PNR_DIR)/$(2).odb FLOW_DEF=$(FAST_PNR_DIR)/$(2).def FLOW_VERILOG=$(FAST_PNR_DIR)/$(2).v \
-	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(FAST_PLAN)
-
 .PHONY: fast-src fast-synth fast-bench fast-equiv
 
 fast-src: $(FAST_DESIGN)
