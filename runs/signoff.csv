@@ -41,6 +41,20 @@ caph_fxs_eco1,setup_slack_ns,0.073683
 caph_fxs_eco1,synth_cells,37970
 caph_fxs_eco1,timed_endpoints,69436
 caph_fxs_eco1,wire_length_um,382174
+caph_fxs_fast,bench_phy_blocks_per_cycle,8
+caph_fxs_fast,cell_area_um2,7766.37
+caph_fxs_fast,core_area_um2,20325.5
+caph_fxs_fast,die_area_um2,21587.3
+caph_fxs_fast,excepted_endpoints,17739
+caph_fxs_fast,exceptions,38
+caph_fxs_fast,hold_slack_ns,0.015217
+caph_fxs_fast,max_delays_ns,6.113
+caph_fxs_fast,period_ns,0.833
+caph_fxs_fast,power_mw,104.628
+caph_fxs_fast,setup_slack_ns,0.057406
+caph_fxs_fast,synth_cells,38668
+caph_fxs_fast,timed_endpoints,70033
+caph_fxs_fast,wire_length_um,387552
 caph_fxs_metal1,bench_phy_blocks_per_cycle,8
 caph_fxs_metal1,cell_area_um2,7574.92
 caph_fxs_metal1,core_area_um2,16799.8
