@@ -488,6 +488,15 @@ compact-picture: $(COMPACT_PNR_DIR)/7_final.def
 
 .PHONY: compact-picture
 
+# Release 3.0's final layout with its spare cells and clock leaves marked
+FAST_PICTURE := doc/images/caph_fxs_fast.png
+
+fast-picture: $(FAST_PNR_DIR)/7_final.def
+	$(call marked_picture,$(FAST_PNR_DIR),clkbuf_leaf_* 2 spare_* 0,-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan",$(FAST_PICTURE),spares)
+	@echo "picture: $(FAST_PICTURE) written from release 3.0's final layout"
+
+.PHONY: fast-picture
+
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
 EQUIV_DIR ?= $(BUILD)/equiv
