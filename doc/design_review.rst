@@ -422,7 +422,7 @@ release 3.0 (a trial synthesis at 0.833 ns had run). Rows 62 to 66 come from a r
        passes the 10,532.7 um2 that the die limit allows at 48%.
      - moderate
      - The trial placements use release 1.0's outline. A freeze total above 10,532.7 um2 must be
-       brought down in synthesis or RTL before layout. The freeze total is 9,757.9 um2.
+       brought down in synthesis or RTL before layout. The freeze total is 9,761.1 um2.
      - The floorplan stage's report at every synthesis and the check's starting-utilization and die-
        area items
    * - 56

@@ -1609,17 +1609,17 @@ alone take it to 48.4%, and the synthesis at 0.833 ns adds logic area.
      - 790.5
    * - Taps
      - 103.9
-   * - Spare cells, 572 cells in 52 clusters
-     - 52.3
+   * - Spare cells, 780 cells in 65 clusters
+     - 65.4
    * - Macros
      - 2,703.6
    * - Total
-     - 9,748.0
+     - 9,761.1
 
-At 48% the core needs 9,748.0 / 0.48 = 20,308 um2. In whole rows of 0.27 um and
+At 48% the core needs 9,761.1 / 0.48 = 20,336 um2. In whole rows of 0.27 um and
 sites of 0.054 um at 1.3:1 it is 461 rows by 3,024 sites, 163.296 x 124.470 um,
 and the die is 167.616 x 128.790 um, 21,587.3 um2, 1.301 to 1, which the floorplan stage reports at
-47.96% starting utilization. The outline stays fixed from the freeze on, and the floorplan stage
+48.02% starting utilization. The outline stays fixed from the freeze on, and the floorplan stage
 reports the starting utilization of every new synthesis against 48%. The trial placements before
 the freeze used release 1.0's outline, on which the first synthesis at 0.833 ns started at 48.1%.
 
@@ -1628,7 +1628,7 @@ largest such die is 173.988 x 133.650 um (23,253.5 um2), whose core of 479 rows 
 169.668 x 129.330 um (21,943.2 um2). At 48% that core holds 10,532.7 um2, so the grade's total may
 exceed release 1.0's freeze figure of 9,547.5 um2 by at most 985 um2, 10.3%. A freeze total above
 10,532.7 um2 must be brought down in synthesis or in the RTL before layout. The grade's total lies
-783.7 um2 below it.
+771.6 um2 below it.
 
 The floorplan keeps release 1.0's structure (section Floorplan). The row buffer stands in two rows
 of facing pairs on the north side, starting 10 um from the west edge, and the compactor strip lies
@@ -1641,11 +1641,12 @@ check holds it to 45% plus or minus 8% after placement, as for release 2.0.
 The spare cells follow release 2.0's practice (section Spare cells). They are clusters of RVT
 combinational cells with their inputs tied low and their outputs open, placed and fixed before the
 logic, and they take about 1% of the other cells' area (1.3% in release 2.0). They stand denser over
-the register block, where fixes are most likely, on a grid of 12 x 12 um against 20 x 16 um in the
-rest of the core. The wire-bound compactor strip takes a 24 x 16 um grid, so it holds no more than
+the register block, where fixes are most likely, on a grid of 10 x 10 um against 18 x 14 um in the
+rest of the core west of the strip. The wire-bound compactor strip takes a 24 x 16 um grid, so it holds no more than
 its share of them in proportion to its part of the core area, which the floorplan check holds.
-The grade places 52
-clusters (52.3 um2, 0.8% of the other cells' area), 16 of them in the strip.
+The grade places 65
+clusters (65.4 um2, 0.95% of the other cells' area at placement), 20 of them over the register
+block and 16 in the strip.
 
 Power budget
 ~~~~~~~~~~~~
