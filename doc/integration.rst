@@ -100,8 +100,9 @@ Hand-off views
 --------------
 
 ``make views`` writes every hand-off view of the routed block into ``build/pnr/views`` for release
-1.0, ``build/eco1/pnr/views`` for release 1.1, ``build/power1/pnr/views`` for release 1.2 and
-``build/compact/pnr/views`` for release 2.0, and
+1.0, ``build/eco1/pnr/views`` for release 1.1, ``build/power1/pnr/views`` for release 1.2,
+``build/compact/pnr/views`` for release 2.0, ``build/metal1/pnr/views`` for release 2.1 and
+``build/fast/pnr/views`` for release 3.0, and
 ``make views-check`` reads each one back in a fresh session of the open tools. Release 1.1 is an ECO
 that keeps release 1.0's pins, outline, scan chains and clock trees, so its abstract and chain table
 are the same, and only its netlist, layout, parasitics and timing models change. Register revision 2
@@ -227,6 +228,52 @@ into the same place of the chip's floorplan as release 2.0. ``make views`` write
        from release 2.1's layout and their arcs differ from release 2.0's, so time the chip with
        them. The func and shift SDC differ only in the register chosen as each port budget's
        reference pin.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1.2 GHz speed grade of register revision 3, for the chip's faster product, laid
+out anew on an outline of its own. Its ports behave as release 2.1's. ``make views`` writes its
+views into ``build/fast/pnr/views``, under the same names. What differs from release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 3.0
+   * - Clocks
+     - core_clk at 1.2 GHz (833 ps), from the same PLL as the client demux. phy_clk, hclk and
+       scan_clk, every uncertainty and every port delay stay as in release 2.1. The client port now
+       has 303 ps (outputs) and 353 ps (cli_ready) inside the block, and every crossing with
+       core_clk is bounded at 833 ps. The latency bound stays 9 core cycles (7.5 ns) and the bound
+       from the PHY pins to the client pins is 19.79 ns (Caph-FXS specification, Speed grade).
+   * - Outline and pins
+     - 167.616 x 128.790 um (21,587.3 um2) against release 2.1's 152.820 x 117.450 um. The pins
+       keep their sides: PHY on the west, client on the east, AHB on the south, clocks, resets and
+       test pins in the south-west corner. Take every pin position from the LEF.
+   * - Constraints
+     - The hand-off SDC of each mode defines core_clk with a period of 833 ps and bounds the reset
+       and test-pulse inputs at 833 ps, so it needs no variable. ``make views-check`` reads back
+       every create_clock's period (run release_3_0).
+   * - Timing models
+     - Written by mode and corner at SS and FF from the grade's layout, each corner in a session
+       of its own. The worst insertion delay is 334.4 ps (capture, core_clk, SS), and in shift
+       scan_clk reaches the registers 145.2 to 204.0 ps after its pin at FF. Balance scan_clk at
+       the top from these models.
+   * - Power and drop
+     - The same layers and mesh as before, with the M7 straps at half pitch (5.4 um). The sign-off
+       drop assumes the chip's bumps on the 50 um grid of each rail centred on the block's core
+       (``signoff/caph_fxs_fast.power_feed.toml``), as release 2.0's does, so place the bumps at
+       that phase or analyse the drop again at the chip's. The block draws 104.63 mW at TT on the
+       workload against release 2.1's 95.86 mW, and its drop from the straps to the cells is 1.85%
+       (run fast_b), which leaves 1.15% of the 3% for the chip's grid above M9 and the bumps.
+   * - Scan chains
+     - 28 chains of at most 396 flops, stitched by the new placement. Take this release's chain
+       table.
+   * - Spare cells
+     - 65 clusters (780 instances named ``spare_*``), denser over the register block, for later
+       metal-only fixes, as in release 2.0.
 
 Timing models
 ~~~~~~~~~~~~~
