@@ -107,10 +107,12 @@ all: place
 # Content stamps
 # A stage reruns when the content of its inputs or its command changes, not
 # their dates. The stamp file is rewritten only when that hash changes.
+# The command file is rewritten only when the command changes, and the stamp is replaced by a
+# rename, so that makes running side by side never see either half written.
 define stamp
-	$(shell mkdir -p $(@D))$(file >$@.command,$(strip $(2)))
-	@sha256sum $(1) $@.command | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+	$(shell mkdir -p $(@D))$(if $(subst $(strip $(2)),,$(file <$@.command))$(subst $(file <$@.command),,$(strip $(2))),$(file >$@.command,$(strip $(2))))
+	@sha256sum $(1) $@.command | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "stamp: $@ changed"; fi
 endef
 
 # Synthesis
@@ -1043,9 +1045,22 @@ early: $(PNR_DIR)/3_place.odb
 # design with its floorplan, scan, equivalence and early checks, release 2.0's and release
 # 3.0's. The full sign-off of the routed designs (make signoff) runs outside CI, and so does
 # release 2.1's ECO, which needs release 2.0's routed design.
-ci: signoff-ci signoff-ci-eco1 signoff-ci-metal1 metal1-synth metal1-equiv check-floorplan-bad place check-floorplan equiv early \
-	check-floorplan-bad-compact compact-place compact-check-floorplan compact-equiv compact-early \
-	check-floorplan-bad-fast fast-place fast-check-floorplan fast-equiv fast-early
+# The three flows run side by side, each its steps in order, with the output of each kept together.
+CI_FLOWS := ci-release-1-0 ci-release-2-0 ci-release-3-0
+.PHONY: $(CI_FLOWS)
+
+ci: signoff-ci signoff-ci-eco1 signoff-ci-metal1 metal1-synth metal1-equiv \
+		check-floorplan-bad check-floorplan-bad-compact check-floorplan-bad-fast
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(CI_FLOWS)
+
+ci-release-1-0:
+	$(MAKE) --no-print-directory -j 1 place check-floorplan equiv early
+
+ci-release-2-0:
+	$(MAKE) --no-print-directory -j 1 compact-place compact-check-floorplan compact-equiv compact-early
+
+ci-release-3-0:
+	$(MAKE) --no-print-directory -j 1 fast-place fast-check-floorplan fast-equiv fast-early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
