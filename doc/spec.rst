@@ -1583,7 +1583,7 @@ core_clk at 0.8333 ns.
 The grade's sign-off goals go further. Setup and hold slack must be at least 10 ps in every mode and
 corner, the margin that release 1.0 closed hold to, and the ECO stage works to 30 ps of setup and
 14 ps of hold, which covers the 3.9 ps by which release 1.0's shift hold read lower at sign-off than
-in the flow, the die at most the outline derived below (21,587.3 um2), and the power at most
+in the flow, the die at most the outline derived below (21,587.3 um2, written as 21,588 in the goal), and the power at most
 107.5 mW (section Power budget). The project's own checks hold the starting utilization,
 the strip density, skew, insertion delay, the SLVT share, the scan chains and the OCC simulation to
 the figures above.

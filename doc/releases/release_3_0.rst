@@ -39,6 +39,12 @@ capture, die at most 23,260 um2), sets 833 ps in each mode's constraints and run
 and hold slack in every mode and corner, and revision 3's three faults. Run fast_b records the
 layout and its sign-off.
 
+Release 3.0 is commit f8a8536. A fresh clone of it with an empty build folder rebuilt the six
+releases with ``make signoff`` in 157 minutes, releases 1.0 to 2.1 bit for bit and release 3.0 equal
+to run fast_b, and the six sign-offs passed with their record checks. Every own check passed with
+its bad case failing, and ``make views-check`` read back the six releases' views with every clock
+period as named (run release_3_0).
+
 .. list-table::
    :header-rows: 1
    :widths: 34 20 23 23
@@ -196,3 +202,5 @@ Open points
   SS), and why the repair put them there was not analysed (run fast_b).
 * The scan-enable check holds every load to the core clock's window, including phy_clk's loads, which
   have 3.84 ns.
+* The port skew from the mean clock arrival is 29.9 ps against the sign-off's 30 ps (release 2.1:
+  19.1 ps). It passes, but no margin was studied (run fast_b).
