@@ -166,9 +166,59 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 10,372
+   * - fast_trial (3.0, release 1.0's outline)
+     - placement
+     - 23
+     - +49.3 / +156.9 / +759.4 (core_clk at 833 ps)
+     - 0
+     - -
+     - -
+     - -
+     - 9,880
+   * - fast_trial_copies (3.0, RTL change)
+     - placement
+     - 23
+     - +70.5 / +244.4 / +667.7
+     - 0
+     - -
+     - -
+     - -
+     - 10,030
+   * - fast_a (3.0, first layout)
+     - final views
+     - 23
+     - +60.9 / +88.9 / +585.4
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 10,415
+   * - fast_b (release 3.0)
+     - final views
+     - 23
+     - +56.2 / +234.5 / +684.2
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 10,470
 
 Records
 -------
+
+* fast_b.rst: release 3.0, the 1.2 GHz grade signed off, with the worst path of each clock, its power
+  by clock domain against the budget and the figures against releases 2.1 and 1.2.
+
+* fast_a.rst: the grade's first routed layout and sign-off, whose spare cells fell under their share
+  of the final cells.
+
+* fast_floorplan.rst: the grade's power budget by clock domain, its outline and spare grids, and the
+  domain-placed drop estimate with its calibration on release 2.1, which set the M7 pitch.
+
+* fast_trial.rst: the grade's first synthesis at 833 ps placed on release 1.0's outline, its failing
+  path classes and the RTL change that halved the accumulator's fan-out.
+
+* release_3_0.rst: the release run of release 3.0, a clean-clone sign-off of the six releases.
 
 * metal1.rst: release 2.1, revision 3 made through 23 of release 2.0's spare cells in M2 to M4,
   with the trial routes that set how the layers are held, the paths through the spares, the masks

@@ -204,3 +204,6 @@ Open points
   have 3.84 ns.
 * The port skew from the mean clock arrival is 29.9 ps against the sign-off's 30 ps (release 2.1:
   19.1 ps). It passes, but no margin was studied (run fast_b).
+* Under the release bars two OCC mutants survive the design's own testbench (the core OCC's
+  ``pulses_left`` term and the PHY OCC's pulse gate stuck at 1), besides the flush counter's bit 27.
+  The testbench is fixed for this grade, so no test was added (run release_3_0).
