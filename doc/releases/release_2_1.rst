@@ -39,7 +39,7 @@ Release 2.1 is commit 6649d5a. A fresh clone of it with an empty build folder re
 releases with ``make signoff``, releases 1.0 to 2.0 bit for bit, and the five sign-offs passed with
 their record checks. Every own check passed with its bad case failing, and the mask list passed.
 ``signoff run --release`` passed on releases 2.0 and 2.1 in that clone's build (run release_2_1).
-``make views-check`` was not run on release 2.1's views.
+``make views-check`` was not run on release 2.1's views at its release. It passed on them in release 3.0's release run, with every clock period as named (run release_3_0).
 
 .. list-table::
    :header-rows: 1
