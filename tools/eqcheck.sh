@@ -22,7 +22,10 @@ libraries=()
 for vt in RVT LVT SLVT; do
     libraries+=($(ls $lib_dir/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA,SEQ}_${vt}_SS_nldm_*.lib* | sort))
 done
-libraries+=($lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x28.lib)
+# A derivative names its own macros in EQCHECK_MACROS
+for macro in ${EQCHECK_MACROS:-fakeregfile_128x64 fakeram7_64x28}; do
+    libraries+=($lib_dir/$macro.lib)
+done
 
 # Work in the real folder, with every input one folder below
 # The checker refuses paths through links and inputs in its own folder.

@@ -23,13 +23,17 @@ foreach vt {RVT LVT SLVT} {
 
 # Read the macros last
 # Their only view is typical, so the slow corner reads that view too and the
-# constraints derate it.
-read_liberty $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x28.lib
+# constraints derate it. A derivative names its own row-buffer macro.
+set macros {fakeregfile_128x64 fakeram7_64x28}
+if {[info exists setting(macros)]} {
+    set macros [split $setting(macros) ,]
+}
+read_liberty {*}[lmap macro $macros {set macro $lib_dir/$macro.lib}]
 
 # Read the wires and cell sizes
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef [glob $platform/lef/asap7sc7p5t_28_{R,L,SL}_1x_*.lef]
-read_lef $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_64x28.lef
+read_lef {*}[lmap macro $macros {set macro $platform/lef/$macro.lef}]
 flow_source $platform/setRC.tcl
 
 # Bar cells
