@@ -94,6 +94,28 @@ fast_env = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_TOP=$(TOP) FLOW_NETLIST=$(F
 	FLOW_ODB=$(FAST_PNR_DIR)/$(2).odb FLOW_DEF=$(FAST_PNR_DIR)/$(2).def FLOW_VERILOG=$(FAST_PNR_DIR)/$(2).v \
 	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(FAST_PLAN)
 
+# Release 4.0 is revision 3 with the row buffer built from two 64-word banks a lane, laid out
+# anew from its own copy of revision 3's sources, which alone takes the banked wrapper and
+# the 64-word macro's model
+BANKED := banked
+BANKED_DIR := $(BUILD)/$(BANKED)
+BANKED_SRC := $(BANKED_DIR)/src
+BANKED_SYNTH_DIR ?= $(BANKED_DIR)/synth
+BANKED_PNR_DIR ?= $(BANKED_DIR)/pnr
+BANKED_RTL := $(addprefix $(BANKED_SRC)/,$(RTL))
+BANKED_DESIGN := $(BANKED_SRC)/design.json
+BANKED_CONFIG := signoff/$(TOP)_$(BANKED).toml
+BANKED_PLAN ?= flow/plans/$(BANKED).tcl
+BANKED_WRAPPER := rtl/banked/ram_2c_128x64.sv
+BANKED_MACROS := fakeregfile_64x64 fakeram7_64x28
+BANKED_MODELS := rtl/models/banked/fakeregfile_64x64.sv rtl/models/fakeram7_64x28.sv
+
+# banked_env: environment of a stage of release 4.0 that reads $(1) and writes $(2)
+banked_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(BANKED_SYNTH_DIR)/$(TOP).v \
+	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(BANKED_PNR_DIR)/reports FLOW_IN=$(BANKED_PNR_DIR)/$(1).odb \
+	FLOW_ODB=$(BANKED_PNR_DIR)/$(2).odb FLOW_DEF=$(BANKED_PNR_DIR)/$(2).def FLOW_VERILOG=$(BANKED_PNR_DIR)/$(2).v \
+	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(BANKED_PLAN)
+
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(COMPACT_PNR_DIR)/reports FLOW_IN=$(COMPACT_PNR_DIR)/$(1).odb FLOW_ODB=$(COMPACT_PNR_DIR)/$(2).odb \
@@ -511,7 +533,8 @@ BENCH_DIR ?= $(BUILD)/bench
 DESIGN_JSON ?= design.json
 design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))$(1)))')
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
-BENCH_SOURCES = $(call design_field,["files"]) $(sort $(wildcard rtl/models/*.sv)) $(call design_field,["bench"]["files"])
+BENCH_MODELS ?= $(sort $(wildcard rtl/models/*.sv))
+BENCH_SOURCES = $(call design_field,["files"]) $(BENCH_MODELS) $(call design_field,["bench"]["files"])
 SIM_CACHE = $(BENCH_DIR)/cache
 SIM_TIMESCALE = 1ns/1ps
 # core_clk's period in the bench runs, in ns
@@ -946,6 +969,100 @@ fast-early: $(FAST_PNR_DIR)/3_place.odb $(FAST_PNR_DIR)/power_feed.toml
 
 fast-bench: $(FAST_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(FAST_DESIGN) BENCH_DIR=$(FAST_DIR)/bench BENCH_PERIOD=$(FAST_BENCH_PERIOD)
+
+# Release 4.0: the derivative with 64-word register files
+# Revision 3's patched copy takes the banked RAM wrapper in place of the 128-word one, and
+# its description names the 64-word macro. The row buffer above the wrapper is unchanged.
+.PHONY: banked-src banked-synth banked-bench banked-equiv banked-synth-equiv
+
+banked-src: $(BANKED_DESIGN)
+
+$(BANKED_SRC)/inputs.sha256: $(METAL_DESIGN) FORCE
+	$(call stamp,$(METAL_RTL) $(sort $(wildcard $(METAL_SRC)/tb/*.sv)) $(METAL_DESIGN) $(BANKED_WRAPPER),copy $(BANKED_MACROS))
+
+$(BANKED_DESIGN): $(BANKED_SRC)/inputs.sha256
+	rm -rf $(BANKED_SRC)/rtl $(BANKED_SRC)/tb
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(BANKED_SRC)/
+	cp $(BANKED_WRAPPER) $(BANKED_SRC)/rtl/ram_2c_128x64.sv
+	python3 -c 'import json, sys; d = json.loads(open("$(METAL_DESIGN)").read().replace("$(METAL_SRC)/", "$(BANKED_SRC)/")); \
+		d["macros"] = sys.argv[1:]; print(json.dumps(d, indent=2))' $(BANKED_MACROS) > $@
+
+banked_synth_command = $(SYNTH) out=$(BANKED_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) macros=$(subst $(eval) ,$(comma),$(BANKED_MACROS)) $(BANKED_RTL)
+
+banked-synth: $(BANKED_SYNTH_DIR)/$(TOP).v
+
+$(BANKED_SYNTH_DIR)/inputs.sha256: $(BANKED_DESIGN) FORCE
+	$(call stamp,$(BANKED_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(banked_synth_command))
+
+$(BANKED_SYNTH_DIR)/$(TOP).v: $(BANKED_SYNTH_DIR)/inputs.sha256
+	rm -rf $@ $(BANKED_SYNTH_DIR)/stages
+	$(banked_synth_command) 2>&1 | tee $(BANKED_SYNTH_DIR)/synth.log
+
+# banked_stage: stage $(2) of release 4.0, run by script $(3) on stage $(1), whose stamp also
+# covers the files $(4)
+define banked_stage
+$(BANKED_PNR_DIR)/$(2).sha256: $(if $(filter none,$(1)),$(BANKED_SYNTH_DIR)/$(TOP).v,$(BANKED_PNR_DIR)/$(1).odb) FORCE
+	$$(call stamp,$$< $(if $(filter none,$(1)),,$(BANKED_PNR_DIR)/$(1).def) $(3) $(4) $$(BANKED_PLAN) $$(FLOW_SETTINGS) $$(SDC),$$(call banked_env,$(1),$(2)) $$(PNR) $(3))
+
+$(BANKED_PNR_DIR)/$(2).odb: $(BANKED_PNR_DIR)/$(2).sha256
+	$$(call banked_env,$(1),$(2)) $$(PNR) -log $(BANKED_PNR_DIR)/$(2).log $(3)
+
+$(BANKED_PNR_DIR)/$(2).def $(BANKED_PNR_DIR)/$(2).v: $(BANKED_PNR_DIR)/$(2).odb
+	@test -f $$@ || { echo "layout: $$@ was not written by its stage"; exit 1; }
+endef
+
+$(eval $(call banked_stage,none,1_floorplan,flow/floorplan.tcl,))
+$(eval $(call banked_stage,1_floorplan,2_scan,flow/scan.tcl,))
+$(eval $(call banked_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call banked_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_eco,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+
+.PHONY: banked-floorplan banked-place banked-cts banked-route banked-eco banked-final
+banked-floorplan: $(BANKED_PNR_DIR)/1_floorplan.odb
+banked-place: $(BANKED_PNR_DIR)/3_place.odb
+banked-cts: $(BANKED_PNR_DIR)/4_cts.odb
+banked-route: $(BANKED_PNR_DIR)/5_route.odb
+banked-eco: $(BANKED_PNR_DIR)/6_eco.odb
+banked-final: $(BANKED_PNR_DIR)/7_final.odb
+
+$(addprefix $(BANKED_PNR_DIR)/7_final.,gds spef): $(BANKED_PNR_DIR)/7_final.odb
+	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
+
+# Release 4.0's power feed points, under its own bumps, as its floorplan writes them
+BANKED_FEED := signoff/$(TOP)_$(BANKED).power_feed.toml
+
+$(BANKED_PNR_DIR)/power_feed.toml: $(BANKED_PNR_DIR)/1_floorplan.odb
+	{ echo "# Caph-FXS release 4.0 power feed points, written by make from the floorplan stage's report"; \
+	  echo; echo "[power]"; cat $(BANKED_PNR_DIR)/reports/power_sources.toml; } > $@
+
+.PHONY: banked-feed
+banked-feed: $(BANKED_PNR_DIR)/power_feed.toml
+	cp $< $(BANKED_FEED)
+
+# The scan stage writes release 4.0's own chains beside its placement
+$(BANKED_PNR_DIR)/scan_chains.json: $(BANKED_PNR_DIR)/3_place.odb
+	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
+# Equivalence of the synthesis and of the placed netlist with release 4.0's RTL, and its
+# early sign-off on the placed design
+banked_equiv = EQCHECK_MACROS="$(BANKED_MACROS)" $(EQUIV) $(1) $(BANKED_SYNTH_DIR)/stages $(2) $(ACC_DEPTH) $(THREADS) $(BANKED_RTL)
+
+banked-synth-equiv: $(BANKED_SYNTH_DIR)/$(TOP).v
+	$(call banked_equiv,$<,$(BANKED_DIR)/synth_equiv)
+
+banked-equiv: $(BANKED_PNR_DIR)/3_place.v $(BANKED_SYNTH_DIR)/$(TOP).v
+	$(call banked_equiv,$<,$(BANKED_DIR)/equiv)
+
+.PHONY: banked-early
+banked-early: $(BANKED_PNR_DIR)/3_place.odb $(BANKED_PNR_DIR)/power_feed.toml
+	signoff run $(BANKED_CONFIG) --early $(BANKED_PNR_DIR)/3_place.def --out $(BUILD)/signoff/$(BANKED)_early -j $(THREADS)
+
+banked-bench: $(BANKED_DESIGN)
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(BANKED_DESIGN) BENCH_DIR=$(BANKED_DIR)/bench \
+		BENCH_MODELS="$(BANKED_MODELS)"
 
 # Simulation checks of the clock control, the scan chains and the resets
 .PHONY: occ-sim occ-sim-bad scan-sim scan-sim-bad xcheck xcheck-bad

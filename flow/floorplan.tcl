@@ -66,18 +66,21 @@ puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), macros
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 
 # Find the row-buffer and mask macros
+# A plan may name another row-buffer master and count, with the banks of each lane
+set row_master [plan row_master fakeregfile_128x64]
+set row_count [plan row_count 9]
 set row_macros {}
 set mask_macros {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {$master_name eq "fakeregfile_128x64" && [string match *u_row_buffer* [$inst getName]]} {
+  if {$master_name eq $row_master && [string match *u_row_buffer* [$inst getName]]} {
     lappend row_macros $inst
   } elseif {$master_name eq "fakeram7_64x28" && [string match *u_slot_masks* [$inst getName]]} {
     lappend mask_macros $inst
   }
 }
-if {[llength $row_macros] != 9 || [llength $mask_macros] != 2} {
-  error "floorplan: expected 9 row-buffer and 2 mask macros, found [llength $row_macros] and [llength $mask_macros]"
+if {[llength $row_macros] != $row_count || [llength $mask_macros] != 2} {
+  error "floorplan: expected $row_count row-buffer and 2 mask macros, found [llength $row_macros] and [llength $mask_macros]"
 }
 
 # Order the row-buffer macros by the bank index in their path
@@ -88,7 +91,8 @@ foreach inst $row_macros {
   }
   dict set bank_of $bank $inst
 }
-if {[lsort -integer [dict keys $bank_of]] ne {0 1 2 3 4 5 6 7 8}} {
+set arrangement [plan row_arrangement band]
+if {$arrangement eq "band" && [lsort -integer [dict keys $bank_of]] ne {0 1 2 3 4 5 6 7 8}} {
   error "floorplan: row-buffer bank indices are [lsort -integer [dict keys $bank_of]], not 0 to 8"
 }
 
@@ -99,7 +103,7 @@ if {[lsort -integer [dict keys $bank_of]] ne {0 1 2 3 4 5 6 7 8}} {
 set ram_master [[lindex $row_macros 0] getMaster]
 set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
 set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
-set channel 16.0
+set channel [plan channel 16.0]
 set row_gap 4.032
 set west_offset [plan west_offset 10.0]
 set sideband_channel [plan sideband_channel $channel]
@@ -133,6 +137,40 @@ proc clear_of_tracks {x orient {direction nearest}} {
 
 set band_x0 [snap [expr {$core_x0 + $west_offset}] $site_width]
 set placements {}
+set mouths {}
+if {$arrangement eq "lanes"} {
+  # Lanes of two banks: each lane's pair faces its own channel, bank 0 mirrored on the west.
+  # The plan lists the lanes of each row from the top row down, west to east.
+  set lane_of {}
+  foreach inst $row_macros {
+    if {![regexp {g_macro\\?\[(\d+)\\?\].*g_bank\\?\[(\d+)\\?\]} [$inst getName] -> lane bank]} {
+      error "floorplan: no lane and bank index in [$inst getName]"
+    }
+    dict set lane_of $lane $bank $inst
+  }
+  set row_y $band_top_y
+  set band_x1 $band_x0
+  foreach lanes [plan lane_rows {}] {
+    set x $band_x0
+    foreach lane $lanes {
+      if {![dict exists $lane_of $lane 0] || ![dict exists $lane_of $lane 1]} {
+        error "floorplan: lane $lane has no pair of banks"
+      }
+      set west_x [clear_of_tracks $x MY]
+      set east_x [clear_of_tracks [expr {$west_x + $ram_width + $channel}] R0 east]
+      lappend placements [dict get $lane_of $lane 0] $west_x $row_y MY
+      lappend placements [dict get $lane_of $lane 1] $east_x $row_y R0
+      lappend mouths [list [expr {$west_x + $ram_width}] $east_x $row_y]
+      set x [expr {$east_x + $ram_width + $pair_gap}]
+    }
+    set band_x1 [expr {max($band_x1, $x - $pair_gap)}]
+    set band_low_y $row_y
+    set row_y [expr {floor(($row_y - $row_gap - $ram_height) / $m4_pitch + 1e-6) * $m4_pitch}]
+  }
+  if {[llength $placements] != 4 * $row_count} {
+    error "floorplan: the plan's lanes place [expr {[llength $placements] / 4}] of $row_count row-buffer macros"
+  }
+} else {
 foreach {row_y banks} [list $band_top_y {0 1 2 3} $band_low_y {4 5 6 7}] {
   set x $band_x0
   foreach {west east} $banks {
@@ -147,6 +185,7 @@ foreach {row_y banks} [list $band_top_y {0 1 2 3} $band_low_y {4 5 6 7}] {
 set sideband_x [clear_of_tracks $row_end($band_top_y) MY]
 lappend placements [dict get $bank_of 8] $sideband_x $band_top_y MY
 set band_x1 [expr {$sideband_x + $ram_width + $sideband_channel}]
+}
 
 # Stack the two mask macros at mid-height on the west side of the compactor strip, pins facing east
 set mask_height [expr {[[[lindex $mask_macros 0] getMaster] getHeight] / double($dbu)}]
@@ -176,6 +215,14 @@ tapcell -distance $tap_distance \
 
 # Keep cells out of the mouths of the shared channels below the band, where their wires leave
 set mouth_depth 3.0
+if {$arrangement eq "lanes"} {
+  foreach mouth $mouths {
+    lassign $mouth x0 x1 y
+    if {$y == $band_low_y} {
+      create_blockage -region [list [expr {$x0 + $halo}] [expr {$y - $mouth_depth}] [expr {$x1 - $halo}] $y] -soft
+    }
+  }
+} else {
 set mouth_x $band_x0
 foreach pair {0 1} {
   set x0 [expr {$mouth_x + $ram_width + $halo}]
@@ -185,6 +232,7 @@ foreach pair {0 1} {
 }
 create_blockage -region [list [expr {$sideband_x + $ram_width + $halo}] [expr {$band_top_y - $mouth_depth}] \
   [expr {$band_x1 - $halo}] $band_top_y] -soft
+}
 
 # Cap the cell density of the compactor strip where a plan asks for it, so that its
 # wire-bound logic starts below the rest of the core
@@ -379,7 +427,7 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cross each macro's M4 supply pins with M5 and join them to the core M6 straps
-define_pdn_grid -name macros -macro -cells {fakeregfile_128x64 fakeram7_64x28} -grid_over_boundary -halo 0.5
+define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary -halo 0.5
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
@@ -428,7 +476,7 @@ set cell_power 36.3e-3
 set power_regions [plan power_regions [list core core_x0 core_y0 core_x1 core_y1 [expr {$cell_power * 1e3}]]]
 set power_regions [string map [list core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1 \
   strip_x0 $band_x1 band_y0 $band_low_y] $power_regions]
-set macro_power [plan macro_power {fakeregfile_128x64 2.5e-3 fakeram7_64x28 0.6e-3}]
+set macro_power [plan macro_power [list $row_master 2.5e-3 fakeram7_64x28 0.6e-3]]
 set fillers {}
 foreach inst [$block getInsts] {
   if {[string match FILLER* [$inst getName]]} {

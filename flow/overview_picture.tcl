@@ -9,7 +9,7 @@ read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
-foreach macro {fakeregfile_128x64 fakeram7_64x28} {
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28} {
   read_lef [file join $lef_dir $macro.lef]
 }
 read_def $::env(PICTURE_DEF)

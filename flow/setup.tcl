@@ -7,13 +7,29 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 set report_dir $::env(FLOW_REPORTS)
 file mkdir $report_dir
 
+# Floorplan and closure settings of a derivative
+# FLOW_PLAN names a settings file that sets entries of the array plan. A stage takes an
+# entry's value where the file sets it, and release 1.0's value, given where it is read,
+# where the file sets none or where no file is named.
+array set ::plan {}
+if {[info exists ::env(FLOW_PLAN)] && $::env(FLOW_PLAN) ne ""} {
+  source $::env(FLOW_PLAN)
+}
+proc plan {name default} {
+  if {[info exists ::plan($name)]} {
+    return $::plan($name)
+  }
+  return $default
+}
+
 # Read the technology, cell and macro views
 set lef_dir [file join $platform_dir lef]
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
 }
-set macro_masters {fakeregfile_128x64 fakeram7_64x28}
+# A plan may name another row-buffer macro
+set macro_masters [list [plan row_master fakeregfile_128x64] fakeram7_64x28]
 foreach macro $macro_masters {
   read_lef [file join $lef_dir $macro.lef]
 }
@@ -33,21 +49,6 @@ foreach vt {RVT LVT SLVT} {
 }
 foreach macro $macro_masters {
   read_liberty [file join $lib_dir $macro.lib]
-}
-
-# Floorplan and closure settings of a derivative
-# FLOW_PLAN names a settings file that sets entries of the array plan. A stage takes an
-# entry's value where the file sets it, and release 1.0's value, given where it is read,
-# where the file sets none or where no file is named.
-array set ::plan {}
-if {[info exists ::env(FLOW_PLAN)] && $::env(FLOW_PLAN) ne ""} {
-  source $::env(FLOW_PLAN)
-}
-proc plan {name default} {
-  if {[info exists ::plan($name)]} {
-    return $::plan($name)
-  }
-  return $default
 }
 
 # Bar the cells that synthesis bars, so repairs keep to the same set. The scan flops

@@ -7,7 +7,7 @@ proc read_kit_lefs {} {
   foreach vt {R L SL} {
     read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
   }
-  foreach macro {fakeregfile_128x64 fakeram7_64x28} {
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28} {
     read_lef [file join $lef_dir $macro.lef]
   }
 }
@@ -21,7 +21,7 @@ proc read_kit_liberty {corner} {
       read_liberty [file join $lib_dir asap7sc7p5t_[string map [list % $vt @ $corner] $group]]
     }
   }
-  foreach macro {fakeregfile_128x64 fakeram7_64x28} {
+  foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28} {
     read_liberty [file join $lib_dir $macro.lib]
   }
 }
