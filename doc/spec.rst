@@ -1782,3 +1782,289 @@ full flag serves two positions instead of four, which halves the fan-out. It add
 in all, 37,845 to 38,679 cells, 8,724.9 um2), every chain keeps at most 396 flops, and the same
 trial placement met core_clk with +70.5 ps with 16 paths under 100 ps. The RTL of the grade was
 frozen with that change at commit c3b5488, and the outline above comes from its synthesis.
+
+64-word register files
+----------------------
+
+A second product of the chip is built with another memory library, whose two-clock register files
+are at most 64 words deep. Release 4.0 is the derivative for it. It carries revision 3 (release
+2.1's function and registers, ID 0x4658_5303, so the chip's software sees no difference) at core_clk
+1.0 ns, and builds the row buffer from eighteen ``fakeregfile_64x64`` in place of nine
+``fakeregfile_128x64``. It is synthesized and laid out anew on an outline of its own. Every other
+figure of this specification stays as written, and releases 1.0 to 3.0 keep their sources and
+layouts.
+
+The macro
+~~~~~~~~~
+
+The 64-word register file has the pins of the 128-word one with one address bit less.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Size
+     - 8.36 x 28.0 um, every signal pin on the west edge on M4, supply pins on M4
+   * - Write port
+     - wclk, wen_in, waddr_in[5:0], wdata_in[63:0], wmask_in[63:0]
+   * - Read port
+     - rclk, ren_in, raddr_in[5:0], rdata_out[63:0]
+   * - Clock to output
+     - 218 ps at every corner (one typical view, derated by the constraints)
+   * - Clock pin energy
+     - 1.345 pJ on every edge of wclk and of rclk, whatever the enables
+   * - Leakage
+     - none given
+
+The macro draws its power at its clock pins, so its power follows the toggle rate of the clocks
+that reach it and not its accesses. Its timing rests on a typical-only view, so every figure that
+comes from it is an estimate. The kit's Verilog model of this macro is a single-port memory (clk,
+ce_in, we_in, addr_in, wd_in, rd_out) whose ports match neither its Liberty nor its LEF. The
+project's own model (``rtl/models/banked/fakeregfile_64x64.sv``) is written from the Liberty's pins
+and behaves as the 128-word model does: a write stores the masked bits on the rising edge of wclk
+while wen_in is high, and a read loads rdata_out on the rising edge of rclk while ren_in is high and
+holds it between reads.
+
+Banks and the wrapper
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the nine lanes is a pair of banks. Rows 0 to 63 are in bank 0 and rows 64 to 127 in bank 1,
+selected by bit 6 of the row address. The wrapper ``ram_2c_128x64`` keeps its ports and its read
+timing, so the row buffer above it, its pointers, stage counts, latency and every port behaviour are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Behaviour
+   * - Write
+     - Only the bank that bit 6 of wr_addr names gets a wclk pulse and wen_in, at waddr_in = wr_addr[5:0].
+   * - Read
+     - Only the bank that bit 6 of rd_addr names gets an rclk pulse and ren_in. The bank bit is
+       registered on the same read edge, and a 2:1 mux after the two macros gives the row.
+   * - Between reads
+     - Both macro outputs and the bank bit hold, so the row holds, as the 128-word macro's output does.
+   * - Rows 63 and 64 in turn
+     - The read of row 64 loads bank 1's output and sets the bank bit on one edge, so the row after
+       the mux changes from row 63 to row 64 218 ps after that edge, as with one macro. A stall
+       between the read and the capture leaves the row as read.
+   * - Read and write in one cycle
+     - Different banks are independent macros on their own clocks. In one bank the write and the read
+       address different rows, because the pointers never let the reader reach a row before the edge
+       that writes it.
+   * - Reset of either domain
+     - The bank bit has no reset, like the macro outputs that it selects. A row read just before a
+       core or PHY reset is still taken from its own bank, and the pointer reset does not change it.
+   * - Start-up
+     - The bank bit is unknown until the first read, like the macro outputs. A capture register takes
+       the row only after a read, so no unknown value leaves the row buffer.
+
+Each bank's read and write clocks pass through a clock gate of its own (``clk_gate``), enabled by
+that bank's access. In func mode a gate passes one clock pulse for each access of its bank. In shift
+mode scan_en holds every gate open, so the macro clock pins see scan_clk like every register, while
+the wrapper holds wen_in and ren_in low, as it does for the 128-word macro. In capture mode scan_en
+is low, and the gates follow the accesses on the OCC's pulses. The bank bit is a core-domain scan
+flop.
+
+The derivative's sources are revision 3's copy (``build/metal1/src``) with the banked wrapper
+(``rtl/banked/ram_2c_128x64.sv``) in place of the 128-word one, which make copies into
+``build/banked/src`` alone. The model stands outside the folder of the earlier releases' models, so
+no earlier release's source list takes either file.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived as release 1.0's was (section Area and outline), from the derivative's freeze
+synthesis with the scan swap, taps, macros and spare cells counted, at 48% starting utilization and
+1.3:1, wide east-west, with a margin of 2.16 um on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area (um2)
+   * - Cells of the freeze synthesis
+     - 6,059.0
+   * - Scan swap of 10,773 flops
+     - 783.9
+   * - Taps, 4,606 cells
+     - 134.3
+   * - Spare cells, 830 cells in 83 clusters
+     - 83.5
+   * - Macros, 18 x 8.36 x 28.0 and 2 x 14.63 x 6.0
+     - 4,389.0
+   * - Total
+     - 11,449.7
+
+At 48% the core needs 11,449.7 / 0.48 = 23,853 um2. In whole rows of 0.27 um and sites of 0.054 um
+at 1.3:1 it is 500 rows by 3,274 sites, 176.796 x 135.000 um, and the die is 181.116 x 139.320 um,
+25,233.1 um2, 1.300 to 1, which the floorplan stage reports at 48.0%. The limits hold the die to
+26,200 um2, so the outline lies 967 um2 under them, and the sign-off's goal holds it to 25,234 um2.
+
+Eighteen macros do not fit the north side in two rows. The project holds the channel between facing
+macros to 16 um, because narrower ones failed pin access in release 1.0's first routed layout, and
+two rows of nine with 16 um channels take about 165 um of the 176.8 um core width, which leaves no
+strip. The row buffer therefore stands in three rows of three lanes in the north-west. Each lane's
+two banks are a facing pair, bank 0 mirrored on the west and bank 1 on the east, around a 16 um
+channel of its own. The channel holds the lane's write registers, bank mux, capture registers and
+its five clock gates, about 130 flops, so each channel faces the pins of two macros as in release
+1.x.
+
+=============================  ========================================
+Item                           Value
+=============================  ========================================
+Top row, lanes                 0, 1, 2 (y 109.152 to 137.152 um)
+Middle row, lanes              3, 4, 8 (y 77.088 um)
+Bottom row, lanes              5, 6, 7 (y 45.024 um)
+Pair                           8.36 + 16.0 + 8.36 um, pairs 0.1 um apart
+Band                           x 12.15 to 110.61 um, y 45.02 to 137.15 um
+Compactor strip                x 110.61 to 178.96 um, full height
+=============================  ========================================
+
+Three pairs and the 10 um column for the PHY input registers take about 108 um, and three rows with
+4 um gaps 92 um. The sideband lane 8 stands at the east end of the middle row, nearest the mask
+read. The compactor strip takes the east over the full height, 68.3 x 135.0 um (9,227 um2) against
+release 1.0's 61.6 x 123.1 um (7,582 um2), and the floorplan check holds its placed density to
+release 1.0's 45% plus or minus 8%. The mask macros stand at mid-height at the strip's west edge,
+pins facing east, and the output registers on the east edge. The PHY port stays on the west edge,
+AHB on the south and the clock entry with the OCCs at the south-west corner. The region below the
+band, 42.9 um high, holds the PHY port, the overhead unit and the registers. Signals use up to M7,
+and M8 and M9 carry power. Every macro and pin is found by query, and the stage scripts take the
+row-buffer master, its count, the lanes of each row and the channel width from the plan file, with
+release 1.x's band as the default.
+
+The spare cells follow release 2.0's practice (section Spare cells), on release 3.0's grids (10 x 10
+um over the register block, 18 x 14 um in the rest of the core west of the strip, 24 x 16 um over the
+strip). The floorplan places 83 clusters, 1.4% of the other cells' area, 24 of them over the
+register block and 24 in the strip.
+
+Power budget
+~~~~~~~~~~~~
+
+The derivative's power is budgeted from release 2.1's sign-off power, 95.86 mW at TT on the
+sustained workload (run metal1), split by clock domain as in section Speed grade. In that workload
+the row buffer reads 0.555 rows per core_clk cycle and writes as many rows per second, 0.555 x 10^9
+each (the toggle rate of the read and write address's lowest bit, whose duty equals ren_in's and
+wen_in's). Every read of a lane gives one pulse on one bank's rclk, and every write one pulse on one
+bank's wclk, so a lane's banks together take 2 x 0.555 x 10^9 edges a second on each port, against
+2.0 x 10^9 on rclk and 1.5625 x 10^9 on wclk for an ungated 128-word macro. At 1.345 pJ an edge a lane
+draws 1.493 mW on each port, 2.99 mW in all, against 4.94 mW for one 128-word macro with its
+leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 2.1 (mW)
+     - Change (mW)
+     - Release 4.0 (mW)
+   * - core_clk cells and mask macros
+     - 19.18
+     -
+     - 19.18
+   * - core_clk row-buffer macros (read ports)
+     - 24.98
+     - -11.54
+     - 13.44
+   * - phy_clk cells
+     - 7.88
+     -
+     - 7.88
+   * - phy_clk row-buffer macros (write ports)
+     - 19.52
+     - -6.08
+     - 13.44
+   * - hclk
+     - 0.40
+     -
+     - 0.40
+   * - No domain (ties, spares, fill, taps)
+     - 0.21
+     -
+     - 0.21
+   * - Bank logic (576 mux bits, 36 gates, 9 flops), expected
+     -
+     - +0.5
+     - 0.5
+   * - Macro figure of the limits
+     - 23.7
+     - +22.5
+     - 46.2
+   * - Budget
+     - 95.86
+     -
+     - 101.25
+
+The limits take 2.5 mW for every 64-word macro, because a bank can take every access of its lane for
+64 rows in a row, and 0.6 mW for each mask macro, 18 x 2.5 + 2 x 0.6 = 46.2 mW. The sign-off adds
+that figure to what the macros' models draw, so it rises by 22.5 mW while the unit's own draw falls
+with the gated banks. The sign-off's goal is the budget plus 2 mW, 103.3 mW, well under the plan's
+ceiling of 120.4 mW (release 2.1's figure with the added 22.5 mW and 2 mW). The unit's own power,
+the sign-off figure less the limits' 46.2 mW, must stay at or below release 2.1's 72.2 mW, the
+chip's allowance for the unit. The budget gives 55.05 mW, and ``make check-unit-power`` holds the
+final figure to the allowance. The gated banks save 17.6 mW against nine ungated macros, more than a
+first estimate of 4.1 mW that took the gates to save only the idle bank's edges, because the
+128-word macros' clocks toggled on every cycle whatever the accesses.
+
+Drop estimate
+~~~~~~~~~~~~~
+
+The floorplan's drop estimate runs with this budget before placement, placed by domain as in
+section Speed grade. Each 64-word macro carries 1.493 + 2.5 = 3.993 mW and each mask macro 2.821 +
+0.6 = 3.421 mW. The cells carry 13.54 mW of core_clk over the strip, 0.5 mW of bank logic over the
+band, 7.88 mW of phy_clk over the west column (x below 45 um), 0.40 mW of hclk over the register
+block and 0.21 mW over the whole core. The grid is release 3.0's, with M7 straps at 5.4 um, and the
+bumps keep their 50 um pitch and 16 um pads centred on the core.
+
+=============================  ===========  =====================
+Layers                         Share (3.0)  Release 4.0 VDD/VSS
+=============================  ===========  =====================
+M9 and M8                      0.8%         0.47 / 0.53%
+M7 to M5 with the macro grid   1.8%         1.21 / 1.23%
+M1 and M2 rails                0.5%         0.26 / 0.28%
+Total                          2.7%         1.94 / 2.04%
+=============================  ===========  =====================
+
+Every group stays within release 3.0's share and the total under 2.7%, so the grid is not
+strengthened. M7, then M5 and M6, over the band would be the first to take more metal if a group
+passed its share. Release 3.0's calibration (the method errs high by about 31%) puts the sign-off
+figure near 1.6%.
+
+Clocks
+~~~~~~
+
+The clock plan is release 3.0's, with LVT leaf buffers and clock gates (release 2.0's practice) and
+the trunks and H-trees of section Clock trees. The macro clock pins now stand behind their bank
+gates. Each bank gate drives one macro pin, so the tree builder places the gate beside the pin and
+reaches it as a leaf load, and the macro pin arrives one gate delay after the registers of its leaf.
+The 36 macro clock pins count in the skew limit of 80 ps and in the insertion limit of 350 ps, in func
+and capture, and ``make check-clocks`` counts them.
+
+Release 3.0 measured 334.4 ps of insertion on a die of 21,587 um2. The derivative's die is 17% larger,
+so the trunk from the corner and the H-tree grow by about 8%, a few ps each, and the insertion is
+expected at 340 to 345 ps, with a margin of about 5 to 10 ps. If the first tree reads more than 345 ps,
+the leaf buffers go back to SLVT, release 1.0's choice, which gave 312.4 ps on release 1.0's die.
+
+Timing
+~~~~~~
+
+The read path is the macro's 218 ps, the bank mux and a channel wire to the capture register,
+within the 1.0 ns period. The bank bit's register feeds only the 64 mux selects of its lane. The
+read address and the bank enables now reach eighteen macros over three rows instead of nine in one
+band, so placement buffers them. The bank gate's enable comes from the read or write request of the
+cycle before, like the macro's own enable, and must set up at the gate before the next rising edge.
+
+RTL
+~~~
+
+The derivative's RTL is revision 3's with the banked wrapper, frozen at commit 1d4969c. Its
+synthesis with release 1.0's settings gives 38,654 cells and 10,793 registers against revision 3's
+37,346 and 10,784. The difference is the bank logic: nine bank flops, 576 mux bits, 36 clock gates
+and their enables, and the inverters and buffers that synthesis adds for the doubled address load.
+ACC_DEPTH stays 23.
