@@ -15,7 +15,10 @@ run). Rows 44 to 49 come from a review of release 2.1's plan against its budgets
 come from a review of the specification's Speed grade section, by a reviewer who had no part in it
 and was given only the requirements, the specification and that section, before any placement of
 release 3.0 (a trial synthesis at 0.833 ns had run). Rows 62 to 66 come from a review of release
-3.0's plan against its budgets. Every fix is in the Caph-FXS specification. The last column names the testbench run
+3.0's plan against its budgets. Rows 67 to 75 come from a review of the specification's 64-word
+register files section, by a reviewer who had no part in it and was given only the requirements and
+the specification with that section, before any placement of release 4.0 (a trial synthesis and the
+floorplan had run). Rows 76 to 79 come from a review of release 4.0's plan against its budgets. Every fix is in the Caph-FXS specification. The last column names the testbench run
 (test=NAME), the check or the flow run that shows the case is handled.
 
 .. list-table::
@@ -506,3 +509,97 @@ release 3.0 (a trial synthesis at 0.833 ns had run). Rows 62 to 66 come from a r
      - core_clk's period stands in the grade's limits as 0.8333 ns in func and capture, bound by name
        and mode.
      - The sign-off's sdc check on release 3.0
+   * - 67
+     - Hung on a leaf like a register, a bank gate puts its macro clock pin one gate delay behind the
+       registers of that leaf, so the latest leaf at 345 ps would pass 350 ps at the macro, and the
+       delay falls outside the 20 ps branch balance and adds hold repair on the macro inputs at FF.
+     - serious
+     - The tree stage feeds every gate that drives macro pins alone from the net above its leaf, so the
+       gate stands at a leaf buffer's depth, and the balancing delays it where that makes it early.
+       SLVT bank gates are the first fallback if the insertion passes 345 ps.
+     - make check-clocks with the 36 macro pins on release 4.0's final layout, and the sign-off's hold
+       at FF in every mode
+   * - 68
+     - The compactor strip of 9,226 um2 would start at about 36% with release 1.0's compactor area,
+       under the floorplan check's floor of 45% minus 8%.
+     - moderate
+     - Kept, because the strip must hold at least release 1.0's area and the placer fills it with the
+       compactor's neighbours as well. The floorplan check holds the placed strip to the window, and
+       a miss is answered at placement.
+     - The floorplan check on release 4.0's placed design
+   * - 69
+     - The budget's access rate of 0.555 rows per ns is below the sustained eight blocks per phy_clk
+       cycle, at which the banks draw 37.8 mW and the budget would be 112.2 mW.
+     - moderate
+     - The rate is the average of the workload run, with its pauses and drains, from which the
+       sign-off also takes its power, so the budget and the sign-off figure compare alike. At the
+       sustained rate the unit's own power is 66.0 mW, within the allowance.
+     - The sign-off's power goal on the workload, and make check-unit-power
+   * - 70
+     - At the read of row 64 after row 63 the bank bit changes at its clock-to-output while the capture
+       registers take row 63 on the same edge, a hold path that one macro did not have.
+     - minor
+     - The section says so, and the path is timed at FF like every register path.
+     - The sign-off's hold at FF in func and capture
+   * - 71
+     - The drop estimate placed no channel registers over the band.
+     - minor
+     - 1.25 mW of each fast clock's cell power is placed over the band with the bank logic. The
+       estimate did not change (1.94% and 2.04%).
+     - The floorplan's drop estimate by group (run banked_floorplan)
+   * - 72
+     - The spare clusters were counted as 830 cells, where 83 clusters of twelve cells are 996.
+     - minor
+     - Corrected.
+     - The floorplan report
+   * - 73
+     - The band's east edge of 110.61 um did not follow from three pairs of 32.72 um from 12.15 um.
+     - minor
+     - The section says that the stage moves each pin edge off an M5 track, which adds 0.1 um.
+     - The floorplan check's band items
+   * - 74
+     - Each channel holds eight clock gates after the tree, not five.
+     - minor
+     - The section gives both counts.
+     - The tree stage's gate copies
+   * - 75
+     - The derivative departs from the requirements' nine 128x64 macros in two rows without saying so.
+     - minor
+     - The section states the departure and its reason.
+     - The floorplan check with the derivative's own plan
+   * - 76
+     - Two rows of nine macros do not fit west of the strip. The core is 176.8 um wide, and with the
+       16 um channels that pin access needs, two rows of nine take about 165 um, which leaves no
+       strip; 8 um channels would face four banks each, about 840 pins.
+     - serious
+     - The row buffer stands in three rows of three lanes in the north-west, each lane's banks a
+       facing pair around its own 16 um channel, and the strip takes the east over the full height at
+       more than release 1.0's area. The outline is derived against the core width.
+     - The floorplan check's band, channel and strip items on release 4.0, and the trial's global
+       route over the channels (run banked_trial)
+   * - 77
+     - The stage scripts and own checks named the 128-word macro and its two-row band. The floorplan
+       stage would stop with no macro found, the macro grid would leave the new macros' M4 supply pins
+       without straps, and the clock check would drop the 36 new macro clock pins from skew and
+       insertion without an error.
+     - moderate
+     - The row-buffer master, count, lane arrangement and channel width come from the plan file, with
+       release 1.x's values as defaults, and the clock check counts the new master's pins, with a bad
+       case in which one of them is late.
+     - The bit-for-bit rebuild of releases 1.0 to 3.0, make check-clocks and its bad case on release
+       4.0, and the sign-off's grid check
+   * - 78
+     - The power goal on the sign-off figure stood above the unit's allowance, because the sign-off
+       figure counts the limits' 46.2 mW beside the macros' own power.
+     - moderate
+     - The goal stays on the sign-off figure as derived (103.3 mW), and the unit's own power, the
+       figure less 46.2 mW, is held to release 2.1's 72.2 mW by a project check.
+     - make check-unit-power on release 4.0's sign-off report, and the sign-off's power goal
+   * - 79
+     - The drop trigger looked at the total alone, while the macro grid and M5 to M7 can reach their
+       share with the total under 2.7%.
+     - minor
+     - The estimate is judged per layer group against release 3.0's shares, and M7, then M5 and M6,
+       are strengthened over the band when a group passes its share.
+     - The floorplan's drop estimate by layer group (run banked_floorplan), the floorplan check's drop
+       items and the sign-off's ir check

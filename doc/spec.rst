@@ -1787,7 +1787,10 @@ frozen with that change at commit c3b5488, and the outline above comes from its 
 ----------------------
 
 A second product of the chip is built with another memory library, whose two-clock register files
-are at most 64 words deep. Release 4.0 is the derivative for it. It carries revision 3 (release
+are at most 64 words deep. Release 4.0 is the derivative for it. For this product it departs from
+two rules of the requirements, nine two-clock 128x64 macros in the row buffer and a row buffer in
+two rows on the north side, because the library has no such macro and eighteen 64-word macros do not
+fit two rows (section Outline and floorplan). It carries revision 3 (release
 2.1's function and registers, ID 0x4658_5303, so the chip's software sees no difference) at core_clk
 1.0 ns, and builds the row buffer from eighteen ``fakeregfile_64x64`` in place of nine
 ``fakeregfile_128x64``. It is synthesized and laid out anew on an outline of its own. Every other
@@ -1849,9 +1852,12 @@ unchanged.
    * - Between reads
      - Both macro outputs and the bank bit hold, so the row holds, as the 128-word macro's output does.
    * - Rows 63 and 64 in turn
-     - The read of row 64 loads bank 1's output and sets the bank bit on one edge, so the row after
-       the mux changes from row 63 to row 64 218 ps after that edge, as with one macro. A stall
-       between the read and the capture leaves the row as read.
+     - The read of row 64 loads bank 1's output and sets the bank bit on one edge. The bank bit
+       changes at its clock-to-output, so the mux passes bank 1's previous row until bank 1's new row
+       arrives 218 ps after the edge. The capture register takes row 63 on that same edge, so the bank
+       bit's register adds a short hold path to the capture registers that one macro did not have,
+       which the sign-off times at FF like every register path. A stall between the read and the
+       capture leaves the row as read.
    * - Read and write in one cycle
      - Different banks are independent macros on their own clocks. In one bank the write and the read
        address different rows, because the pointers never let the reader reach a row before the edge
@@ -1894,7 +1900,7 @@ synthesis with the scan swap, taps, macros and spare cells counted, at 48% start
      - 783.9
    * - Taps, 4,606 cells
      - 134.3
-   * - Spare cells, 830 cells in 83 clusters
+   * - Spare cells, 996 cells in 83 clusters
      - 83.5
    * - Macros, 18 x 8.36 x 28.0 and 2 x 14.63 x 6.0
      - 4,389.0
@@ -1912,8 +1918,10 @@ two rows of nine with 16 um channels take about 165 um of the 176.8 um core widt
 strip. The row buffer therefore stands in three rows of three lanes in the north-west. Each lane's
 two banks are a facing pair, bank 0 mirrored on the west and bank 1 on the east, around a 16 um
 channel of its own. The channel holds the lane's write registers, bank mux, capture registers and
-its five clock gates, about 130 flops, so each channel faces the pins of two macros as in release
-1.x.
+its clock gates, about 130 flops, so each channel faces the pins of two macros as in release 1.x.
+The RTL gives each lane five gates (four bank gates and the stall gate of its capture registers),
+and the tree stage splits the stall gate into copies of at most 20 registers, four for the 64
+capture registers, so a channel holds eight gates after the tree.
 
 =============================  ========================================
 Item                           Value
@@ -1926,9 +1934,12 @@ Band                           x 12.15 to 110.61 um, y 45.02 to 137.15 um
 Compactor strip                x 110.61 to 178.96 um, full height
 =============================  ========================================
 
+The coordinates are those that the floorplan stage places, which move every macro's pin edge just
+off an M5 track (up to 48 nm a macro), so the band ends 0.1 um east of its nominal 110.51 um.
+
 Three pairs and the 10 um column for the PHY input registers take about 108 um, and three rows with
 4 um gaps 92 um. The sideband lane 8 stands at the east end of the middle row, nearest the mask
-read. The compactor strip takes the east over the full height, 68.3 x 135.0 um (9,227 um2) against
+read. The compactor strip takes the east over the full height, 68.3 x 135.0 um (9,226 um2) against
 release 1.0's 61.6 x 123.1 um (7,582 um2), and the floorplan check holds its placed density to
 release 1.0's 45% plus or minus 8%. The mask macros stand at mid-height at the strip's west edge,
 pins facing east, and the output registers on the east edge. The PHY port stays on the west edge,
@@ -1940,8 +1951,8 @@ release 1.x's band as the default.
 
 The spare cells follow release 2.0's practice (section Spare cells), on release 3.0's grids (10 x 10
 um over the register block, 18 x 14 um in the rest of the core west of the strip, 24 x 16 um over the
-strip). The floorplan places 83 clusters, 1.4% of the other cells' area, 24 of them over the
-register block and 24 in the strip.
+strip). The floorplan places 83 clusters of twelve cells (996 cells, 83.5 um2), 1.4% of the other cells'
+area, 24 of them over the register block and 24 in the strip.
 
 Power budget
 ~~~~~~~~~~~~
@@ -1955,6 +1966,12 @@ bank's wclk, so a lane's banks together take 2 x 0.555 x 10^9 edges a second on 
 2.0 x 10^9 on rclk and 1.5625 x 10^9 on wclk for an ungated 128-word macro. At 1.345 pJ an edge a lane
 draws 1.493 mW on each port, 2.99 mW in all, against 4.94 mW for one 128-word macro with its
 leakage.
+
+The rate is the average over the whole workload run, whose pauses and drains take it below the
+sustained 0.78 rows per ns (eight blocks per phy_clk cycle) that the run also measures. The
+sign-off takes its power from the same run, so the budget and the sign-off figure compare alike.
+At the sustained rate the banks would draw 2.10 mW per lane port, 37.8 mW in all, and the unit's own
+power would be 66.0 mW, still within the allowance below.
 
 .. list-table::
    :header-rows: 1
@@ -2008,18 +2025,20 @@ with the gated banks. The sign-off's goal is the budget plus 2 mW, 103.3 mW, wel
 ceiling of 120.4 mW (release 2.1's figure with the added 22.5 mW and 2 mW). The unit's own power,
 the sign-off figure less the limits' 46.2 mW, must stay at or below release 2.1's 72.2 mW, the
 chip's allowance for the unit. The budget gives 55.05 mW, and ``make check-unit-power`` holds the
-final figure to the allowance. The gated banks save 17.6 mW against nine ungated macros, more than a
-first estimate of 4.1 mW that took the gates to save only the idle bank's edges, because the
-128-word macros' clocks toggled on every cycle whatever the accesses.
+final figure to the allowance. The gated banks save 17.6 mW against nine ungated macros, more than the
+plan's first estimate of 4.1 mW, because the 128-word macros' clocks toggled on every cycle whatever
+the accesses, while a gated bank's clock toggles only on the accesses of its own rows.
 
 Drop estimate
 ~~~~~~~~~~~~~
 
 The floorplan's drop estimate runs with this budget before placement, placed by domain as in
 section Speed grade. Each 64-word macro carries 1.493 + 2.5 = 3.993 mW and each mask macro 2.821 +
-0.6 = 3.421 mW. The cells carry 13.54 mW of core_clk over the strip, 0.5 mW of bank logic over the
-band, 7.88 mW of phy_clk over the west column (x below 45 um), 0.40 mW of hclk over the register
-block and 0.21 mW over the whole core. The grid is release 3.0's, with M7 straps at 5.4 um, and the
+0.6 = 3.421 mW. The channel registers (576 write registers of phy_clk and 576 capture registers of core_clk,
+about 2.5 mW) and the bank logic stand over the band, so 1.25 mW of each fast clock's cell power is
+placed there with the bank logic's 0.5 mW. The cells then carry 12.29 mW of core_clk over the strip,
+3.0 mW over the band, 6.63 mW of phy_clk over the west column (x below 45 um), 0.40 mW of hclk over
+the register block and 0.21 mW over the whole core. The grid is release 3.0's, with M7 straps at 5.4 um, and the
 bumps keep their 50 um pitch and 16 um pads centred on the core.
 
 =============================  ===========  =====================
@@ -2041,15 +2060,19 @@ Clocks
 
 The clock plan is release 3.0's, with LVT leaf buffers and clock gates (release 2.0's practice) and
 the trunks and H-trees of section Clock trees. The macro clock pins now stand behind their bank
-gates. Each bank gate drives one macro pin, so the tree builder places the gate beside the pin and
-reaches it as a leaf load, and the macro pin arrives one gate delay after the registers of its leaf.
-The 36 macro clock pins count in the skew limit of 80 ps and in the insertion limit of 350 ps, in func
-and capture, and ``make check-clocks`` counts them.
+gates. Each bank gate drives one macro pin, and the tree stage places it beside the pin. Hung on a
+leaf like a register, the gate would put its macro one gate delay behind the registers of that leaf,
+against the rule of section Clock trees that every gate stands at a leaf buffer's depth. The tree
+stage therefore feeds each gate that drives macro pins alone from the net above its leaf, and the
+branch balancing delays it again where that makes it early. The 36 macro clock pins count in the
+skew limit of 80 ps and in the insertion limit of 350 ps, in func and capture, and ``make
+check-clocks`` counts them.
 
 Release 3.0 measured 334.4 ps of insertion on a die of 21,587 um2. The derivative's die is 17% larger,
 so the trunk from the corner and the H-tree grow by about 8%, a few ps each, and the insertion is
 expected at 340 to 345 ps, with a margin of about 5 to 10 ps. If the first tree reads more than 345 ps,
-the leaf buffers go back to SLVT, release 1.0's choice, which gave 312.4 ps on release 1.0's die.
+the bank gates go to SLVT first, and then the leaf buffers, release 1.0's choice, which gave 312.4 ps
+on release 1.0's die.
 
 Timing
 ~~~~~~
