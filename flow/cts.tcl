@@ -548,6 +548,38 @@ proc balance_branches {clocks window rounds} {
   return $lines
 }
 
+# Feed each macro's own clock gate from above its leaf
+# A gate that drives macro clock pins alone (a bank gate) hangs on a leaf like a register, which
+# would put its macro one gate delay behind the registers of that leaf. It takes the net that
+# feeds its leaf buffer instead, so the gate stands at a leaf buffer's depth, and the balancing
+# below delays it again where that makes it early.
+set raised_gates 0
+foreach inst [$block getInsts] {
+  if {![is_gate $inst]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads [loads_of $gated]
+  set macro_loads [lmap iterm $loads {expr {[[$iterm getInst] isBlock] ? $iterm : [continue]}}]
+  if {[llength $loads] == 0 || [llength $macro_loads] != [llength $loads]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set above [net_above [$clock_pin getNet]]
+  if {$above eq ""} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $above
+  incr raised_gates
+}
+if {$raised_gates > 0} {
+  puts "cts: $raised_gates macro clock gates fed from above their leaves"
+}
+
 set_propagated_clock [all_clocks]
 set balance_count 0
 set branch_lines [balance_branches {core_clk phy_clk} 20.0 8]
