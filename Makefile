@@ -271,18 +271,21 @@ $(eval $(call view_rules,$(POWER_PNR_DIR),$(call power_env,$(POWER_PNR_DIR)/7_fi
 $(eval $(call view_rules,$(COMPACT_PNR_DIR),$(call compact_env,7_final,views)))
 $(eval $(call view_rules,$(METAL_PNR_DIR),$(call metal_env,$(METAL_PNR_DIR)/7_final.odb,views)))
 $(eval $(call view_rules,$(FAST_PNR_DIR),$(call fast_env,7_final,views)))
+$(eval $(call view_rules,$(BANKED_PNR_DIR),$(call banked_env,7_final,views)))
 
 VIEW_DIR := $(PNR_DIR)/views
 ECO_VIEW_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views power1-views compact-views metal1-views fast-views
+.PHONY: eco1-views power1-views compact-views metal1-views fast-views banked-views
 views: $(call view_all,$(PNR_DIR)) $(call view_all,$(ECO_PNR_DIR)) $(call view_all,$(POWER_PNR_DIR)) \
-	$(call view_all,$(COMPACT_PNR_DIR)) $(call view_all,$(METAL_PNR_DIR)) $(call view_all,$(FAST_PNR_DIR))
+	$(call view_all,$(COMPACT_PNR_DIR)) $(call view_all,$(METAL_PNR_DIR)) $(call view_all,$(FAST_PNR_DIR)) \
+	$(call view_all,$(BANKED_PNR_DIR))
 eco1-views: $(call view_all,$(ECO_PNR_DIR))
 power1-views: $(call view_all,$(POWER_PNR_DIR))
 compact-views: $(call view_all,$(COMPACT_PNR_DIR))
 metal1-views: $(call view_all,$(METAL_PNR_DIR))
 fast-views: $(call view_all,$(FAST_PNR_DIR))
+banked-views: $(call view_all,$(BANKED_PNR_DIR))
 
 # Read-back of the hand-off views in the open tools, as the chip's owner reads them
 # The check reads what make views left and never rebuilds it.
@@ -1153,22 +1156,32 @@ signoff-ci-eco1: $(ECO_DESIGN)
 signoff-ci-metal1: $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(METAL) -j $(THREADS)
 
+# The same checks of release 4.0's sources with the banked wrapper
+signoff-ci-banked: $(BANKED_DESIGN)
+	signoff run $(BANKED_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(BANKED) -j $(THREADS)
+
 early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
-# The quick sign-off checks of the three revisions come first, so that CI stops early on
-# a broken bench, then revision 3's synthesis and its equivalence, release 1.0's placed
-# design with its floorplan, scan, equivalence and early checks, release 2.0's and release
-# 3.0's. The full sign-off of the routed designs (make signoff) runs outside CI, and so does
-# release 2.1's ECO, which needs release 2.0's routed design.
-# The three flows run side by side, each its steps in order, with the output of each kept together.
-CI_FLOWS := ci-release-1-0 ci-release-2-0 ci-release-3-0
-.PHONY: $(CI_FLOWS)
+# The quick sign-off checks of the three revisions and of release 4.0's sources come first,
+# two side by side, so that CI stops early on a broken bench, then revision 3's synthesis and
+# its equivalence and the floorplan checks' bad cases. The placed flows of releases 1.0, 2.0,
+# 3.0 and 4.0 follow side by side, each with its floorplan, equivalence and early checks in
+# order, and the output of each kept together. The full sign-off of the routed designs
+# (make signoff) runs outside CI, and so does release 2.1's ECO, which needs release 2.0's
+# routed design.
+CI_CHECKS := signoff-ci signoff-ci-eco1 signoff-ci-metal1 signoff-ci-banked
+CI_FLOWS := ci-release-1-0 ci-release-2-0 ci-release-3-0 ci-release-4-0
+.PHONY: $(CI_FLOWS) ci-checks signoff-ci-banked
 
-ci: signoff-ci signoff-ci-eco1 signoff-ci-metal1 metal1-synth metal1-equiv \
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-checks
+	$(MAKE) --no-print-directory -j 1 metal1-synth metal1-equiv \
 		check-floorplan-bad check-floorplan-bad-compact check-floorplan-bad-fast
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse $(CI_FLOWS)
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_FLOWS)
+
+ci-checks: $(CI_CHECKS)
 
 ci-release-1-0:
 	$(MAKE) --no-print-directory -j 1 place check-floorplan equiv early
@@ -1178,6 +1191,9 @@ ci-release-2-0:
 
 ci-release-3-0:
 	$(MAKE) --no-print-directory -j 1 fast-place fast-check-floorplan fast-equiv fast-early
+
+ci-release-4-0:
+	$(MAKE) --no-print-directory -j 1 banked-place banked-equiv banked-early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \

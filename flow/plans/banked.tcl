@@ -40,13 +40,13 @@ set plan(clock_pin_slew) 82
 
 # Drop estimate at the floorplan with the derivative's power budget (Caph-FXS specification,
 # 64-word register files), each clock domain's cell power over its region, in mW: core_clk's over
-# the compactor strip, the bank logic over the band, phy_clk's over the west column, hclk's over
-# the register block and the cells of no domain over the whole core. Each bank carries its
-# workload power at its gated clocks' rate, and the limits' own figure on top.
+# the compactor strip, the channel registers and bank logic over the band, phy_clk's over the west
+# column, hclk's over the register block and the cells of no domain over the whole core. Each bank
+# carries its workload power at its gated clocks' rate, and the limits' own figure on top.
 set plan(power_regions) {
-  core_clk  strip_x0 core_y0 core_x1 core_y1  13.54
-  banks     core_x0 band_y0 strip_x0 core_y1  0.50
-  phy_clk   core_x0 core_y0 45.0 core_y1      7.88
+  core_clk  strip_x0 core_y0 core_x1 core_y1  12.29
+  channels  core_x0 band_y0 strip_x0 core_y1  3.00
+  phy_clk   core_x0 core_y0 45.0 core_y1      6.63
   hclk      45.0 core_y0 strip_x0 40.0        0.40
   none      core_x0 core_y0 core_x1 core_y1   0.21
 }
