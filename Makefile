@@ -377,6 +377,12 @@ check-floorplan-bad-compact:
 check-floorplan-bad-fast:
 	$(call bad_floorplan,check-floorplan-bad-fast,fast,tests/cases/floorplan_bad_fast)
 
+# Release 4.0's bad case has lane 2's banks mirrored the wrong way, lane 1's channel narrowed to
+# 12 um and the sideband lane at the east end of the bottom row, with release 3.0's other faults
+.PHONY: check-floorplan-bad-banked
+check-floorplan-bad-banked:
+	$(call bad_floorplan,check-floorplan-bad-banked,banked,tests/cases/floorplan_bad_banked)
+
 # Release 2.1's bad case is its change list with one taken spare left out and one pin on another
 # net, which must fail the spare-cell pins on its final layout and nothing else
 .PHONY: check-floorplan-bad-metal1
@@ -428,6 +434,46 @@ check-clocks-bad: $(CLOCK_LAYOUT)
 		&& grep -q '^check_clocks: FAIL func ss phy_clk skew' $(CHECK_DIR)/clocks_bad.log \
 		&& echo "check-clocks-bad: the tightened limit fails core_clk and phy_clk" \
 		|| { echo "check-clocks-bad: exit $$status without the expected failures"; exit 1; }
+
+# One macro read clock made late must fail core_clk's skew in func at SS. Only this target sets
+# CLOCK_LATE_PIN, whose wire delay the check raises by CLOCK_LATE_PS.
+CLOCK_LATE_PIN ?= u_row_buffer.g_macro[0].u_ram.g_bank[1].u_macro/rclk
+CLOCK_LATE_PS ?= 150
+.PHONY: check-clocks-bad-macro
+check-clocks-bad-macro: $(CLOCK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/clocks_bad_macro.rpt
+	@status=0; $(call clock_env,func,ss) CLOCK_LATE_PIN='$(CLOCK_LATE_PIN)' CLOCK_LATE_PS=$(CLOCK_LATE_PS) \
+		CLOCK_HOOKS=tools/check_hooks.tcl CLOCK_REPORT=$(CHECK_DIR)/clocks_bad_macro.rpt \
+		$(PNR) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_bad_macro.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "check-clocks-bad-macro: the check passed with $(CLOCK_LATE_PIN) late"; exit 1; }; \
+	grep '^check_clocks: .* made .* late\|^check_clocks: FAIL' $(CHECK_DIR)/clocks_bad_macro.log || true; \
+	grep -q '^check_clocks: FAIL func ss core_clk skew' $(CHECK_DIR)/clocks_bad_macro.log \
+		&& echo "check-clocks-bad-macro: the late macro clock pin fails core_clk's skew" \
+		|| { echo "check-clocks-bad-macro: exit $$status without the expected failure"; exit 1; }
+
+# The unit's own power, the sign-off figure less the limits' power of every macro instance,
+# held to release 2.1's 72.2 mW, which is the unit's share of the chip's allowance
+UNIT_POWER_REPORT ?= $(BUILD)/signoff/$(BANKED)/report.json
+UNIT_POWER_LIMITS ?= signoff/$(TOP)_$(BANKED).limits.toml
+UNIT_POWER_DEF ?= $(BANKED_PNR_DIR)/7_final.def
+UNIT_POWER_MAX := 72.2
+unit_power = python3 scripts/check_unit_power.py --report $(1) --limits $(UNIT_POWER_LIMITS) \
+	--layout $(UNIT_POWER_DEF) --max $(UNIT_POWER_MAX)
+.PHONY: check-unit-power check-unit-power-bad
+
+check-unit-power: $(UNIT_POWER_REPORT) $(UNIT_POWER_DEF)
+	$(call unit_power,$(UNIT_POWER_REPORT))
+
+# The bad case is a report with 119.6 mW, over the bound with either release's macros
+check-unit-power-bad: $(UNIT_POWER_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@status=0; $(call unit_power,tests/cases/unit_power_bad/report.json) > $(CHECK_DIR)/unit_power_bad.log || status=$$?; \
+	cat $(CHECK_DIR)/unit_power_bad.log; \
+	test $$status -eq 1 || { echo "check-unit-power-bad: exit $$status, expected 1"; exit 1; }; \
+	grep -q '^check_unit_power: FAIL unit power' $(CHECK_DIR)/unit_power_bad.log \
+		&& echo "check-unit-power-bad: the higher figure fails as it must" \
+		|| { echo "check-unit-power-bad: exit 1 without the expected failure"; exit 1; }
 
 # Arrival of scan_en at every load of the final layout at SS, which no mode times because
 # scan_en is a constant in each. The 1.2 GHz grade's window before the first capture pulse is
@@ -964,6 +1010,15 @@ fast-check-floorplan-final: $(FAST_PNR_DIR)/7_final.def
 	$(MAKE) --no-print-directory check-floorplan $(FAST_CHECK_VARS) FLOORPLAN_DEF=$(FAST_PNR_DIR)/7_final.def \
 		FLOORPLAN_ARGS="--items final"
 
+# Fan-out cones of named delay cells in the grade's routed database, with the hold slack at FF
+# and the setup slack at SS of every register or port they reach
+HOLD_CELLS ?= hold9592 hold10836
+.PHONY: fast-hold-cell-loads
+fast-hold-cell-loads: $(FAST_PNR_DIR)/7_final.odb $(FAST_PNR_DIR)/7_final.spef
+	@mkdir -p $(FAST_DIR)/check
+	$(call fast_env,7_final,hold_cells) FLOW_REPORTS=$(FAST_DIR)/check HOLD_CELLS="$(HOLD_CELLS)" \
+		$(PNR) scripts/hold_cell_loads.tcl 2>&1 | tee $(FAST_DIR)/check/hold_cell_loads.log
+
 fast-equiv: $(FAST_PNR_DIR)/3_place.v $(FAST_SYNTH_DIR)/$(TOP).v
 	$(EQUIV) $(FAST_PNR_DIR)/3_place.v $(FAST_SYNTH_DIR)/stages $(FAST_DIR)/equiv $(FAST_ACC_DEPTH) $(THREADS) $(FAST_RTL)
 
@@ -1048,6 +1103,18 @@ banked-feed: $(BANKED_PNR_DIR)/power_feed.toml
 # The scan stage writes release 4.0's own chains beside its placement
 $(BANKED_PNR_DIR)/scan_chains.json: $(BANKED_PNR_DIR)/3_place.odb
 	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
+# Floorplan and clock checks of release 4.0. The floorplan items run on its floorplan alone
+# before the placement and the chains exist.
+.PHONY: banked-check-floorplan banked-check-floorplan-start banked-check-clocks banked-check-clocks-bad-macro
+banked-check-floorplan-start: $(BANKED_PNR_DIR)/1_floorplan.def
+	$(MAKE) --no-print-directory check-floorplan $(BANKED_CHECK_VARS) FLOORPLAN_DEF=$< FLOORPLAN_ARGS="--items floorplan"
+
+banked-check-floorplan: $(BANKED_PNR_DIR)/3_place.def $(BANKED_PNR_DIR)/scan_chains.json
+	$(MAKE) --no-print-directory check-floorplan $(BANKED_CHECK_VARS)
+
+banked-check-clocks banked-check-clocks-bad-macro: banked-%: $(BANKED_PNR_DIR)/7_final.def $(BANKED_PNR_DIR)/7_final.spef
+	$(MAKE) --no-print-directory $* $(BANKED_CHECK_VARS)
 
 # Equivalence of the synthesis and of the placed netlist with release 4.0's RTL, and its
 # early sign-off on the placed design
@@ -1178,7 +1245,7 @@ CI_FLOWS := ci-release-1-0 ci-release-2-0 ci-release-3-0 ci-release-4-0
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-checks
 	$(MAKE) --no-print-directory -j 1 metal1-synth metal1-equiv \
-		check-floorplan-bad check-floorplan-bad-compact check-floorplan-bad-fast
+		check-floorplan-bad check-floorplan-bad-compact check-floorplan-bad-fast check-floorplan-bad-banked
 	$(MAKE) --no-print-directory -j 4 --output-sync=recurse $(CI_FLOWS)
 
 ci-checks: $(CI_CHECKS)
@@ -1193,7 +1260,7 @@ ci-release-3-0:
 	$(MAKE) --no-print-directory -j 1 fast-place fast-check-floorplan fast-equiv fast-early
 
 ci-release-4-0:
-	$(MAKE) --no-print-directory -j 1 banked-place banked-equiv banked-early
+	$(MAKE) --no-print-directory -j 1 banked-place banked-check-floorplan banked-equiv banked-early
 
 tools-check:
 	@for command in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) signoff; do \
@@ -1270,6 +1337,12 @@ FAST_CHECK_VARS := FLOORPLAN_DEF=$(FAST_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(FA
 	CHECK_DIR=$(FAST_DIR)/check SIMCHECK_DIR=$(FAST_DIR)/simchecks \
 	CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) OCC_CORE_PERIOD=$(FAST_BENCH_PERIOD) SCAN_ENABLE_LAYOUT=$(FAST_PNR_DIR)/7_final.odb
 FAST_SIGNOFF_OUT := $(BUILD)/signoff/$(FAST)
+
+# Release 4.0 has its own outline, lanes, chains and final layout
+BANKED_CHECK_VARS := FLOORPLAN_DEF=$(BANKED_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(BANKED) \
+	SCAN_CHAINS=$(BANKED_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(BANKED_PNR_DIR)/reports/floorplan.rpt \
+	CLOCK_LAYOUT=$(BANKED_PNR_DIR)/7_final.def CLOCK_SPEF=$(BANKED_PNR_DIR)/7_final.spef \
+	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -21,7 +21,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 }
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
-set macro_masters {fakeregfile_128x64 fakeram7_64x28}
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_64x28}
 read_lef [file join $lef_dir asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   read_lef [file join $lef_dir asap7sc7p5t_28_${vt}_1x_220121a.lef]
@@ -60,6 +60,29 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from the placement"
+}
+
+# Make one clock pin late where asked, by raising the delay of the wire that feeds it
+proc rising_arrival {pin} {
+  with_output_to_variable text {
+    report_arrival -digits 3 $pin
+  }
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "check_clocks: no rising arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+if {[info exists ::env(CLOCK_LATE_PIN)] && $::env(CLOCK_LATE_PIN) ne ""} {
+  source $::env(CLOCK_HOOKS)
+  set late_pin [get_pins $::env(CLOCK_LATE_PIN)]
+  set late_driver [get_pins -of_objects [get_nets -of_objects $late_pin] -filter "direction == output"]
+  if {[llength $late_pin] != 1 || [llength $late_driver] != 1} {
+    error "check_clocks: $::env(CLOCK_LATE_PIN) is not one pin with one driver"
+  }
+  set wire_delay [expr {[rising_arrival $late_pin] - [rising_arrival $late_driver]}]
+  set_wire_delay $late_driver $late_pin [expr {$wire_delay + $::env(CLOCK_LATE_PS)}]
+  puts [format "check_clocks: %s made %.1f ps late, on its wire from %s of %.1f ps" [get_full_name $late_pin] \
+    $::env(CLOCK_LATE_PS) [get_full_name $late_driver] $wire_delay]
 }
 
 # Collect the sinks of every clock with their late rising arrival: register clock pins

@@ -29,6 +29,8 @@ IR_LIMITS = {"all layers": 3.0, "M8, M9": 1.5, "M5 to M7 and macro grid": 0.9, "
 SIDEBAND_CHANNEL = CHANNEL
 DIE_AREA_MAX = None
 SPARES = None
+STRIP_AREA_MIN = None
+SIDEBAND_LANE = 8
 
 # The compact derivative of release 2.0 (Caph-FXS specification, Compact derivative): its own
 # starting utilization, a narrower west offset and sideband channel, a die-area bound and
@@ -52,10 +54,23 @@ PLANS = {
         "IR_LIMITS": {"all layers": 2.7, "M8, M9": 0.8, "M5 to M7 and macro grid": 1.8, "rails": 0.5},
         "SPARES": {"share": (0.7, 1.5), "registers": (45.0, 2.16, 40.0), "strip_at_most_share": True},
     },
+    # The derivative with 64-word register files (Caph-FXS specification, 64-word register files):
+    # the row-buffer macro and its lanes come from the plan file, the strip keeps at least release
+    # 1.0's area and density, and the grid and spares are release 3.0's
+    "banked": {
+        "DIE_AREA_MAX": 25234.0,
+        "STRIP_AREA_MIN": 7582.0,
+        "STRIP_UTILIZATION": 44.2,
+        "IR_LIMITS": {"all layers": 2.7, "M8, M9": 0.8, "M5 to M7 and macro grid": 1.8, "rails": 0.5},
+        "SPARES": {"share": (0.7, 1.5), "registers": (45.0, 2.16, 40.0), "strip_at_most_share": True},
+    },
 }
 SPARE_REGISTER = re.compile(r"^(DFF|SDF|ASYNC|DHL|DLL|ICG)")
 
 ROW_MACRO = "fakeregfile_128x64"
+ROW_COUNT = 9
+ROW_ARRANGEMENT = "band"
+LANE_ROWS = []
 MASK_MACRO = "fakeram7_64x28"
 CLOCK_PORTS = {"core_clk", "phy_clk", "hclk"}
 TEST_PORTS = re.compile(r"^(core_rst_n|phy_rst_n|hresetn|test_mode|scan_en|test_pulses_.*|scan_in\[\d+\]|scan_out\[\d+\])$")
@@ -66,6 +81,9 @@ skipped = []
 # Items of the spare-cell and scan run on a final layout, whose placed utilization holds the
 # clock, hold and repair cells added after placement
 FINAL_ITEMS = re.compile(r"^(inputs|views|placed|spare cell.*|chain .*|every scan flop chained|unused chain outputs)$")
+# A floorplan's items leave out the placement and the chains, which come later
+FLOORPLAN_ITEMS = re.compile(r"^(?!(placed|placed utilization|compactor strip utilization|chain .*"
+                             r"|every scan flop chained|unused chain outputs)$)")
 ITEMS = None
 
 
@@ -79,6 +97,67 @@ def check(name, passed, detail):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+# Read the row-buffer entries of a plan file
+def tcl_words(text):
+    words, depth, word = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                word += char
+            elif depth < 0:
+                raise ValueError(f"unbalanced braces in {text!r}")
+        elif char.isspace() and not depth:
+            if word:
+                words.append(word)
+            word = ""
+            continue
+        else:
+            word += char
+        if not depth and char == "}":
+            words.append(word)
+            word = ""
+    if depth:
+        raise ValueError(f"unbalanced braces in {text!r}")
+    if word:
+        words.append(word)
+    return words
+
+
+def read_plan(path):
+    entries = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^set plan\((\w+)\) ", text, re.M):
+        rest = text[match.end():]
+        if rest.startswith("{"):
+            depth = 0
+            for end, char in enumerate(rest):
+                depth += {"{": 1, "}": -1}.get(char, 0)
+                if depth == 0:
+                    break
+            entries[match.group(1)] = rest[1:end]
+        else:
+            entries[match.group(1)] = rest.split("\n", 1)[0].strip()
+    settings = {}
+    if "row_master" in entries:
+        settings["ROW_MACRO"] = entries["row_master"]
+    if "row_count" in entries:
+        settings["ROW_COUNT"] = int(entries["row_count"])
+    if "row_arrangement" in entries:
+        settings["ROW_ARRANGEMENT"] = entries["row_arrangement"]
+    if "lane_rows" in entries:
+        settings["LANE_ROWS"] = [[int(lane) for lane in tcl_words(row)] for row in tcl_words(entries["lane_rows"])]
+    if "channel" in entries:
+        settings["CHANNEL"] = float(entries["channel"])
+        settings["SIDEBAND_CHANNEL"] = float(entries.get("sideband_channel", entries["channel"]))
+    return settings
 
 
 # Read the cell and macro views
@@ -195,17 +274,35 @@ def main():
     parser.add_argument("--floorplan-report", default="build/pnr/reports/floorplan.rpt")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--plan", default="release1", choices=sorted(PLANS))
-    parser.add_argument("--items", default="all", choices=["all", "final"],
-                        help="final: only the spare-cell and scan items, on a final layout")
+    parser.add_argument("--plan-file", help="the layout's plan file, by default flow/plans/PLAN.tcl where one exists")
+    parser.add_argument("--items", default="all", choices=["all", "final", "floorplan"],
+                        help="final: only the spare-cell and scan items, on a final layout; "
+                             "floorplan: all but the placement and chain items, on a floorplan")
     parser.add_argument("--spare-changes", help="change list of the spares that a metal-only ECO takes")
     arguments = parser.parse_args()
     globals().update(PLANS[arguments.plan])
     global ITEMS, SPARE_CHANGES
     if arguments.items == "final":
         ITEMS = FINAL_ITEMS
+    elif arguments.items == "floorplan":
+        ITEMS = FLOORPLAN_ITEMS
     SPARE_CHANGES = read_changes(arguments.spare_changes) if arguments.spare_changes else None
 
-    for path in (arguments.def_file, arguments.chains, arguments.floorplan_report, arguments.flow):
+    # Take the row-buffer macro and its arrangement from the plan file
+    plan_file = arguments.plan_file or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow",
+                                                    "plans", f"{arguments.plan}.tcl")
+    if arguments.plan_file and not os.path.exists(plan_file):
+        check("inputs", False, f"{plan_file} is missing")
+        return finish()
+    if os.path.exists(plan_file):
+        globals().update(read_plan(plan_file))
+    if ROW_ARRANGEMENT == "lanes":
+        print(f"plan {arguments.plan}: {ROW_COUNT} {ROW_MACRO} in lanes {LANE_ROWS}, channels of {CHANNEL} um", flush=True)
+
+    wanted = [arguments.def_file, arguments.floorplan_report, arguments.flow]
+    if arguments.items != "floorplan":
+        wanted.insert(1, arguments.chains)
+    for path in wanted:
         if not os.path.exists(path):
             check("inputs", False, f"{path} is missing")
             return finish()
@@ -257,27 +354,37 @@ def main():
     mask_macros = {n: c for n, c in macros.items() if c["master"] == MASK_MACRO}
     unplaced = [n for n, c in components.items() if c["x"] is None]
     check("placed", not unplaced, f"{len(components)} instances placed" if not unplaced else f"{len(unplaced)} unplaced, first {unplaced[0]}")
-    if unplaced:
+    if unplaced and arguments.items != "floorplan":
         return finish()
-    boxes = {n: box_of(c, cells) for n, c in components.items()}
+    unplaced_macros = [n for n in macros if components[n]["x"] is None]
+    if unplaced_macros:
+        check("macros placed", False, f"{len(unplaced_macros)} unplaced, first {unplaced_macros[0]}")
+        return finish()
+    boxes = {n: box_of(c, cells) for n, c in components.items() if c["x"] is not None}
     fill = re.compile(r"^(FILLER|DECAP)")
-    used = [n for n, c in components.items() if not fill.match(c["master"])]
+    in_use = [n for n, c in components.items() if not fill.match(c["master"])]
+    used = [n for n in in_use if n in boxes]
     total = sum((boxes[n][2] - boxes[n][0]) * (boxes[n][3] - boxes[n][1]) for n in used)
     placed = 100.0 * total / core_area
     check("placed utilization", placed <= PLACED_UTILIZATION_MAX,
           f"{placed:.1f} % of the core (at most {PLACED_UTILIZATION_MAX})")
     strip = None
-    if len(row_macros) == 9:
-        band_east = max(boxes[n][2] for n in row_macros) + SIDEBAND_CHANNEL
+    if len(row_macros) == ROW_COUNT:
+        # Lanes leave no sideband channel, so the strip starts at the band's east edge
+        band_east = max(boxes[n][2] for n in row_macros) + (SIDEBAND_CHANNEL if ROW_ARRANGEMENT == "band" else 0.0)
         strip = (band_east, core[1], core[2], core[3])
         strip_area = (strip[2] - strip[0]) * (strip[3] - strip[1])
+        if STRIP_AREA_MIN is not None:
+            check("compactor strip area", strip_area >= STRIP_AREA_MIN,
+                  f"{strip_area:.1f} um2, {strip[2] - strip[0]:.1f} x {strip[3] - strip[1]:.1f} um "
+                  f"(at least {STRIP_AREA_MIN:.0f})")
         strip_used = sum(overlap_area(boxes[n], strip) for n in used)
         strip_percent = 100.0 * strip_used / strip_area
         check("compactor strip utilization", abs(strip_percent - STRIP_UTILIZATION) <= STRIP_TOLERANCE,
               f"{strip_percent:.1f} % over x {strip[0]:.1f} to {strip[2]:.1f} um (target {STRIP_UTILIZATION} +- {STRIP_TOLERANCE})")
 
     if SPARES is not None:
-        check_spares(design, cells, boxes, core, strip, used)
+        check_spares(design, cells, boxes, core, strip, in_use)
 
     # Check the keep-outs round the macros
     halos = {n: (b[0] - HALO + 0.01, b[1] - HALO + 0.01, b[2] + HALO - 0.01, b[3] + HALO - 0.01)
@@ -313,15 +420,19 @@ def main():
     check("pin sides", not wrong, f"{len(design['pins'])} pins on their sides" if not wrong else f"{len(wrong)} misplaced, first {wrong[:3]}")
 
     # Check the macro rows, orientation and facing pairs
-    check("macro count", len(row_macros) == 9 and len(mask_macros) == 2,
+    check("macro count", len(row_macros) == ROW_COUNT and len(mask_macros) == 2,
           f"{len(row_macros)} row-buffer and {len(mask_macros)} mask macros")
-    if len(row_macros) == 9 and len(mask_macros) == 2:
-        check_macros(row_macros, mask_macros, boxes, core)
+    if len(row_macros) == ROW_COUNT and len(mask_macros) == 2:
+        if ROW_ARRANGEMENT == "lanes":
+            check_lanes(row_macros, mask_macros, boxes, core)
+        else:
+            check_macros(row_macros, mask_macros, boxes, core)
 
     # Check the scan chains
-    with open(arguments.chains) as handle:
-        chains = json.load(handle)
-    check_chains(chains, design, cells)
+    if arguments.items != "floorplan":
+        with open(arguments.chains) as handle:
+            chains = json.load(handle)
+        check_chains(chains, design, cells)
 
     # Check the routing layers in the flow's settings and in the design
     check_layers(arguments.flow, design)
@@ -376,6 +487,70 @@ def check_macros(row_macros, mask_macros, boxes, core):
     band_east = boxes[sideband][2] + SIDEBAND_CHANNEL
     faults = [n for n in mask_macros if boxes[n][0] < band_east - 0.01 or abs((boxes[n][1] + boxes[n][3]) / 2.0 - middle) > 10.0]
     check("mask macros", not faults, "both in the compactor strip at mid-height" if not faults else f"misplaced: {faults}")
+
+
+def check_lanes(row_macros, mask_macros, boxes, core):
+    # Each lane is a facing pair, bank 0 mirrored on the west and bank 1 upright on the east
+    position = {}
+    for name in row_macros:
+        found = re.search(r"g_macro\[(\d+)\].*g_bank\[(\d+)\]", name)
+        position[name] = (int(found.group(1)), int(found.group(2))) if found else None
+    unnamed = [n for n, p in position.items() if p is None]
+    check("macro lanes", not unnamed and len(set(position.values())) == ROW_COUNT,
+          f"{ROW_COUNT} macros named by lane and bank" if not unnamed else f"no lane or bank in {unnamed[:2]}")
+    if unnamed:
+        return
+    upright = [n for n, c in row_macros.items() if c["orient"] not in ("N", "FN")]
+    check("macro orientation", not upright, f"all {ROW_COUNT} upright, R0 or MY" if not upright else f"turned: {upright[:3]}")
+
+    levels = sorted({round(boxes[n][1], 3) for n in row_macros}, reverse=True)
+    rows = [sorted((n for n in row_macros if round(boxes[n][1], 3) == level), key=lambda n: boxes[n][0]) for level in levels]
+    gaps = [boxes[upper[0]][1] - boxes[lower[0]][3] for upper, lower in zip(rows, rows[1:])]
+    against_top = abs(boxes[rows[0][0]][3] - core[3]) < 0.3
+    sizes = [len(row) for row in rows]
+    wanted = [2 * len(lanes) for lanes in LANE_ROWS]
+    gap_text = ", ".join(f"{gap:.3f}" for gap in gaps) or "none"
+    check("macro rows", sizes == wanted and all(abs(gap - ROW_GAP) < 0.2 for gap in gaps) and against_top,
+          f"rows of {sizes} macros (plan {wanted}), top row {'flush with' if against_top else 'not flush with'} "
+          f"the top edge, gaps of {gap_text} um (target {ROW_GAP})")
+    if sizes != wanted:
+        return
+
+    labels = ["top", "middle", "bottom"] if len(rows) == 3 else [f"row {index + 1}" for index in range(len(rows))]
+    for label, row, lanes in zip(labels, rows, LANE_ROWS):
+        offset = boxes[row[0]][0] - core[0]
+        check(f"{label} row start", WEST_OFFSET[0] <= offset <= WEST_OFFSET[1],
+              f"{offset:.2f} um from the west edge of the core")
+        order = []
+        channels = []
+        for west, east, lane in zip(row[0::2], row[1::2], lanes):
+            if position[west] != (lane, 0) or position[east] != (lane, 1):
+                order.append(f"lane {lane} expected, found {position[west]} and {position[east]} (lane, bank)")
+            elif row_macros[west]["orient"] != "FN" or row_macros[east]["orient"] != "N":
+                order.append(f"lane {lane} is {row_macros[west]['orient']} and {row_macros[east]['orient']}, not MY and R0")
+            channel = boxes[east][0] - boxes[west][2]
+            if channel < CHANNEL - 0.01:
+                channels.append(f"lane {lane} has a channel of {channel:.3f} um")
+        check(f"{label} row lanes", not order,
+              f"lanes {lanes}, each bank 0 MY west of bank 1 R0" if not order else order[0])
+        check(f"{label} row channels", not channels,
+              f"{len(lanes)} channels of at least {CHANNEL} um between facing pin edges" if not channels else channels[0])
+
+    # The sideband lane stands at the east end of its row, nearest the mask read
+    planned = [index for index, lanes in enumerate(LANE_ROWS) if SIDEBAND_LANE in lanes]
+    found = [index for index, row in enumerate(rows) if position[row[-1]] == (SIDEBAND_LANE, 1)
+             and position[row[-2]] == (SIDEBAND_LANE, 0)]
+    wanted_row = planned[0] if planned and LANE_ROWS[planned[0]][-1] == SIDEBAND_LANE else None
+    check("sideband lane", wanted_row is not None and found == [wanted_row],
+          f"lane {SIDEBAND_LANE} at the east end of the {labels[wanted_row]} row" if wanted_row is not None and found == [wanted_row]
+          else f"lane {SIDEBAND_LANE} ends rows {[labels[index] for index in found]}, "
+               f"planned at the east end of row {planned}")
+
+    band_east = max(boxes[n][2] for n in row_macros)
+    middle = (core[1] + core[3]) / 2.0
+    faults = [n for n in mask_macros if boxes[n][0] < band_east - 0.01 or abs((boxes[n][1] + boxes[n][3]) / 2.0 - middle) > 10.0]
+    check("mask macros", not faults, f"both in the compactor strip east of x {band_east:.3f} um at mid-height"
+          if not faults else f"misplaced: {faults}")
 
 
 def read_changes(path):
@@ -455,6 +630,9 @@ def check_spares(design, cells, boxes, core, strip, used):
           f"inputs held by {len(ties)} tie cells, outputs open{taken}" if not faults and ties else (faults[:2] or ["no spare tie cell"]))
 
     def area(name):
+        if name not in boxes:
+            width, height = cells[components[name]["master"]]["size"]
+            return width * height
         box = boxes[name]
         return (box[2] - box[0]) * (box[3] - box[1])
 

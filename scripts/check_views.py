@@ -186,7 +186,7 @@ def check_gds(args, failures):
     # Hold the GDS cells against the abstract and the kit's macros
     platform = os.path.join(os.environ['FLOW_HOME'], 'platforms', 'asap7', 'lef')
     kit = [os.path.join(platform, 'asap7sc7p5t_28_%s_1x_220121a.lef' % vt) for vt in ('R', 'L', 'SL')]
-    macros = [os.path.join(platform, name + '.lef') for name in ('fakeregfile_128x64', 'fakeram7_64x28')]
+    macros = [os.path.join(platform, name + '.lef') for name in ('fakeregfile_128x64', 'fakeregfile_64x64', 'fakeram7_64x28')]
     block = lef_macros([args.lef])
     known = lef_macros(kit + macros)
     layout = db.Layout()

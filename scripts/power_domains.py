@@ -85,6 +85,7 @@ def macro_energy(lib_dir):
 
 
 def main():
+    global ROW_MACRO
     parser = argparse.ArgumentParser(description="Split a sign-off power table by clock domain.")
     parser.add_argument("--table", required=True, help="power/instances.tsv of a sign-off run")
     parser.add_argument("--netlist", required=True, help="the final netlist of the same run")
@@ -93,7 +94,9 @@ def main():
     parser.add_argument("--core-scale", type=float, default=1.0,
                         help="factor on core_clk's dynamic power, the ratio of the new frequency to the old")
     parser.add_argument("--periods", default="core_clk=1.0,phy_clk=1.28,hclk=4.0")
+    parser.add_argument("--row-macro", default=ROW_MACRO, help="master of the row-buffer macros")
     arguments = parser.parse_args()
+    ROW_MACRO = arguments.row_macro
 
     table = read_table(arguments.table)
     netlist = read_netlist(arguments.netlist)

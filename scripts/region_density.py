@@ -19,7 +19,7 @@ def main():
     # Read the views and the layout
     lef_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(lef_dir, "fakeregfile_128x64.lef"), os.path.join(lef_dir, "fakeram7_64x28.lef")]
+    lefs += [os.path.join(lef_dir, f"{macro}.lef") for macro in ("fakeregfile_128x64", "fakeregfile_64x64", "fakeram7_64x28")]
     cells = read_lefs(lefs)
     design = read_def(arguments.def_path)
     rows = design["rows"]
