@@ -111,7 +111,7 @@ BANKED_MACROS := fakeregfile_64x64 fakeram7_64x28
 BANKED_MODELS := rtl/models/banked/fakeregfile_64x64.sv rtl/models/fakeram7_64x28.sv
 
 # banked_env: environment of a stage of release 4.0 that reads $(1) and writes $(2)
-banked_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(BANKED_SYNTH_DIR)/$(TOP).v \
+banked_env = ROW_MACRO=fakeregfile_64x64 FLOW_TOP=$(TOP) FLOW_NETLIST=$(BANKED_SYNTH_DIR)/$(TOP).v \
 	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(BANKED_PNR_DIR)/reports FLOW_IN=$(BANKED_PNR_DIR)/$(1).odb \
 	FLOW_ODB=$(BANKED_PNR_DIR)/$(2).odb FLOW_DEF=$(BANKED_PNR_DIR)/$(2).def FLOW_VERILOG=$(BANKED_PNR_DIR)/$(2).v \
 	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(BANKED_PLAN)
@@ -1045,7 +1045,7 @@ $(BANKED_DESIGN): $(BANKED_SRC)/inputs.sha256
 	python3 -c 'import json, sys; d = json.loads(open("$(METAL_DESIGN)").read().replace("$(METAL_SRC)/", "$(BANKED_SRC)/")); \
 		d["macros"] = sys.argv[1:]; print(json.dumps(d, indent=2))' $(BANKED_MACROS) > $@
 
-banked_synth_command = $(SYNTH) out=$(BANKED_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+banked_synth_command = ROW_MACRO=fakeregfile_64x64 $(SYNTH) out=$(BANKED_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
 	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) macros=$(subst $(eval) ,$(comma),$(BANKED_MACROS)) $(BANKED_RTL)
 
 banked-synth: $(BANKED_SYNTH_DIR)/$(TOP).v
@@ -1342,7 +1342,7 @@ FAST_SIGNOFF_OUT := $(BUILD)/signoff/$(FAST)
 BANKED_CHECK_VARS := FLOORPLAN_DEF=$(BANKED_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(BANKED) \
 	SCAN_CHAINS=$(BANKED_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(BANKED_PNR_DIR)/reports/floorplan.rpt \
 	CLOCK_LAYOUT=$(BANKED_PNR_DIR)/7_final.def CLOCK_SPEF=$(BANKED_PNR_DIR)/7_final.spef \
-	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check
+	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check ROW_MACRO=fakeregfile_64x64
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -17,9 +17,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # Derate the macros further
 # The row-buffer and mask macros have a typical view only, which every corner
-# reads, so their delays get 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# reads, so their delays get 10% each way. A derivative names its own row-buffer
+# macro in ROW_MACRO, as a Tcl or an environment variable.
+if {[info exists ::ROW_MACRO]} {
+    set row_macro $::ROW_MACRO
+} elseif {[info exists ::env(ROW_MACRO)]} {
+    set row_macro $::env(ROW_MACRO)
+} else {
+    set row_macro fakeregfile_128x64
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$row_macro]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$row_macro]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
 

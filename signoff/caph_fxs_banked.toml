@@ -1,6 +1,6 @@
 # Caph-FXS release 4.0 sign-off configuration: revision 3 with 64-word register files
 
-include = ["signoff/caph_fxs_banked.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs.grade.toml", "signoff/caph_fxs_banked.power_feed.toml"]
+include = ["signoff/caph_fxs_banked.limits.toml", "signoff/caph_fxs.common.toml", "signoff/caph_fxs_banked.power_feed.toml"]
 design = "build/banked/src/design.json"
 patience = 3
 
@@ -12,6 +12,26 @@ pnr_dir = "build/banked/pnr"
 synth = "$synth_dir/caph_fxs.v"
 def = "$pnr_dir/7_final.def"
 gds = "$pnr_dir/7_final.gds"
+
+# The modes derate the 64-word macro's typical-only view, which the constraints read
+# from ROW_MACRO
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { ROW_MACRO = "fakeregfile_64x64" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { ROW_MACRO = "fakeregfile_64x64" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { ROW_MACRO = "fakeregfile_64x64" }
+
+[power]
+workload = "test=workload"
 
 [[macro]]
 name = "fakeregfile_64x64"
