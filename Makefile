@@ -302,6 +302,7 @@ views-check:
 	$(call view_check,$(COMPACT_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(COMPACT)
 	$(call view_check,$(METAL_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(METAL)
 	$(call view_check,$(FAST_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(FAST) --periods $(FAST_PERIODS)
+	$(call view_check,$(BANKED_PNR_DIR)) --work $(VIEW_CHECK_DIR)/$(BANKED)
 
 # The grade's hand-off constraints read against release 1.x's periods must fail on core_clk
 views-check-bad-period:
@@ -1106,6 +1107,12 @@ $(BANKED_PNR_DIR)/scan_chains.json: $(BANKED_PNR_DIR)/3_place.odb
 
 # Floorplan and clock checks of release 4.0. The floorplan items run on its floorplan alone
 # before the placement and the chains exist.
+# The spare-cell and scan items again on release 4.0's final layout
+.PHONY: banked-check-floorplan-final
+banked-check-floorplan-final: $(BANKED_PNR_DIR)/7_final.def
+	$(MAKE) --no-print-directory check-floorplan $(BANKED_CHECK_VARS) FLOORPLAN_DEF=$(BANKED_PNR_DIR)/7_final.def \
+		FLOORPLAN_ARGS="--items final"
+
 .PHONY: banked-check-floorplan banked-check-floorplan-start banked-check-clocks banked-check-clocks-bad-macro
 banked-check-floorplan-start: $(BANKED_PNR_DIR)/1_floorplan.def
 	$(MAKE) --no-print-directory check-floorplan $(BANKED_CHECK_VARS) FLOORPLAN_DEF=$< FLOORPLAN_ARGS="--items floorplan"
@@ -1342,7 +1349,10 @@ FAST_SIGNOFF_OUT := $(BUILD)/signoff/$(FAST)
 BANKED_CHECK_VARS := FLOORPLAN_DEF=$(BANKED_PNR_DIR)/3_place.def FLOORPLAN_PLAN=$(BANKED) \
 	SCAN_CHAINS=$(BANKED_PNR_DIR)/scan_chains.json FLOORPLAN_REPORT=$(BANKED_PNR_DIR)/reports/floorplan.rpt \
 	CLOCK_LAYOUT=$(BANKED_PNR_DIR)/7_final.def CLOCK_SPEF=$(BANKED_PNR_DIR)/7_final.spef \
+	SLVT_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_NETLIST=$(BANKED_PNR_DIR)/7_final.v RTL_ROOT=$(BANKED_SRC)/ \
+	SIMCHECK_DIR=$(BANKED_DIR)/simchecks MACRO_MODELS="$(BANKED_MODELS)" SCAN_ENABLE_LAYOUT=$(BANKED_PNR_DIR)/7_final.odb \
 	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check ROW_MACRO=fakeregfile_64x64
+BANKED_SIGNOFF_OUT := $(BUILD)/signoff/$(BANKED)
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -1351,10 +1361,11 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 		$(POWER_PNR_DIR)/7_final.odb $(POWER_PNR_DIR)/frozen.toml $(POWER_PNR_DIR)/scan_chains.json \
 		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json \
 		$(METAL_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/scan_chains.json $(METAL_SYNTH_DIR)/$(TOP).v \
-		$(FAST_PNR_DIR)/7_final.odb $(FAST_PNR_DIR)/power_feed.toml $(FAST_PNR_DIR)/scan_chains.json views
+		$(FAST_PNR_DIR)/7_final.odb $(FAST_PNR_DIR)/power_feed.toml $(FAST_PNR_DIR)/scan_chains.json \
+		$(BANKED_PNR_DIR)/7_final.odb $(BANKED_PNR_DIR)/power_feed.toml $(BANKED_PNR_DIR)/scan_chains.json views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
-	for release in 1.0 1.1 1.2 2.0 2.1 3.0; do \
+	for release in 1.0 1.1 1.2 2.0 2.1 3.0 4.0; do \
 		checks="$(OWN_CHECKS)"; \
 		case $$release in \
 			1.0) variables='$(FINAL_CHECK_VARS)' ;; \
@@ -1363,9 +1374,12 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 			2.0) variables='$(COMPACT_CHECK_VARS)' ;; \
 			2.1) variables='$(METAL_CHECK_VARS)'; \
 				checks="$(subst check-floorplan-bad,check-floorplan-bad-metal1,$(OWN_CHECKS)) mask-list mask-list-bad" ;; \
-			*) variables='$(FAST_CHECK_VARS)'; \
+			3.0) variables='$(FAST_CHECK_VARS)'; \
 				checks="$(subst check-floorplan-bad,check-floorplan-bad-fast,$(OWN_CHECKS)) fast-check-floorplan-final \
 					check-scan-enable check-scan-enable-bad" ;; \
+			*) variables='$(BANKED_CHECK_VARS)'; \
+				checks="$(subst check-floorplan-bad,check-floorplan-bad-banked,$(OWN_CHECKS)) banked-check-floorplan-final \
+					check-clocks-bad-macro check-scan-enable check-scan-enable-bad" ;; \
 		esac; \
 		for check in $$checks; do \
 			echo "signoff: running $$check on release $$release"; \
@@ -1391,6 +1405,13 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 	signoff run $(METAL_CONFIG) --out $(METAL_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(2.1)"; \
 	echo "signoff: running the sign-off command on $(FAST_PNR_DIR)/7_final.def"; \
 	signoff run $(FAST_CONFIG) --out $(FAST_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(3.0)"; \
+	echo "signoff: running the sign-off command on $(BANKED_PNR_DIR)/7_final.def"; \
+	signoff run $(BANKED_CONFIG) --out $(BANKED_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed sign-off(4.0)"; \
+	for check in check-unit-power check-unit-power-bad; do \
+		echo "signoff: running $$check on release 4.0"; \
+		if $(MAKE) --no-print-directory $$check $(BANKED_CHECK_VARS); then echo "signoff: $$check passed on release 4.0"; \
+		else echo "signoff: $$check FAILED on release 4.0"; failed="$$failed $$check(4.0)"; fi; \
+	done; \
 	echo "signoff: open:$${open:- none}"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check passed or is open"

@@ -108,10 +108,10 @@ proc sinks_below {net gate} {
 }
 
 # Give the span of the middle 98 % of the sinks in each axis, so that a few
-# outlying registers do not stretch the H-tree
+# outlying registers do not stretch the H-tree. A plan may trim another share.
 proc sink_box {sinks} {
   set count [llength $sinks]
-  set low [expr {int(0.01 * $count)}]
+  set low [expr {int([plan tree_trim 0.01] * $count)}]
   set high [expr {$count - 1 - $low}]
   set xs [lsort -real [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -real [lmap sink $sinks {lindex $sink 2}]]

@@ -27,9 +27,14 @@ set plan(spare_regions) {
   compactor  strip_x0 2.16 999.0 999.0    24.0 16.0
 }
 
-# Clock gates and leaf buffers in LVT, as release 2.0's
-set plan(leaf_buffers) {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set plan(gate_master) ICGx2_ASAP7_75t_L
+# Clock gates and leaf buffers stay SLVT, release 1.0's choice. With release 2.0's LVT leaves the
+# first layout (run banked_a) read 354.7 ps of insertion in func and 387.6 ps in capture at SS,
+# with 96.9 ps of skew on core_clk, against 350 and 80 ps.
+
+# core_clk's H-tree spans every sink. With the middle 98% (run banked_b) its box began at x 60 um,
+# east of the west lanes' channels, whose capture registers then hung four buffers deep below the
+# box's west taps and arrived 53 ps after the mean (326 ps in func, 359 ps in capture at SS).
+set plan(tree_trim) 0.0
 
 # ECO guards
 set plan(eco_setup_margin) 30
