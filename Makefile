@@ -1185,11 +1185,13 @@ scan-sim: $(SIMCHECK_DIR)/cells.v $(SIMCHECK_DIR)/scan/chains.hex
 		$(SIM_BASE) $(NETLIST_SOURCES) tests/scan/scan_tb.sv $(SIM_TOP) scan_tb \
 		+chains=$(SIMCHECK_DIR)/scan/chains.hex
 
-# The bad case gives one chain a wrong length
+# The bad case gives one chain a wrong length. Release 4.0's chain 7 has the length that
+# release 1.0's bad case gives, so it takes a case of its own.
+SCAN_BAD_CASE ?= tests/cases/scan_wrong_length.json
 scan-sim-bad: $(SIMCHECK_DIR)/cells.v
 	@mkdir -p $(SIMCHECK_DIR)/scan
 	python3 scripts/scan_chain_table.py --chains $(SCAN_CHAINS) \
-		--override tests/cases/scan_wrong_length.json --out $(SIMCHECK_DIR)/scan/chains_bad.hex
+		--override $(SCAN_BAD_CASE) --out $(SIMCHECK_DIR)/scan/chains_bad.hex
 	$(SIM_CHECK) fail scan-sim-bad $(SIMCHECK_DIR)/scan/scan_bad.log \
 		$(SIM_BASE) $(NETLIST_SOURCES) tests/scan/scan_tb.sv $(SIM_TOP) scan_tb \
 		+chains=$(SIMCHECK_DIR)/scan/chains_bad.hex
@@ -1351,7 +1353,8 @@ BANKED_CHECK_VARS := FLOORPLAN_DEF=$(BANKED_PNR_DIR)/3_place.def FLOORPLAN_PLAN=
 	CLOCK_LAYOUT=$(BANKED_PNR_DIR)/7_final.def CLOCK_SPEF=$(BANKED_PNR_DIR)/7_final.spef \
 	SLVT_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_NETLIST=$(BANKED_PNR_DIR)/7_final.v RTL_ROOT=$(BANKED_SRC)/ \
 	SIMCHECK_DIR=$(BANKED_DIR)/simchecks MACRO_MODELS="$(BANKED_MODELS)" SCAN_ENABLE_LAYOUT=$(BANKED_PNR_DIR)/7_final.odb \
-	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check ROW_MACRO=fakeregfile_64x64
+	UNIT_POWER_DEF=$(BANKED_PNR_DIR)/7_final.def CHECK_DIR=$(BANKED_DIR)/check ROW_MACRO=fakeregfile_64x64 \
+	SCAN_BAD_CASE=tests/cases/scan_wrong_length_banked.json
 BANKED_SIGNOFF_OUT := $(BUILD)/signoff/$(BANKED)
 
 # SIGNOFF_ARGS=--record renews the recorded figures in runs/signoff.csv.
