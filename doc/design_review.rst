@@ -533,7 +533,7 @@ floorplan had run). Rows 76 to 79 come from a review of release 4.0's plan again
      - moderate
      - The rate is the average of the workload run, with its pauses and drains, from which the
        sign-off also takes its power, so the budget and the sign-off figure compare alike. At the
-       sustained rate the unit's own power is 66.0 mW, within the allowance.
+       sustained rate the unit's own power is 68.3 mW, within the allowance.
      - The sign-off's power goal on the workload, and make check-unit-power
    * - 70
      - At the read of row 64 after row 63 the bank bit changes at its clock-to-output while the capture
@@ -592,7 +592,7 @@ floorplan had run). Rows 76 to 79 come from a review of release 4.0's plan again
      - The power goal on the sign-off figure stood above the unit's allowance, because the sign-off
        figure counts the limits' 46.2 mW beside the macros' own power.
      - moderate
-     - The goal stays on the sign-off figure as derived (103.3 mW), and the unit's own power, the
+     - The goal stays on the sign-off figure as derived (105.6 mW), and the unit's own power, the
        figure less 46.2 mW, is held to release 2.1's 72.2 mW by a project check.
      - make check-unit-power on release 4.0's sign-off report, and the sign-off's power goal
    * - 79

@@ -1819,7 +1819,7 @@ The 64-word register file has the pins of the 128-word one with one address bit 
    * - Clock pin energy
      - 1.345 pJ on every edge of wclk and of rclk, whatever the enables
    * - Leakage
-     - none given
+     - 128.9 uW
 
 The macro draws its power at its clock pins, so its power follows the toggle rate of the clocks
 that reach it and not its accesses. Its timing rests on a typical-only view, so every figure that
@@ -1964,14 +1964,14 @@ each (the toggle rate of the read and write address's lowest bit, whose duty equ
 wen_in's). Every read of a lane gives one pulse on one bank's rclk, and every write one pulse on one
 bank's wclk, so a lane's banks together take 2 x 0.555 x 10^9 edges a second on each port, against
 2.0 x 10^9 on rclk and 1.5625 x 10^9 on wclk for an ungated 128-word macro. At 1.345 pJ an edge a lane
-draws 1.493 mW on each port, 2.99 mW in all, against 4.94 mW for one 128-word macro with its
-leakage.
+draws 1.493 mW on each port, and its two banks leak 2 x 0.129 mW, 3.24 mW in all, against 4.94 mW
+for one 128-word macro with its leakage.
 
 The rate is the average over the whole workload run, whose pauses and drains take it below the
 sustained 0.78 rows per ns (eight blocks per phy_clk cycle) that the run also measures. The
 sign-off takes its power from the same run, so the budget and the sign-off figure compare alike.
 At the sustained rate the banks would draw 2.10 mW per lane port, 37.8 mW in all, and the unit's own
-power would be 66.0 mW, still within the allowance below.
+power would be 68.3 mW, still within the allowance below.
 
 .. list-table::
    :header-rows: 1
@@ -2005,6 +2005,10 @@ power would be 66.0 mW, still within the allowance below.
      - 0.21
      -
      - 0.21
+   * - Row-buffer macro leakage, 18 x 0.129 mW (9 x 0.129 mW in release 2.1's rows above)
+     -
+     - +2.32
+     - 2.32
    * - Bank logic (576 mux bits, 36 gates, 9 flops), expected
      -
      - +0.5
@@ -2016,16 +2020,22 @@ power would be 66.0 mW, still within the allowance below.
    * - Budget
      - 95.86
      -
-     - 101.25
+     - 103.57
 
 The limits take 2.5 mW for every 64-word macro, because a bank can take every access of its lane for
 64 rows in a row, and 0.6 mW for each mask macro, 18 x 2.5 + 2 x 0.6 = 46.2 mW. The sign-off adds
 that figure to what the macros' models draw, so it rises by 22.5 mW while the unit's own draw falls
-with the gated banks. The sign-off's goal is the budget plus 2 mW, 103.3 mW, well under the plan's
+with the gated banks. The sign-off's goal is the budget plus 2 mW, 105.6 mW, well under the plan's
 ceiling of 120.4 mW (release 2.1's figure with the added 22.5 mW and 2 mW). The unit's own power,
 the sign-off figure less the limits' 46.2 mW, must stay at or below release 2.1's 72.2 mW, the
-chip's allowance for the unit. The budget gives 55.05 mW, and ``make check-unit-power`` holds the
-final figure to the allowance. The gated banks save 17.6 mW against nine ungated macros, more than the
+chip's allowance for the unit. The budget gives 57.37 mW, and ``make check-unit-power`` holds the
+final figure to the allowance.
+
+The budget first left out the 64-word macro's leakage, which its Liberty gives as 128.9 uW, and
+read 101.25 mW with a goal of 103.3 mW. The first sign-off of the release (run banked_c) drew
+1.63 mW in each bank, 0.129 mW of it leakage, and 105.54 mW in all, and the budget and the goal
+were corrected to the figures above. The cells drew 30.0 mW against the budget's 28.2 mW, with
+the SLVT clock leaves that the larger die needed. The gated banks save 15.3 mW against nine ungated macros, more than the
 plan's first estimate of 4.1 mW, because the 128-word macros' clocks toggled on every cycle whatever
 the accesses, while a gated bank's clock toggles only on the accesses of its own rows.
 
@@ -2034,7 +2044,8 @@ Drop estimate
 
 The floorplan's drop estimate runs with this budget before placement, placed by domain as in
 section Speed grade. Each 64-word macro carries 1.493 + 2.5 = 3.993 mW and each mask macro 2.821 +
-0.6 = 3.421 mW. The channel registers (576 write registers of phy_clk and 576 capture registers of core_clk,
+0.6 = 3.421 mW. The macros' leakage, 0.129 mW each, was left out of the estimate, 2.3 mW or 5% of
+the macros' 75.6 mW. The channel registers (576 write registers of phy_clk and 576 capture registers of core_clk,
 about 2.5 mW) and the bank logic stand over the band, so 1.25 mW of each fast clock's cell power is
 placed there with the bank logic's 0.5 mW. The cells then carry 12.29 mW of core_clk over the strip,
 3.0 mW over the band, 6.63 mW of phy_clk over the west column (x below 45 um), 0.40 mW of hclk over

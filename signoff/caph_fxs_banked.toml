@@ -52,7 +52,7 @@ max = 25234
 # figure of 46.2 mW and 2 mW (Caph-FXS specification, 64-word register files)
 [[goal]]
 figure = "power_mw"
-max = 103.3
+max = 105.6
 
 [[goal]]
 figure = "setup_slack_ns"
