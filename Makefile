@@ -571,6 +571,17 @@ fast-picture: $(FAST_PNR_DIR)/7_final.def
 
 .PHONY: fast-picture
 
+# Release 4.0's final layout with its spare cells and clock leaves marked, and its congestion map
+BANKED_PICTURE := doc/images/caph_fxs_banked.png
+BANKED_CONGESTION := doc/images/caph_fxs_banked_congestion.png
+
+banked-picture: $(BANKED_PNR_DIR)/7_final.def
+	$(call marked_picture,$(BANKED_PNR_DIR),clkbuf_leaf_* 2 spare_* 0,-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan",$(BANKED_PICTURE),spares)
+	convert $(BANKED_PNR_DIR)/5_route_congestion.png -resize 560x $(BANKED_CONGESTION)
+	@echo "picture: $(BANKED_PICTURE) and $(BANKED_CONGESTION) written from release 4.0's layout"
+
+.PHONY: banked-picture
+
 # Equivalence of the last netlist of the flow with the RTL
 EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
 EQUIV_DIR ?= $(BUILD)/equiv
