@@ -202,9 +202,57 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 10,470
+   * - banked_synth (4.0)
+     - synthesis
+     - 23
+     - -229.6 / - / -
+     - -
+     - -
+     - -
+     - -
+     - 10,337
+   * - banked_a (4.0, first layout)
+     - final views
+     - 23
+     - +129.4 / +103.1 / +656.6
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 12,447
+   * - banked_b (4.0, SLVT leaves)
+     - final views
+     - 23
+     - +151.2 / +199.5 / +734.5
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 12,395
+   * - banked_c (release 4.0)
+     - final views
+     - 23
+     - +141.9 / +196.7 / +701.2
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 12,399
 
 Records
 -------
+
+* banked_c.rst: release 4.0's layout and sign-off, the bank clock gates' effect on the macros'
+  power, the worst path of each clock and through a bank mux, and the figures against releases 2.1
+  and 1.2.
+
+* banked_b.rst: SLVT clock leaves, and the late capture registers of the west channels that set the
+  insertion in capture.
+
+* banked_a.rst: release 4.0's first layout, with the 64-word macro's derate and LVT clock leaves that
+  missed skew and insertion.
+
+* banked_floorplan.rst: release 4.0's freeze synthesis, outline and drop estimate by layer group.
 
 * fast_b.rst: release 3.0, the 1.2 GHz grade signed off, with the worst path of each clock, its power
   by clock domain against the budget and the figures against releases 2.1 and 1.2.
