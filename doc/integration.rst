@@ -275,6 +275,55 @@ views into ``build/fast/pnr/views``, under the same names. What differs from rel
      - 65 clusters (780 instances named ``spare_*``), denser over the register block, for later
        metal-only fixes, as in release 2.0.
 
+Release 4.0
+~~~~~~~~~~~
+
+Release 4.0 is register revision 3 at 1.0 GHz with the row buffer built from eighteen 64-word
+register files (fakeregfile_64x64), for the chip's second product, whose memory library has no
+128-word register file. It is laid out anew on an outline of its own. Its ports behave as release
+2.1's, and the chip's software sees the same ID. ``make views`` writes its views into
+``build/banked/pnr/views``, under the same names. What differs from release 2.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Release 4.0
+   * - Memories
+     - Eighteen fakeregfile_64x64 (8.36 x 28.0 um), two a lane, with a clock gate on each bank's read
+       and write clocks, and the two fakeram7_64x28 mask macros as before. The 64-word macro's
+       Verilog model in the kit does not match its Liberty and LEF, so take the project's model
+       (``rtl/models/banked/fakeregfile_64x64.sv``) for simulation. Its LEF obstructions on M1 to M4
+       stand in the block's abstract.
+   * - Outline and pins
+     - 181.116 x 139.320 um (25,233.1 um2), new. The pins keep their sides: PHY on the west, client
+       on the east, AHB on the south, clocks, resets and test pins in the south-west corner. Take
+       every pin position from the LEF.
+   * - Constraints
+     - The hand-off SDC of each mode is release 2.1's at 1,000 ps, and it derates the 64-word macro's
+       typical-only view by 10% each way, as the 128-word one's.
+   * - Timing models
+     - Written by mode and corner at SS and FF from the release's layout, each corner in a session
+       of its own. The worst insertion delay is 348.3 ps (capture, core_clk, SS), and in shift
+       scan_clk reaches the registers 155.5 to 212.8 ps after its pin at FF. The 36 macro clock pins
+       count in the skew and insertion figures.
+   * - Power and drop
+     - The same layers and mesh as release 3.0, with the M7 straps at half pitch (5.4 um). The sign-off
+       drop assumes the chip's bumps on the 50 um grid of each rail centred on the block's core
+       (``signoff/caph_fxs_banked.power_feed.toml``), so place the bumps at that phase or analyse the
+       drop again at the chip's. The block draws 105.54 mW at TT on the workload with the limits'
+       macro figure of 46.2 mW (2.5 mW for each 64-word macro, 0.6 mW for each mask macro), and
+       59.34 mW without it, against release 2.1's 72.16 mW. Its drop from the straps to the cells is
+       1.73% (run banked_c), which leaves 1.27% of the 3% for the chip's grid above M9 and the
+       bumps.
+   * - Scan chains
+     - 28 chains of at most 390 flops, stitched by the new placement. Take this release's chain
+       table.
+   * - Spare cells
+     - 83 clusters (996 instances named ``spare_*``), denser over the register block, for later
+       metal-only fixes, as in release 2.0.
+
 Timing models
 ~~~~~~~~~~~~~
 

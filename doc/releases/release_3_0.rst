@@ -189,9 +189,9 @@ grade's variables (``FAST_CHECK_VARS`` in the Makefile).
 Open points
 -----------
 
-* The testbench is fixed for this grade, so the review's exact-latency test and a stall in every
-  pipeline phase were not added. The latency bound is checked by the bench's own scoreboard and the
-  compactor's assertions.
+* The testbench was fixed for this grade, so the review's exact-latency test and a stall in every
+  pipeline phase were not in its release run. The testbench grown with release 4.0 has both, and
+  they pass on this grade's sources at 0.833 ns.
 * The power budget scales the whole of core_clk's dynamic power, so it errs high, and the data part
   was not split from the clock part.
 * The floorplan's drop estimate errs high by about 31% on release 2.1's outline. It was not run on a
@@ -199,11 +199,17 @@ Open points
 * The Gray pointers' bound of 833 ps ignores the launching skew, as in every release. Their paths are
   short, but no skew report of the pointer bits was written.
 * The worst core_clk path runs from cli_ready through two delay cells of the hold repair (65 ps at
-  SS), and why the repair put them there was not analysed (run fast_b).
+  SS). ``make fast-hold-cell-loads`` (scripts/hold_cell_loads.tcl, run on the routed database
+  without changing it) shows that hold9592 serves the client port's skid registers from_skid[0]
+  to [7] and skid_count[0], and hold10836 skid_count[0] alone. Every one of those endpoints has 31
+  to 49 ps of hold slack at FF against the ECO stage's 14 ps, so both cells are more than hold needs,
+  and a later layout could take them out for about 60 ps of setup on that path.
 * The scan-enable check holds every load to the core clock's window, including phy_clk's loads, which
   have 3.84 ns.
 * The port skew from the mean clock arrival is 29.9 ps against the sign-off's 30 ps (release 2.1:
   19.1 ps). It passes, but no margin was studied (run fast_b).
 * Under the release bars two OCC mutants survive the design's own testbench (the core OCC's
   ``pulses_left`` term and the PHY OCC's pulse gate stuck at 1), besides the flush counter's bit 27.
-  The testbench is fixed for this grade, so no test was added (run release_3_0).
+  The testbench was fixed for this grade (run release_3_0). The testbench grown with release 4.0
+  catches both in its registers run, on this grade's sources too (``signoff run
+  signoff/caph_fxs_fast.toml --only bench,coverage,mutants``, 29 of 30 by the design's own bench).

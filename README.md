@@ -7,54 +7,59 @@ core_clk, drops the unavailable slots, replaces the slots of failed members with
 blocks and packs the kept blocks into full eight-block rows for the client demux. An AHB-Lite slave
 holds configuration, status, alarms, counters and the two slot-mask memories. The block is one flat
 level, `caph_fxs`, in ASAP7 with eleven SRAM macros. Releases 1.0 to 2.1 run core_clk at 1.0 GHz,
-and release 3.0 is the 1.2 GHz speed grade for the chip's faster product.
+release 3.0 is the 1.2 GHz speed grade for the chip's faster product, and release 4.0 builds the row
+buffer from eighteen 64-word register files for the chip's second product.
 
-![Layout of release 3.0](doc/images/caph_fxs_fast.png)
+![Layout of release 4.0](doc/images/caph_fxs_banked.png)
 
-The picture is release 3.0's final layout (`make fast-picture`), with the row-buffer macros on the
-north side, the mask macros in the compactor strip, the spare cells in green and the clock leaf
-buffers in cyan.
+The picture is release 4.0's final layout (`make banked-picture`), with the eighteen row-buffer
+banks in three rows in the north-west, the mask macros at the compactor strip's west edge, the spare
+cells in green and the clock leaf buffers in cyan.
 
 ## Targets and results
 
-Release 3.0's figures with core_clk at 0.833 ns, from its sign-off (run fast_b) unless a project
-check is named. The macros have a typical-only timing view, so figures on paths through them, the
-power and the drop are estimates. The other releases' figures are in their documents.
+Release 4.0's figures, from its sign-off (run banked_c) unless a project check is named. The macros
+have a typical-only timing view, so figures on paths through them, the power and the drop are
+estimates. The other releases' figures are in their documents.
 
-| Target | Limit | Release 3.0 | Run or check |
+| Target | Limit | Release 4.0 | Run or check |
 |---|---|---|---|
-| core_clk setup at SS, 30 ps uncertainty | 0.833 ns | +57.4 ps (capture), +60.9 ps (func) | fast_b |
-| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +254.1 ps | fast_b |
-| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +732.2 ps | fast_b |
-| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +57.4 ps, +15.2 ps | fast_b |
-| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | fast_b |
-| Skew per domain at SS | 80 ps | 49.8 / 37.5 / 5.8 ps (core_clk / phy_clk / hclk) | check-clocks |
-| Insertion delay, OCC included | 350 ps | 334.4 ps (capture, core_clk, SS) | check-clocks |
-| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | fast_b |
-| OCC pulse count and 45% phase at 0.833 ns | exact, 45% | passed | occ-sim |
-| scan_en at every load before the first capture pulse | 2.5 ns (checked at 2.0 ns) | 1,076.9 ps | check-scan-enable |
-| SLVT share of cells | 32% | 4.5% | check-slvt |
-| Static IR drop per rail | 3% | 1.85% | fast_b |
-| DRC, LVS, routing | no marker | passed | fast_b |
-| Scan chains, one domain each | 400 flops | 28 chains, at most 396, flushed in simulation | check-floorplan, scan-sim |
-| Sustained input | 8 blocks per phy_clk cycle | 8 | fast_b (bench) |
-| Latency from the row-buffer read | 9 core cycles (7.5 ns) | every bench run passed at 0.833 ns | fast_b (bench) |
-| Instances | about 50,000 | 48,836 placed | fast_b |
-| Outline and utilization | 1.3:1, 48% starting, die at most 21,588 um2 (limit 23,260) | 167.616 x 128.790 um, 21,587.3 um2, 48.0% starting, 49.7% placed | fast_b, check-floorplan |
+| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +141.1 ps (capture), +146.0 ps (func) | banked_c |
+| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +208.6 ps | banked_c |
+| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +735.8 ps | banked_c |
+| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +141.1 ps, +13.7 ps | banked_c |
+| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | banked_c |
+| Skew per domain at SS, 36 bank clock pins included | 80 ps | 58.8 / 69.2 / 4.8 ps (core_clk / phy_clk / hclk) | check-clocks |
+| Insertion delay, OCC included | 350 ps | 348.3 ps (capture, core_clk, SS) | check-clocks |
+| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | banked_c |
+| OCC pulse count and 45% phase | exact, 45% | passed | occ-sim |
+| SLVT share of cells | 32% | 3.8% | check-slvt |
+| Static IR drop per rail | 3% | 1.73% | banked_c |
+| DRC, LVS, routing | no marker | passed | banked_c |
+| Scan chains, one domain each | 400 flops | 28 chains, at most 390, flushed in simulation | check-floorplan, scan-sim |
+| Sustained input | 8 blocks per phy_clk cycle | 8 | banked_c (bench) |
+| Latency from the row-buffer read | 9 core cycles | exactly 8, 9 for a flushed row | banked_c (bench, flush run) |
+| Instances | about 50,000 | 50,463 placed | banked_c |
+| Outline and utilization | 1.3:1, 48% starting, die at most 25,234 um2 (limit 26,200) | 181.116 x 139.320 um, 25,233.1 um2, 48.0% starting, 49.6% placed | banked_c, check-floorplan |
 | Control outputs known after reset | no unknown | passed after each reset sequence | xcheck |
-| Power at TT on the workload | 107.5 mW (goal) | 104.63 mW | fast_b |
+| Power at TT on the workload | 105.6 mW (goal) | 105.54 mW | banked_c |
+| Unit's own power (less the limits' 46.2 mW) | 72.2 mW | 59.34 mW | check-unit-power |
 
-The power figure counts the macros twice (see the open points).
+The power figure counts the macros twice (see the open points), and its goal was corrected after
+the first sign-off for the banks' leakage.
 
 ## Releases
 
-**SIGNOFF PASS for the six releases.** Each was rebuilt from a fresh clone of its commit with an
+**SIGNOFF PASS for releases 1.0 to 3.0.** Each was rebuilt from a fresh clone of its commit with an
 empty build folder and signed off in the run named below; the clone of release 3.0's commit
-rebuilt releases 1.0 to 2.1 bit for bit as well. The run in parentheses gave the figures that
+rebuilt releases 1.0 to 2.1 bit for bit as well. Release 4.0 passed every sign-off check in run
+banked_c but the power goal of its first budget, which left out the banks' leakage; its release run
+from a fresh clone of commit 0a8e956, against the corrected goal, had not ended when this README was
+written, so release 4.0 is not yet signed off. The run in parentheses gave the figures that
 `runs/signoff.csv` holds for the release (`caph_fxs`, `caph_fxs_eco1`, `caph_fxs_power1`,
-`caph_fxs_compact`, `caph_fxs_metal1`, `caph_fxs_fast`). Release 3.0's specification section was
-reviewed by a reviewer who had no part in it before any placement of the grade (design review rows
-50 to 66).
+`caph_fxs_compact`, `caph_fxs_metal1`, `caph_fxs_fast`, `caph_fxs_banked`). The specification
+sections of releases 3.0 and 4.0 were reviewed by a reviewer who had no part in them before any
+placement (design review rows 50 to 66 and 67 to 79).
 
 | Release | What changed | Commit | Sign-off run |
 |---|---|---|---|
@@ -64,6 +69,7 @@ reviewed by a reviewer who had no part in it before any placement of the grade (
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
 | [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers | 6649d5a | release_2_1 (metal1) |
 | [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline | f8a8536 | release_3_0 (fast_b) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline | 0a8e956 | banked_c (release run not ended) |
 
 ## Open points
 
@@ -89,12 +95,17 @@ reviewed by a reviewer who had no part in it before any placement of the grade (
   - The mask list would not see a moved macro.
   - The lower power comes from the bench's activity, not from the change.
 - [Release 3.0](doc/releases/release_3_0.rst#open-points)
-  - The testbench is fixed for the grade, so the review's exact-latency and stall-in-every-phase tests were not added.
+  - Its release run had a fixed testbench without the exact-latency and stall tests, which the testbench now has.
   - The power budget scales all of core_clk's dynamic power, and the drop estimate errs high by about 31%, each checked on one layout only.
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
-  - The worst core_clk path carries two delay cells of the hold repair from cli_ready, not analysed, and the scan-enable check holds phy_clk's loads to core_clk's window.
+  - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
   - Its port skew is 29.9 ps against the sign-off's 30 ps, with no margin studied.
-  - Under the release bars two OCC mutants survive the design's own testbench, which is fixed for the grade.
+  - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
+- [Release 4.0](doc/releases/release_4_0.rst#open-points)
+  - The power goal was corrected after the first sign-off for the banks' leakage, and 105.54 mW lies 0.06 mW under it.
+  - Capture insertion has 1.7 ps of margin, and an early bank write clock sets the phy_clk skew.
+  - The bank bit drives its mux selects through twelve repair inverters, and the congestion map does not outline the banks.
+  - The stall test cannot show from the ports which pipeline stage each stall reached.
 
 ## Building and signing off
 
@@ -103,18 +114,18 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1 and 2.1
-(releases 1.2 and 2.0 have release 1.1's RTL and testbench), revision 3's synthesis and its
-equivalence with its RTL, the floorplan and scan check and its bad case, release 1.0's flow through
-placement, the placed netlist's equivalence with the RTL and the sign-off's early checks on the
-placed design. It does the same for release 2.0 and for release 3.0, whose synthesis runs at
-833 ps, with the three placed flows side by side. On a clean checkout of commit 77c485b, with an
-empty HOME and an empty build folder, `.ci/run` passed in 17 minutes 56 seconds at the default 8
-threads a flow, while the release run of release 3.0 shared the machine (run release_3_0).
+It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1, 2.1
+and 4.0 (releases 1.2 and 2.0 have release 1.1's RTL and testbench, release 3.0 revision 3's), two
+side by side, revision 3's synthesis and its equivalence with its RTL, the floorplan check's bad
+cases, and then the flows of releases 1.0, 2.0, 3.0 and 4.0 side by side, each through placement
+with its floorplan and scan check, the placed netlist's equivalence with its RTL and the sign-off's
+early checks on the placed design. On a clean checkout of commit 08af247, with an empty HOME and an
+empty build folder, `.ci/run` passed in 20 minutes 16 seconds at the default 8 threads a flow,
+while release 4.0's sign-off shared the machine (run banked_c).
 
-`make signoff` runs outside CI. It rebuilds the six releases to GDS and runs `signoff` on each
+`make signoff` runs outside CI. It rebuilds the seven releases to GDS and runs `signoff` on each
 routed design in func, shift and capture at SS, TT and FF, with every project check on each layout.
-From an empty build folder it took 157 minutes (run release_3_0).
+From an empty build folder it took 157 minutes for six releases (run release_3_0).
 
     make final           # release 1.0's final design in build/pnr
     make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
@@ -122,9 +133,10 @@ From an empty build folder it took 157 minutes (run release_3_0).
     make compact-final   # release 2.0's in build/compact/pnr, from its own synthesis
     make metal1-final    # release 2.1's in build/metal1/pnr, from release 2.0's
     make fast-final      # release 3.0's in build/fast/pnr, from its own synthesis at 833 ps
+    make banked-final    # release 4.0's in build/banked/pnr, from its own synthesis
 
 `signoff run signoff/caph_fxs.toml`, `caph_fxs_eco1.toml`, `caph_fxs_power1.toml`,
-`caph_fxs_compact.toml`, `caph_fxs_metal1.toml` and `caph_fxs_fast.toml` judge one release each. The release documents
+`caph_fxs_compact.toml`, `caph_fxs_metal1.toml`, `caph_fxs_fast.toml` and `caph_fxs_banked.toml` judge one release each. The release documents
 list the other targets.
 
 | Target | What it does |
@@ -136,11 +148,11 @@ list the other targets.
 | `make bench` | Runs every testbench run in the simulator |
 | `make early` | The sign-off's early checks on the placed DEF |
 | `make check-floorplan` | Holds the placed design to the floorplan and scan targets |
-| `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck`, `check-scan-enable` | The project's own checks, each with a `-bad` target that must fail |
+| `make check-clocks`, `check-slvt`, `occ-sim`, `scan-sim`, `xcheck`, `check-scan-enable`, `check-unit-power` | The project's own checks, each with a `-bad` target that must fail (`check-clocks-bad-macro` makes one bank clock pin late) |
 | `make picture` | Writes the small placement, routing and overview pictures of release 1.0 |
-| `make views` | Every hand-off view of the six releases, in `views/` beside each final design (GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, each mode's resolved constraints, scan chain table and DEF) |
+| `make views` | Every hand-off view of the seven releases, in `views/` beside each final design (GDS, abstract LEF, Liberty models of each mode at SS and FF, netlist, DEF, SPEF, each mode's resolved constraints, scan chain table and DEF) |
 | `make views-check`, `views-check-bad`, `views-check-bad-period` | Reads every view back in the open tools, compares the models' port arcs with the routed block and holds each hand-off constraint's clock periods to the release's. The bad cases rename the abstract's macro and read release 3.0's constraints against 1,000 ps, and must fail |
-| `make signoff` | Rebuilds the six releases to GDS and the views, and runs the six sign-offs and the project's own checks on the six layouts. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Rebuilds the seven releases to GDS and the views, and runs the seven sign-offs and the project's own checks on the seven layouts, with the unit's own power of release 4.0. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
