@@ -35,18 +35,22 @@ def read_netlist(path):
     return pins_of, loads_of
 
 
-def follow(net, target, pins_of, loads_of, depth=12):
-    # Search from a net through buffers for a target (instance, pin) or net
-    frontier = [net]
+def follow(net, target, pins_of, loads_of, depth=24):
+    # Search from a net through buffers and inverter pairs for a target (instance, pin) or net.
+    # The hold repair may pad a scan path with pairs of inverters where delay cells are barred,
+    # so a target counts only where an even number of inverters lies before it.
+    frontier = [(net, False)]
     for _ in range(depth):
         reached = []
-        for current in frontier:
-            if current == target or target in loads_of.get(current, []):
+        for current, inverted in frontier:
+            if not inverted and (current == target or target in loads_of.get(current, [])):
                 return True
             for inst, pin in loads_of.get(current, []):
                 master, pins = pins_of[inst]
-                if pin == 'A' and re.match(r'(BUF|HB)', master) and 'Y' in pins:
-                    reached.append(pins['Y'])
+                if pin == 'A' and 'Y' in pins and re.match(r'(BUF|HB)', master):
+                    reached.append((pins['Y'], inverted))
+                elif pin == 'A' and 'Y' in pins and re.match(r'INV', master):
+                    reached.append((pins['Y'], not inverted))
         if not reached:
             return False
         frontier = reached
