@@ -684,6 +684,10 @@ $(addprefix $(ECO_PNR_DIR)/7_final.,def v gds spef): $(ECO_PNR_DIR)/7_final.odb
 	@test -f $@ || { echo "layout: $@ was not written by its stage"; exit 1; }
 
 # The scan chains are release 1.0's, since the ECO adds and moves no register
+# The scan stage writes release 1.0's chains beside its placement
+$(PNR_DIR)/scan_chains.json: $(PNR_DIR)/3_place.odb
+	@test -f $@ || { echo "layout: $@ was not written by the placement stage"; exit 1; }
+
 $(ECO_PNR_DIR)/scan_chains.json: $(PNR_DIR)/scan_chains.json
 	@mkdir -p $(@D)
 	cp $< $@
