@@ -21,8 +21,11 @@ goal of 103.3 mW, which its first budget had set without the 64-word macro's lea
 
 Each bank drew 1.629 mW, 1.499 mW of it at its clock pins and 0.129 mW of leakage, which the
 Liberty gives and the budget had left out (18 x 0.129 = 2.32 mW). The specification's budget was
-corrected to 103.57 mW and the goal to 105.6 mW. This run was not repeated against the corrected
-goal; the release run of commit 0a8e956 judges the same layout against it. The unit's own power is 105.54 - 46.2 = 59.34 mW (``make
+corrected to 103.57 mW and the goal to 105.6 mW. The sign-off of the same layout against the
+corrected goal, with its record check against the rows that this run wrote, passed (run banked_d,
+build folder of commit 60fa933)::
+
+   SIGNOFF PASS caph_fxs_banked: 31 passed; not applicable: frozen, antenna, levels The unit's own power is 105.54 - 46.2 = 59.34 mW (``make
 check-unit-power``), against the allowance of 72.2 mW. Every own check passed on the final layout
 with its bad case failing: floorplan on the placed design (placed 49.6%, strip 40.8% against
 release 1.0's 44.2% plus or minus 8%) and its spare and scan items on the final one, clocks with

@@ -44,10 +44,11 @@ takes the project's model of the macro. Its goals are the derived die (25,234 um
 (103.3 mW), 10 ps of setup and hold slack in every mode and corner, and revision 3's three faults.
 Run banked_c records the layout and its sign-off.
 
-Release 4.0 is commit 0a8e956. Its layout and first sign-off are run banked_c, which passed
+Release 4.0's layout is that of commit 0a8e956, signed off at commit 60fa933. Its layout and first sign-off are run banked_c, which passed
 every check but the power goal of the first budget (105.54 mW against 103.3 mW), since that budget
-left out the 64-word macro's leakage. The release run of the seven releases from a fresh clone of that commit, against the
-corrected goal of 105.6 mW, had not ended when this guide was written.
+left out the 64-word macro's leakage. Against the corrected goal of 105.6 mW the same layout gave SIGNOFF PASS with its
+record check in the working build of commit 60fa933 (run banked_d). The release run of the seven
+releases from a fresh clone had not ended when this guide was written.
 
 .. list-table::
    :header-rows: 1
