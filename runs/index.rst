@@ -242,6 +242,9 @@ scripts with a copy of its settings file that differs in the line that the row n
 Records
 -------
 
+* release_4_0.rst: the release run of release 4.0, a clean-clone sign-off of the seven releases with
+  the grown testbench, the release bars on release 4.0 and the views of all seven read back.
+
 * banked_c.rst: release 4.0's layout and sign-off, the bank clock gates' effect on the macros'
   power, the worst path of each clock and through a bank mux, and the figures against releases 2.1
   and 1.2.

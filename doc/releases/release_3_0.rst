@@ -191,7 +191,9 @@ Open points
 
 * The testbench was fixed for this grade, so the review's exact-latency test and a stall in every
   pipeline phase were not in its release run. The testbench grown with release 4.0 has both, and
-  they pass on this grade's sources at 0.833 ns.
+  they pass on this grade's sources at 0.833 ns. Release 4.0's release run (run release_4_0)
+  rebuilt this grade bit for bit from a fresh clone and gave it SIGNOFF PASS with the grown
+  testbench, outside the release bars.
 * The power budget scales the whole of core_clk's dynamic power, so it errs high, and the data part
   was not split from the clock part.
 * The floorplan's drop estimate errs high by about 31% on release 2.1's outline. It was not run on a
@@ -213,3 +215,5 @@ Open points
   The testbench was fixed for this grade (run release_3_0). The testbench grown with release 4.0
   catches both in its registers run, on this grade's sources too (``signoff run
   signoff/caph_fxs_fast.toml --only bench,coverage,mutants``, 29 of 30 by the design's own bench).
+  In release 4.0's release run both were drawn and caught on this grade and on every other release
+  (run release_4_0).

@@ -41,14 +41,17 @@ Sign-off
 ``signoff/caph_fxs_banked.toml`` includes the release's own limits (2.5 mW for each 64-word macro,
 die at most 26,200 um2), derates the 64-word macro in each mode's constraints (``ROW_MACRO``) and
 takes the project's model of the macro. Its goals are the derived die (25,234 um2), the derived power
-(103.3 mW), 10 ps of setup and hold slack in every mode and corner, and revision 3's three faults.
+with the banks' leakage (105.6 mW; 103.3 mW in the first budget), 10 ps of setup and hold slack in every mode and corner, and revision 3's three faults.
 Run banked_c records the layout and its sign-off.
 
 Release 4.0's layout is that of commit 0a8e956, signed off at commit 60fa933. Its layout and first sign-off are run banked_c, which passed
 every check but the power goal of the first budget (105.54 mW against 103.3 mW), since that budget
 left out the 64-word macro's leakage. Against the corrected goal of 105.6 mW the same layout gave SIGNOFF PASS with its
-record check in the working build of commit 60fa933 (run banked_d). The release run of the seven
-releases from a fresh clone had not ended when this guide was written.
+record check in the working build of commit 60fa933 (run banked_d). A fresh clone of commit ae92f87
+rebuilt the seven releases, this one bit for bit as in the working build, and gave each SIGNOFF PASS
+with its record check, every own check passing on the seven final layouts with its bad case
+failing; ``signoff run --release`` then passed on this release in that clone's build, and ``make
+views-check`` read back the seven releases' views (run release_4_0).
 
 .. list-table::
    :header-rows: 1

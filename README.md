@@ -50,12 +50,12 @@ the first sign-off for the banks' leakage.
 
 ## Releases
 
-**SIGNOFF PASS for releases 1.0 to 3.0.** Each was rebuilt from a fresh clone of its commit with an
-empty build folder and signed off in the run named below; the clone of release 3.0's commit
-rebuilt releases 1.0 to 2.1 bit for bit as well. Release 4.0 passed every sign-off check in run
-banked_c but the power goal of its first budget, which left out the banks' leakage, and gave SIGNOFF
-PASS against the corrected goal, with its record check, in the working build (run banked_d). Its
-release run of the seven releases from a fresh clone had not ended when this README was written. The run in parentheses gave the figures that
+**SIGNOFF PASS for releases 1.0 to 4.0.** Each was rebuilt from a fresh clone of its commit with an
+empty build folder and signed off in the run named below. The clone of release 4.0's commit rebuilt
+releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown testbench, every
+own check passing and every bad case failing, and release 4.0 passed the release bars there (run
+release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal of its first
+budget, which left out the banks' leakage; the corrected goal is stated as such. The run in parentheses gave the figures that
 `runs/signoff.csv` holds for the release (`caph_fxs`, `caph_fxs_eco1`, `caph_fxs_power1`,
 `caph_fxs_compact`, `caph_fxs_metal1`, `caph_fxs_fast`, `caph_fxs_banked`). The specification
 sections of releases 3.0 and 4.0 were reviewed by a reviewer who had no part in them before any
@@ -69,7 +69,7 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
 | [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers | 6649d5a | release_2_1 (metal1) |
 | [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline | f8a8536 | release_3_0 (fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline | 60fa933 | banked_d (banked_c); release run not ended |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline | ae92f87 | release_4_0 (banked_c) |
 
 ## Open points
 
@@ -95,7 +95,7 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The mask list would not see a moved macro.
   - The lower power comes from the bench's activity, not from the change.
 - [Release 3.0](doc/releases/release_3_0.rst#open-points)
-  - Its release run had a fixed testbench without the exact-latency and stall tests, which the testbench now has.
+  - Its own release run had a fixed testbench without the exact-latency and stall tests; release 4.0's release run signed it off again with them.
   - The power budget scales all of core_clk's dynamic power, and the drop estimate errs high by about 31%, each checked on one layout only.
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
