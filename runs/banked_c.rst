@@ -143,6 +143,7 @@ Skew core_clk / phy_clk / hclk (func, SS)         48.9 / 30.9      39.5 / 31.9  
 Worst insertion delay (capture, core_clk, SS)     329.9 ps         314.9 ps         348.3 ps
 Clock-pin slew at TT (sign-off)                   56.5 ps          58.4 ps          57.3 ps
 Port skew from the mean arrival (sign-off)        18.9 ps          19.1 ps          33.6 ps
+Port item nearest its allowance (sign-off)        18.9 of 50 ps    12.1 of 50 ps    17.7 of 50 ps
 Power at TT on the workload                       96.11 mW         95.86 mW         105.54 mW
 Unit's own power                                  72.41 mW         72.16 mW         59.34 mW
 Clock / sequential / combinational / macros       5.40 / 12.74     5.14 / 12.69     5.96 / 12.80
@@ -169,3 +170,11 @@ Skew and insertion are the highest of the three on the larger die, with 1.7 ps o
 in capture. The earliest phy_clk sink is a bank's write clock pin (lane 5, bank 1), which its gate,
 fed from above its leaf, brings ahead of the registers, so the phy_clk skew of 69.2 ps is wider than
 release 2.1's. It was not balanced further.
+
+The port skew is the largest distance, over every clock, mode and corner, between a port register's
+clock arrival and its domain's mean arrival, as the sign-off's clocks check reports it; the check
+allows each clock 5% of its period (50 ps for core_clk, 64 ps for phy_clk, 200 ps for hclk, 500 ps
+for scan_clk). Release 4.0's 33.6 ps is scan_clk's in shift at SS, against 500 ps. Its port item
+nearest its allowance is core_clk's in func at SS, 17.7 of 50 ps (release 1.2: 18.9 ps and release
+2.1: 12.1 ps, both core_clk's in capture at SS). These items were read in the clocks check's reports
+of run release_4_0, whose release 4.0 equals this run's layout.

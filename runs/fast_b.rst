@@ -130,6 +130,8 @@ Skew core_clk / phy_clk / hclk (func, SS)         48.9 / 30.9      39.5 / 31.9  
 Worst insertion delay (capture, core_clk, SS)     329.9 ps         314.9 ps         334.4 ps
 Clock-pin slew at TT (sign-off)                   56.5 ps          58.4 ps          54.5 ps
 Port skew from the mean arrival (sign-off)        18.9 ps          19.1 ps          29.9 ps
+Port item nearest its allowance (sign-off)        18.9 of 50 ps    12.1 of 50 ps    14.8 of
+                                                                                    41.65 ps
 Power at TT on the workload                       96.11 mW         95.86 mW         104.63 mW
 Clock / sequential / combinational / macros       5.40 / 12.74     5.14 / 12.69     6.23 / 13.46
                                                   / 4.10 / 73.88   / 4.19 / 73.84   / 5.14 / 79.80
@@ -151,6 +153,17 @@ The grade keeps release 2.1's function at 1.2 GHz for 9.2% more power, nearly al
 (+8.5 mW, of which the macros' read clocks +6.0 mW), on a die 20% larger than release 2.1's and 2%
 larger than release 1.x's. Its drop is the lowest of the three, since its M7 straps run at half
 pitch and its die is larger than release 2.1's. Setup at TT and FF has less slack because the
-period is 167 ps shorter, while SS closes with more than release 1.2. The port skew rose to 29.9 ps
-of the sign-off's 30 ps allowance with no margin studied; it passed, and it is listed as an open
-point. Hold in shift at FF, where the three trees share scan_clk, is +15.2 ps.
+period is 167 ps shorter, while SS closes with more than release 1.2. Hold in shift at FF, where
+the three trees share scan_clk, is +15.2 ps.
+
+The port skew is the largest distance, over every clock, mode and corner, between a port register's
+clock arrival and its domain's mean arrival, as the sign-off's clocks check reports it. The check
+allows each clock 5% of its period: 41.65 ps for core_clk at 0.8333 ns (50 ps at 1.0 ns), 64 ps for
+phy_clk, 200 ps for hclk and 500 ps for scan_clk. Release 3.0's 29.9 ps is scan_clk's in shift at FF
+(u_resets.phy_stat_pipe[0]); release 2.1's 19.1 ps is also scan_clk's in shift at FF, and release
+1.2's 18.9 ps is core_clk's in capture at SS. The port item that comes nearest its allowance is
+core_clk's in capture at SS in all three: 14.8 of 41.65 ps in release 3.0, 26.8 ps inside it. These
+items were read in the clocks check's reports of the three releases in run release_4_0, which
+rebuilt them bit for bit. An earlier version of this record compared the 29.9 ps with 30 ps, as if
+one allowance of 30 ps held for every clock, and listed it as an open point without margin; the
+reports hold no such allowance.

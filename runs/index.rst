@@ -242,8 +242,12 @@ scripts with a copy of its settings file that differs in the line that the row n
 Records
 -------
 
+* port_items.rst: the clocks check alone on the rebuilt final layouts of releases 3.0 and 4.0, with
+  the port items of each clock, mode and corner and their allowances.
+
 * release_4_0.rst: the release run of release 4.0, a clean-clone sign-off of the seven releases with
-  the grown testbench, the release bars on release 4.0 and the views of all seven read back.
+  the grown testbench, the release bars on release 4.0, the views of all seven read back, and the
+  port items of each release's clocks check against their allowances.
 
 * banked_c.rst: release 4.0's layout and sign-off, the bank clock gates' effect on the macros'
   power, the worst path of each clock and through a bank mux, and the figures against releases 2.1

@@ -142,7 +142,14 @@ is run power1: ``signoff run signoff/caph_fxs_power1.toml --record`` (SIGNOFF PA
 passed; faults and record not applicable in that run, which wrote the record) and the own
 checks on its final layout, every one passed with its bad case failing. Skew and insertion delay
 come from ``make check-clocks`` on the extracted layout at SS; clock-pin slew and port skew from the
-sign-off's clocks check. Power and drop rest on typical-only macro models and are estimates.
+sign-off's clocks check. The port skew is the largest distance, over every clock, mode and corner,
+between a port register's clock arrival and its domain's mean arrival; the check allows each clock
+5% of its period (50 ps for core_clk, 64 ps for phy_clk, 200 ps for hclk, 500 ps for scan_clk).
+Release 1.1's 20.2 ps is scan_clk's in shift at SS, against 500 ps, and release 1.2's 18.9 ps is
+core_clk's in capture at SS, against 50 ps. The port item nearest its allowance is core_clk's in
+capture at SS in both, 16.2 and 18.9 of 50 ps. These items were read in the clocks check's reports
+of both releases in run release_4_0, which rebuilt them bit for bit. Power and drop rest on
+typical-only macro models and are estimates.
 
 ================================================  =============  =============  ============
 Figure                                            Release 1.1    Release 1.2    Limit, goal
@@ -161,7 +168,8 @@ Skew core_clk / phy_clk / hclk (SS)               39.4 / 34.8    48.9 / 30.9    
                                                   / 6.5 ps       / 7.9 ps
 Worst insertion delay (capture, core_clk, SS)     312.8 ps       329.9 ps       350 ps
 Clock-pin slew at TT                              56.6 ps        56.5 ps        60 ps
-Port skew from the mean arrival                   20.2 ps        18.9 ps        30 ps
+Port skew from the mean arrival                   20.2 ps        18.9 ps        5% of period
+Port item nearest its allowance                   16.2 of 50 ps  18.9 of 50 ps
 Static IR drop                                    2.09%          2.09%          3%
 SLVT share (make check-slvt)                      6.0%           0.8%           32%
 Cell area                                         7,703.1 um2    7,473.1 um2

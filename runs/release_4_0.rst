@@ -134,5 +134,29 @@ took 20 minutes. ``views-check-bad-period`` and ``views-check-bad`` failed as th
    views-check-bad-period: 833 ps against 1,000 ps fails as it must
    views-check-bad: the renamed macro fails the read-back
 
+Port items of the clocks check
+------------------------------
+
+The clocks check of each sign-off reports, for every clock, mode and corner, how far a port
+register's clock arrival lies from its domain's mean arrival, against an allowance of 5% of that
+clock's period: 50 ps for core_clk at 1.0 ns and 41.65 ps at 0.8333 ns (release 3.0), 64 ps for
+phy_clk, 200 ps for hclk and 500 ps for scan_clk. No port item of any release came over. The
+sign-off's port-skew figure of each release is its largest item over every clock, and the last
+column gives the item that comes nearest its own allowance. Both were read in ``report.json`` of the
+seven sign-off folders of this run. Run port_items repeated the clocks check alone on the rebuilt
+layouts of releases 3.0 and 4.0 and gave the same items.
+
+=======  ==================================  =====================================
+Release  Largest port item                   Nearest its allowance
+=======  ==================================  =====================================
+1.0      20.2 of 500 ps, scan_clk shift SS   16.3 of 50 ps, core_clk capture SS
+1.1      20.2 of 500 ps, scan_clk shift SS   16.2 of 50 ps, core_clk capture SS
+1.2      18.9 of 50 ps, core_clk capture SS  18.9 of 50 ps, core_clk capture SS
+2.0      19.1 of 500 ps, scan_clk shift FF   12.1 of 50 ps, core_clk capture SS
+2.1      19.1 of 500 ps, scan_clk shift FF   12.1 of 50 ps, core_clk capture SS
+3.0      29.9 of 500 ps, scan_clk shift FF   14.8 of 41.65 ps, core_clk capture SS
+4.0      33.6 of 500 ps, scan_clk shift SS   17.7 of 50 ps, core_clk func SS
+=======  ==================================  =====================================
+
 The commits after ae92f87 change the documents and records only, no input of a stage and no command
 of a check.

@@ -123,6 +123,10 @@ Every target of the specification at the grade's period, with the run or check b
      - PHY 550 ps, client 500 and 450 ps, AHB 1.8 and 1.6 ns
      - met, worst core_clk path from cli_ready
      - fast_b
+   * - Port registers' clock arrival from the domain's mean, every mode and corner
+     - 5% of the clock's period: 41.65 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk
+     - 29.9 ps (scan_clk, shift, FF); nearest its allowance 14.8 of 41.65 ps (core_clk, capture, SS)
+     - release_4_0, port_items
    * - Skew per domain, macro pins included
      - 80 ps
      - 49.8 / 37.5 / 5.8 ps
@@ -208,8 +212,6 @@ Open points
   and a later layout could take them out for about 60 ps of setup on that path.
 * The scan-enable check holds every load to the core clock's window, including phy_clk's loads, which
   have 3.84 ns.
-* The port skew from the mean clock arrival is 29.9 ps against the sign-off's 30 ps (release 2.1:
-  19.1 ps). It passes, but no margin was studied (run fast_b).
 * Under the release bars two OCC mutants survive the design's own testbench (the core OCC's
   ``pulses_left`` term and the PHY OCC's pulse gate stuck at 1), besides the flush counter's bit 27.
   The testbench was fixed for this grade (run release_3_0). The testbench grown with release 4.0
@@ -217,3 +219,10 @@ Open points
   signoff/caph_fxs_fast.toml --only bench,coverage,mutants``, 29 of 30 by the design's own bench).
   In release 4.0's release run both were drawn and caught on this grade and on every other release
   (run release_4_0).
+
+The port skew of 29.9 ps, an open point of this release until release 4.0's release run, is no
+longer one. It is scan_clk's in shift at FF, and the sign-off's clocks check allows each clock 5% of
+its period from its mean arrival, 500 ps for scan_clk, not the 30 ps for every clock that the open
+point assumed. The port item nearest its allowance is core_clk's in capture at SS, 14.8 of 41.65 ps,
+26.8 ps inside it (the clocks check's report of this release in run release_4_0, and again in run
+port_items on the rebuilt layout).

@@ -129,6 +129,10 @@ Targets
      - PHY 550 ps, client 500 and 450 ps, AHB 1.8 and 1.6 ns
      - met, worst core_clk path from cli_ready
      - banked_c
+   * - Port registers' clock arrival from the domain's mean, every mode and corner
+     - 5% of the clock's period: 50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk
+     - 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS)
+     - release_4_0, port_items
    * - Skew per domain, the 36 bank clock pins included
      - 80 ps
      - 58.8 / 69.2 / 4.8 ps

@@ -12,13 +12,14 @@ buffer from eighteen 64-word register files for the chip's second product.
 
 ![Layout of release 4.0](doc/images/caph_fxs_banked.png)
 
-The picture is release 4.0's final layout (`make banked-picture`), with the eighteen row-buffer
-banks in three rows in the north-west, the mask macros at the compactor strip's west edge, the spare
-cells in green and the clock leaf buffers in cyan.
+The picture is release 4.0's final layout (run banked_c, drawn by `make banked-picture`), with the
+eighteen row-buffer banks in three rows in the north-west, the mask macros at the compactor strip's
+west edge, the spare cells in green and the clock leaf buffers in cyan.
 
 ## Targets and results
 
-Release 4.0's figures, from its sign-off (run banked_c) unless a project check is named. The macros
+Release 4.0's figures, each from the run or the project check in its last column; the checks ran on
+the layout and sources of run banked_c. The macros
 have a typical-only timing view, so figures on paths through them, the power and the drop are
 estimates. The other releases' figures are in their documents.
 
@@ -29,6 +30,7 @@ estimates. The other releases' figures are in their documents.
 | hclk setup at SS, 100 ps uncertainty | 4.000 ns | +735.8 ps | banked_c |
 | Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +141.1 ps, +13.7 ps | banked_c |
 | Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | banked_c |
+| Port registers' clock arrival from the domain's mean, every mode and corner | 5% of the clock's period (50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk) | 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS) | release_4_0, port_items |
 | Skew per domain at SS, 36 bank clock pins included | 80 ps | 58.8 / 69.2 / 4.8 ps (core_clk / phy_clk / hclk) | check-clocks |
 | Insertion delay, OCC included | 350 ps | 348.3 ps (capture, core_clk, SS) | check-clocks |
 | At-speed capture in both fast domains | full rate | capture mode met at SS and FF | banked_c |
@@ -74,20 +76,20 @@ placement (design review rows 50 to 66 and 67 to 79).
 ## Open points
 
 - [Release 1.0](doc/releases/release_1_0.rst#open-points) and every later release
-  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run), neither a failing check.
+  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run, in each of run release_4_0's seven sign-offs too), neither a failing check.
   - SRAM timing and power rest on typical-only models, and the macro cells in the GDS are empty.
   - The hclk test mux's tester rules are given but not simulated.
 - [Release 1.1](doc/releases/release_1_1.rst#open-points)
-  - The ECO copies whole cones (about 1,800 cells).
+  - The ECO copies whole cones (about 1,800 cells, run eco1).
 - [Release 1.2](doc/releases/release_1_2.rst#open-points)
   - The testbench samples ahb_irq two hclk edges after the ALARM read and sees IRQ_STATUS bits only across runs.
-  - Its sign-off hold (0.6 ps over the margin) differs from its stage's, and that and its skew rise were not analysed.
+  - Its sign-off hold (0.6 ps over the margin, run power1) differs from its stage's, and that and its skew rise were not analysed.
   - The power stage repeats blocks of the ECO stage, left as they are.
 - [Release 2.0](doc/releases/release_2_0.rst#open-points)
-  - It starts at 57.4% against 48%, and the regions west of the compactor strip end at 65% to 68%.
-  - Its drop of 2.52% assumes the bumps centred on each instance's core.
+  - It starts at 57.4% against 48%, and the regions west of the compactor strip end at 65% to 68% (runs compact_b and compact_c).
+  - Its drop of 2.52% (run compact_c) assumes the bumps centred on each instance's core.
   - Its plan was reviewed after its first trial layout.
-  - It keeps 3,569 hold delay cells and unspent setup slack.
+  - It keeps 3,569 hold delay cells and unspent setup slack (run compact_c).
 - [Release 2.1](doc/releases/release_2_1.rst#open-points)
   - The specification's Revision 3 section was reviewed after three trial routes.
   - A write that swaps one fail cause for another can pass one row as data, seen by the bench only in part.
@@ -96,15 +98,14 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The lower power comes from the bench's activity, not from the change.
 - [Release 3.0](doc/releases/release_3_0.rst#open-points)
   - Its own release run had a fixed testbench without the exact-latency and stall tests; release 4.0's release run signed it off again with them.
-  - The power budget scales all of core_clk's dynamic power, and the drop estimate errs high by about 31%, each checked on one layout only.
+  - The power budget scales all of core_clk's dynamic power, and the drop estimate errs high by about 31% (run fast_floorplan), each checked on one layout only.
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
-  - Its port skew is 29.9 ps against the sign-off's 30 ps, with no margin studied.
   - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
 - [Release 4.0](doc/releases/release_4_0.rst#open-points)
-  - The power goal was corrected after the first sign-off for the banks' leakage, and 105.54 mW lies 0.06 mW under it.
-  - Capture insertion has 1.7 ps of margin, and an early bank write clock sets the phy_clk skew.
-  - The bank bit drives its mux selects through twelve repair inverters, and the congestion map does not outline the banks.
+  - The power goal was corrected after the first sign-off for the banks' leakage, and 105.54 mW lies 0.06 mW under it (run banked_c).
+  - Capture insertion has 1.7 ps of margin (run banked_c), and an early bank write clock sets the phy_clk skew.
+  - The bank bit drives its mux selects through twelve repair inverters (run banked_c), and the congestion map does not outline the banks.
   - The stall test cannot show from the ports which pipeline stage each stall reached.
 
 ## Building and signing off
@@ -125,7 +126,8 @@ while release 4.0's sign-off shared the machine (run banked_c).
 
 `make signoff` runs outside CI. It rebuilds the seven releases to GDS and runs `signoff` on each
 routed design in func, shift and capture at SS, TT and FF, with every project check on each layout.
-From an empty build folder it took 157 minutes for six releases (run release_3_0).
+From a fresh clone of release 4.0's commit with an empty build folder, `make -j2 signoff THREADS=8`
+took 198 minutes 28 seconds for the seven releases (run release_4_0).
 
     make final           # release 1.0's final design in build/pnr
     make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
