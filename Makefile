@@ -1247,6 +1247,10 @@ signoff-ci-eco1: $(ECO_DESIGN)
 signoff-ci-metal1: $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(METAL) -j $(THREADS)
 
+# The same checks of release 3.0's sources with the grade's patches and core_clk period
+signoff-ci-fast: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(FAST) -j $(THREADS)
+
 # The same checks of release 4.0's sources with the banked wrapper
 signoff-ci-banked: $(BANKED_DESIGN)
 	signoff run $(BANKED_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_$(BANKED) -j $(THREADS)
@@ -1255,16 +1259,16 @@ early: $(PNR_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early -j $(THREADS)
 
 # Continuous integration
-# The quick sign-off checks of the three revisions and of release 4.0's sources come first,
-# two side by side, so that CI stops early on a broken bench, then revision 3's synthesis and
+# The quick sign-off checks of the three revisions and of the sources of releases 3.0 and 4.0 come
+# first, two side by side, so that CI stops early on a broken bench, then revision 3's synthesis and
 # its equivalence and the floorplan checks' bad cases. The placed flows of releases 1.0, 2.0,
 # 3.0 and 4.0 follow side by side, each with its floorplan, equivalence and early checks in
 # order, and the output of each kept together. The full sign-off of the routed designs
 # (make signoff) runs outside CI, and so does release 2.1's ECO, which needs release 2.0's
 # routed design.
-CI_CHECKS := signoff-ci signoff-ci-eco1 signoff-ci-metal1 signoff-ci-banked
+CI_CHECKS := signoff-ci signoff-ci-eco1 signoff-ci-metal1 signoff-ci-fast signoff-ci-banked
 CI_FLOWS := ci-release-1-0 ci-release-2-0 ci-release-3-0 ci-release-4-0
-.PHONY: $(CI_FLOWS) ci-checks signoff-ci-banked
+.PHONY: $(CI_FLOWS) ci-checks signoff-ci-fast signoff-ci-banked
 
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-checks

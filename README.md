@@ -115,9 +115,8 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1, 2.1
-and 4.0 (releases 1.2 and 2.0 have release 1.1's RTL and testbench, release 3.0 revision 3's), two
-side by side, revision 3's synthesis and its equivalence with its RTL, the floorplan check's bad
+It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1, 2.1,
+3.0 and 4.0 (releases 1.2 and 2.0 have release 1.1's RTL and testbench), two side by side, revision 3's synthesis and its equivalence with its RTL, the floorplan check's bad
 cases, and then the flows of releases 1.0, 2.0, 3.0 and 4.0 side by side, each through placement
 with its floorplan and scan check, the placed netlist's equivalence with its RTL and the sign-off's
 early checks on the placed design. On a clean checkout of commit 08af247, with an empty HOME and an
