@@ -27,3 +27,17 @@ proc repair_routed_without_hold {setup_margin drc_report} {
   repair_routed_timing -rounds 3 -setup_margin $setup_margin -skip_hold \
     -route_args [list -output_drc $drc_report]
 }
+
+# Repair setup on the placement, with or without sizing cells
+proc repair_placed_setup {sizing} {
+  if {$sizing} {
+    repair_timing -setup
+  } else {
+    repair_timing -setup -sequence {unbuffer buffer remap}
+  }
+}
+
+# Give spare setup slack to power by smaller drives and higher thresholds, moving no cell
+proc recover_power_in_place {} {
+  repair_timing -recover_power 100 -skip_cell_moves
+}
