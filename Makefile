@@ -54,13 +54,17 @@ METAL_DIR := $(BUILD)/$(METAL)
 METAL_SRC := $(METAL_DIR)/src
 METAL_SYNTH_DIR := $(METAL_DIR)/synth
 METAL_PNR_DIR := $(METAL_DIR)/pnr
-METAL_PATCHES := $(sort $(wildcard eco/rev3/*.patch))
+# The mends of the search, the loss rule and the SNAPSHOT response, with their tests, come after
+# revision 3's patches
+METAL_PATCHES := eco/rev3/revision3_rtl.patch eco/rev3/revision3_tb.patch eco/rev3/search_snapshot_rtl.patch \
+	eco/rev3/search_snapshot_tb.patch
 METAL_RTL := $(addprefix $(METAL_SRC)/,$(RTL))
 METAL_DESIGN := $(METAL_SRC)/design.json
 METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
 # Release 1.1's bench runs that take a second test of revision 3's, as RUN:TEST, since the
 # bench may have twelve runs at most
-METAL_BENCH_RUNS := member:out_of_service phy_reset:status_reset
+METAL_BENCH_RUNS := member:out_of_service phy_reset:status_reset oh_errors:search calswitch:offset_recovery \
+	core_reset:snapshot_reset
 METAL_CHANGES := eco/rev3/spare_changes.csv
 # The metal-only ECO's own router hooks; only its stage reads them
 PNR_METAL_HOOKS := tools/metal_hooks.tcl
@@ -159,7 +163,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
-	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl flow/metal1.tcl,$(wildcard flow/*.tcl))
+	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl flow/metal1.tcl flow/power_recovery.tcl flow/clock_pins.tcl flow/routed_edits.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -191,7 +195,7 @@ $(PNR_DIR)/2_scan.sha256: $(PNR_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$< $(basename $<).def flow/scan.tcl $(FLOW_SETTINGS) $(SDC),$(call stage_env,1_floorplan,2_scan) $(PNR) flow/scan.tcl)
 
 $(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_scan.odb FORCE
-	$(call stamp,$< $(basename $<).def flow/place.tcl flow/picture.tcl $(FLOW_SETTINGS) $(SDC),$(call stage_env,2_scan,3_place) $(PNR) flow/place.tcl)
+	$(call stamp,$< $(basename $<).def flow/place.tcl flow/picture.tcl $(PNR_HOOKS) $(FLOW_SETTINGS) $(SDC),$(call stage_env,2_scan,3_place) $(PNR) flow/place.tcl)
 
 $(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb FORCE
 	$(call stamp,$< $(basename $<).def flow/cts.tcl flow/clock_picture.tcl $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call stage_env,3_place,4_cts) $(PNR) flow/cts.tcl)
@@ -776,7 +780,7 @@ endef
 
 $(eval $(call compact_stage,none,1_floorplan,flow/floorplan.tcl,))
 $(eval $(call compact_stage,1_floorplan,2_scan,flow/scan.tcl,))
-$(eval $(call compact_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call compact_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl $(PNR_HOOKS)))
 $(eval $(call compact_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
 $(eval $(call compact_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
 $(eval $(call compact_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
@@ -915,9 +919,9 @@ $(METAL_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/scan_chains.json
 	cp $< $@
 
 # Release 2.1's final layout with the spare cells that it takes marked among the others
-# The rings stand on the seven clusters of the change list, at 4.58 pixels per um.
+# The rings stand on the nine clusters of the change list, at 4.58 pixels per um.
 METAL_PICTURE := doc/images/caph_fxs_metal1.png
-METAL_RINGS := 296,445 338,418 246,418 246,445 246,391 154,418 154,345
+METAL_RINGS := 296,445 338,418 246,418 246,445 246,391 154,418 154,345 154,491 63,418
 METAL_PICTURE_OPTIONS = -annotate +450+60 "spare cells: green" -annotate +450+90 "taken: magenta" \
 	-fill none -stroke magenta -strokewidth 2 \
 	$(foreach ring,$(METAL_RINGS),-draw "circle $(ring) $(word 1,$(subst $(comma), ,$(ring)))$(comma)$(shell echo $$(( $(word 2,$(subst $(comma), ,$(ring))) + 14 )))")
@@ -976,18 +980,20 @@ endef
 
 $(eval $(call fast_stage,none,1_floorplan,flow/floorplan.tcl,))
 $(eval $(call fast_stage,1_floorplan,2_scan,flow/scan.tcl,))
-$(eval $(call fast_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call fast_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl $(PNR_HOOKS)))
 $(eval $(call fast_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
 $(eval $(call fast_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
 $(eval $(call fast_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
-$(eval $(call fast_stage,6_eco,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+$(eval $(call fast_stage,6_eco,6_clock,flow/clock_pins.tcl,flow/routed_edits.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call fast_stage,6_clock,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
 
-.PHONY: fast-floorplan fast-place fast-cts fast-route fast-eco fast-final
+.PHONY: fast-floorplan fast-place fast-cts fast-route fast-eco fast-clock fast-final
 fast-floorplan: $(FAST_PNR_DIR)/1_floorplan.odb
 fast-place: $(FAST_PNR_DIR)/3_place.odb
 fast-cts: $(FAST_PNR_DIR)/4_cts.odb
 fast-route: $(FAST_PNR_DIR)/5_route.odb
 fast-eco: $(FAST_PNR_DIR)/6_eco.odb
+fast-clock: $(FAST_PNR_DIR)/6_clock.odb
 fast-final: $(FAST_PNR_DIR)/7_final.odb
 
 $(addprefix $(FAST_PNR_DIR)/7_final.,gds spef): $(FAST_PNR_DIR)/7_final.odb
@@ -1088,18 +1094,22 @@ endef
 
 $(eval $(call banked_stage,none,1_floorplan,flow/floorplan.tcl,))
 $(eval $(call banked_stage,1_floorplan,2_scan,flow/scan.tcl,))
-$(eval $(call banked_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl))
+$(eval $(call banked_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl $(PNR_HOOKS)))
 $(eval $(call banked_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
 $(eval $(call banked_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
 $(eval $(call banked_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
-$(eval $(call banked_stage,6_eco,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_eco,6_power,flow/power_recovery.tcl,flow/routed_edits.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_power,6_clock,flow/clock_pins.tcl,flow/routed_edits.tcl $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_clock,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
 
-.PHONY: banked-floorplan banked-place banked-cts banked-route banked-eco banked-final
+.PHONY: banked-floorplan banked-place banked-cts banked-route banked-eco banked-power banked-clock banked-final
 banked-floorplan: $(BANKED_PNR_DIR)/1_floorplan.odb
 banked-place: $(BANKED_PNR_DIR)/3_place.odb
 banked-cts: $(BANKED_PNR_DIR)/4_cts.odb
 banked-route: $(BANKED_PNR_DIR)/5_route.odb
 banked-eco: $(BANKED_PNR_DIR)/6_eco.odb
+banked-power: $(BANKED_PNR_DIR)/6_power.odb
+banked-clock: $(BANKED_PNR_DIR)/6_clock.odb
 banked-final: $(BANKED_PNR_DIR)/7_final.odb
 
 $(addprefix $(BANKED_PNR_DIR)/7_final.,gds spef): $(BANKED_PNR_DIR)/7_final.odb

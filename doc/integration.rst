@@ -215,8 +215,12 @@ into the same place of the chip's floorplan as release 2.0. ``make views`` write
        every PHY reset. ID reads 0x4658_5303. The Caph-FXS interface gives the rules of an
        IN_SERVICE write in traffic (section Configuration changes). Software that took an instance
        out of service to pass its slots through as data must fail or drop them in the mask instead.
+       Releases 2.1, 3.0 and 4.0 also take the earliest of two frame-start groups, leave alignment
+       in 400G mode when the group at j = 0 is not whole for three frames in a row, so that one
+       instance without frame starts takes the port back to SEARCH, and end a SNAPSHOT write cut by
+       a reset with ERROR, so that software repeats it (Caph-FXS interface, section Revisions).
    * - Masks
-     - Only V1, M2, V2, M3, V3 and M4 differ from release 2.0 (``make mask-list``, run metal1).
+     - Only V1, M2, V2, M3, V3 and M4 differ from release 2.0 (``make mask-list``, run mends).
        Every base layer, M1, V0 and M5 to M9 with their vias are release 2.0's, so a chip that
        carries release 2.0 takes release 2.1 by those six masks.
    * - What stays

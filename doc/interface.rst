@@ -469,9 +469,9 @@ instant. A snapshot reads 0 after hresetn or after a reset of its own domain, un
      - A row transferred at the client port, flushed rows included
 
 Blocks received while the overhead unit searches for alignment are discarded and counted nowhere.
-When alignment is lost (no instance shows a frame start at j = 0 for three frames in a row), the rows
-that complete in the two phy_clk cycles after the third such overhead group are still written and
-counted.
+When alignment is lost (the group at j = 0 incomplete for three frames in a row, as the Caph-FXS
+specification gives in section Alignment), the rows that complete in the two phy_clk cycles after
+the third such overhead group are still written and counted.
 Rows still in the row buffer when a reset empties it are lost without a count, and the next written
 row carries the discontinuity flag.
 
@@ -657,8 +657,8 @@ After a reset ends, the first transfer at each port behaves as follows.
   rises, and from the ninth after phy_rst_n rises, once the PHY logic runs. In between it gets
   exactly one of ERROR and service, and served data is correct. After the port falls, such an access
   is accepted at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
-  the third. An accepted mask or SNAPSHOT access is then pending when the reset arrives, so it ends
-  with ERROR.
+  the third. A mask access (core_rst_n) or SNAPSHOT write still pending after the third hclk edge
+  after the fall ends with ERROR (after the fourth where silicon takes the fall one edge later).
 
 Requests that meet
 ------------------
@@ -736,3 +736,12 @@ states.
        anew with core_clk at 0.833 ns. Its ports behave as release 2.1's, every bound in core_clk
        cycles keeps its count, and every other clock and budget stays in ns (Caph-FXS
        specification, Speed grade).
+
+Releases 2.1, 3.0 and 4.0 also carry three corrections of revision 3's function, which the sections
+above describe: of two offsets that each hold four frame-start blocks the earliest is taken, the
+loss of alignment in 400G mode follows the rule of the Caph-FXS specification, section Alignment, and
+a SNAPSHOT write still pending when a reset is seen ends with ERROR. Releases 1.0 to 2.0 keep the
+earlier behaviour. There the first row and the group taken from such a window are the OR of both
+offsets, alignment is lost only when no instance shows a frame start at j = 0 for three frames in a
+row, so an offset wrong by one to three blocks in 400G mode is held until a reset, and a SNAPSHOT
+write whose copies end as the reset is seen can end with OKAY.

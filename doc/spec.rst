@@ -180,14 +180,29 @@ Alignment
 The unit starts in SEARCH. It looks for a half row of four frame-start blocks, at any of the eight
 offsets over a two-cycle window in 400G mode, or at positions 0 to 3 or 4 to 7 in member mode. When
 it finds one, it knows the rotation and that this half row is overhead group j = 0, and it goes to
-ALIGNED. No row is written in SEARCH.
+ALIGNED. A frame-start block may also pass as data, so two offsets of the window can each hold four.
+The earliest is then taken for the lanes and the rotation alike, and every block of the first row
+and of the group passes as it came in. No row is written in SEARCH.
 
 Once aligned, a period counter predicts the overhead groups. After an overhead group come OH_PERIOD x
 20 data half rows, pad groups not counted, and then the next overhead group. A predicted group is removed
 whatever it holds, except that a pad group is always removed as a pad: when a pad group falls where
-the overhead group is due, the overhead group is expected in the next half row. The unit returns to SEARCH when no instance shows a frame start at j = 0
-for three frames in a row. The decision is taken on the registered overhead group, so the rows that
-complete in the two phy_clk cycles after that group has been taken at the input are still written.
+the overhead group is due, the overhead group is expected in the next half row.
+
+The unit returns to SEARCH when the group at j = 0 is incomplete for three frames in a row. In 400G
+mode the four instances share one offset, so the group is incomplete when any of its four positions
+lacks a frame start. An offset wrong by one to three blocks, after a slip of the stream or after
+alignment on a frame-start block that passes as data, always leaves such a gap. So does an instance
+whose frame starts stop, which then takes the unit back to SEARCH together with its loss of lock, and
+the unit aligns again once all four instances show their frame starts. In member mode a failed
+member must not take the others down, so the group is incomplete only when no member shows a frame
+start. The decision is taken on the registered overhead group, so the rows that complete in the two
+phy_clk cycles after that group has been taken at the input are still written.
+
+In 400G mode the unit therefore leaves a wrong offset at the third j = 0 group after the slip or the
+false alignment, aligns on the next true group at j = 0, a frame later, and locks every instance at
+the j = 0 group after that. Every instance is locked on the true groups at most six frames after the
+event, and rows are written on the wrong offset for up to three frames.
 
 Frame lock and checks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -964,7 +979,8 @@ old one in a later write, at least 4 phy_clk cycles and two hclk cycles after th
 Registers that change
 ~~~~~~~~~~~~~~~~~~~~~
 
-Thirteen registers change their next state. rst is the PHY domain's reset, high while the domain
+Revision 3's function changes the next state of thirteen registers, and its corrections those
+that section Corrections lists. rst is the PHY domain's reset, high while the domain
 runs, and every other register keeps its next state, which the sign-off's equivalence check proves
 against revision 3's synthesized RTL.
 
@@ -1009,7 +1025,7 @@ reset term inside it, and drives the pins that the old next state fed.
   read enable (net2793) and a NOR2 of the result with the old bit, followed by an inverter: four
   cells.
 
-Twenty-three spare cells in seven clusters are taken. The synchronizers, the ID bit and flag 3 lie
+The function takes twenty-three spare cells in seven clusters. The synchronizers, the ID bit and flag 3 lie
 in the register block, where clusters 37, 38 and 41 stand on its 12 um grid and clusters 54 and 55
 on the coarse grid. Flags 0 to 2 lie further west, where the spare grid is 20 x 16 um. The flags and
 stages take clusters 53, 54, 37, 41 and 60 by the count of cells that each needs. Flag 1's AOI21
@@ -1106,6 +1122,48 @@ The gates that fed the changed registers keep their places and inputs: the four 
 and the four NOR2 of the flags (_54315_, _54541_, _54748_, _54959_). Their outputs lose every load,
 so their output nets are removed and the outputs left open, as a spare's are. Their inputs still
 load their nets, which the timing includes.
+
+Corrections
+~~~~~~~~~~~
+
+Revision 3's sources also carry three corrections, which sections Alignment and the Caph-FXS
+interface, section Resets, describe: at a search hit the lanes take the earliest offset, in 400G mode
+the loss of alignment counts a group at j = 0 that is not whole, and a SNAPSHOT write takes a domain
+reset seen at its last edge. Releases 3.0 and 4.0 are synthesized from these sources, and release 2.1
+takes them in its metal layers like the rest of revision 3. Their registers change as follows, with M
+the member mode, H a search hit, R[r] the rotation register, FS the four frame starts at j = 0, F the
+registered SNAPSHOT failure, and P and C the PHY and core domains seen down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Register
+     - Before
+     - With the corrections
+   * - ``u_phy_port.a_data``, ``a_start``, ``a_pad`` (538)
+     - lane r taken when NOT M AND (H ? found_select[r] : R[r])
+     - lane r taken when NOT M AND (H ? first_select[r] : R[r])
+   * - ``u_ovh.empty_frames[1:0]`` and ``u_ovh.realign`` (3)
+     - a group at j = 0 counts when NOT OR(FS)
+     - a group at j = 0 counts when NOT W, with W = M ? OR(FS) : AND(FS)
+   * - ``u_regs.state[2]``, ``readyout_q``, ``resp_q`` (3)
+     - in DATA_SNAPSHOT, once both copies are done, F ? ERROR : DONE
+     - in DATA_SNAPSHOT, once both copies are done, (F OR P OR C) ? ERROR : DONE
+
+Release 2.1 takes nine more spares in five clusters, and four input pins of existing gates move onto
+existing nets. The rotation register's next state already carries first_select's terms of rotations 1
+to 3 (_28627_, _30165_ and _30170_), so the lane select of rotations 1 to 3 takes them in place of
+its hit terms (pins _55791_/A1, _55795_/A1 and A2, and _55801_/A3). Rotation 0 takes a NAND2 of the
+first two terms and a NOR2 of that with the third, in cluster 52 at (13.7, 26.2) um, on pin
+_55786_/B3, so the found_select[0] gate _55784_ loses its load. In cluster 46 at (33.7, 10.2) um two
+NOR2 and a NAND2 make NOT AND(FS) from the four inverted frame starts, and in cluster 53 a NAND2 of
+member mode (_28599_) and any frame start (_37584_) and a NAND2 of the two give W on pin _64718_/A,
+which took any frame start. A NOR2 of the two domains seen down (_30473_, _30475_) in cluster 38 and
+a NAND2 of that with the inverted failure (_10741_) in cluster 55 give the SNAPSHOT error on pin
+_64877_/A1. Thirty-two spares in nine clusters are taken in all, and 1,000 are left. The longest new
+net, rev3_frame_starts_all_n, runs 16.5 um from cluster 46 to cluster 53. The change list gives every
+row.
 
 Masks
 ~~~~~
@@ -1782,6 +1840,14 @@ full flag serves two positions instead of four, which halves the fan-out. It add
 in all, 37,845 to 38,679 cells, 8,724.9 um2), every chain keeps at most 396 flops, and the same
 trial placement met core_clk with +70.5 ps with 16 paths under 100 ps. The RTL of the grade was
 frozen with that change at commit c3b5488, and the outline above comes from its synthesis.
+
+With revision 3's corrections the grade's synthesis built the test bypass of rst_core_n with a
+redundant term, (NOT core_rst_n AND (test_mode OR NOT core_pipe[1])) OR (NOT test_mode AND NOT
+core_pipe[1]), which connects core_rst_n to the core logic and the mask macros' enables with
+test_mode low and fails the sign-off's crossing check of the reset scheme. A second change,
+eco/fast/reset_bypass_cells.patch, builds the bypass of rst_core_n and of rst_phy_n from one AO22
+cell each, with test_mode in both terms, as the clock muxes are built. The function is unchanged,
+and releases 2.1 and 4.0, whose netlists keep test_mode in the port's term, do not take it.
 
 64-word register files
 ----------------------

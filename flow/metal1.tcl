@@ -63,6 +63,17 @@ for {set i 0} {$i < 4} {incr i} {
   }
 }
 
+# Add the registers behind the lane select, the alignment counter and the data phase
+for {set bit 0} {$bit < 528} {incr bit} {
+  lappend changed_registers "u_phy_port.a_data\[$bit\]\$_DFF_P_"
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend changed_registers "u_phy_port.a_start\[$bit\]\$_DFF_P_"
+}
+lappend changed_registers {u_phy_port.a_pad[0]$_DFF_P_} {u_phy_port.a_pad[1]$_DFF_P_}
+lappend changed_registers {u_ovh.empty_frames[0]$_DFFE_PP_} {u_ovh.empty_frames[1]$_DFFE_PP_} {u_ovh.realign$_DFF_P_}
+lappend changed_registers {u_regs.state[2]$_DFF_P_} {u_regs.readyout_q$_DFF_P_} {u_regs.resp_q$_DFF_P_}
+
 # Find each changed register's next-state gate behind its chain of hold buffers
 set register_of_gate [dict create]
 set gate_pins [dict create]
@@ -91,21 +102,56 @@ foreach register $changed_registers {
     [[$gate getMaster] getName] [$net getName] [expr {[llength $chain] ? " through [join $chain {, }]" : ""}]]
 }
 
-# Check that the outputs of the change list take over exactly those pins
-set moved [dict create]
+# Check that the pins that move reach exactly the changed registers
+# A pin may be a next-state pin or lie further back in a changed register's logic, so the
+# registers behind it are found through the combinational cells.
+proc registers_behind {iterm} {
+  set found {}
+  set seen [dict create]
+  set pending [list $iterm]
+  while {[llength $pending]} {
+    set pending [lassign $pending load]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend found [string map {\\ {}} [$inst getName]]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach next [$net getITerms] {
+        if {[$next isInputSignal]} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+set reached [dict create]
 foreach row $changes {
   lassign $row spare type cluster pin net loads signal
   foreach load [split $loads ";"] {
-    set load [string map {\\ {}} $load]
-    if {![dict exists $gate_pins $load]} {
-      error "metal1: $spare drives $load, which is no changed register's next state"
+    if {$load eq ""} {
+      continue
     }
-    dict set moved $load $spare
+    set load [string map {\\ {}} $load]
+    set slash [string last / $load]
+    set iterm [[find_inst [string range $load 0 $slash-1]] findITerm [string range $load $slash+1 end]]
+    foreach register [registers_behind $iterm] {
+      if {[lsearch -exact $changed_registers $register] < 0} {
+        error "metal1: $load of $spare reaches $register, whose next state does not change"
+      }
+      dict set reached $register $load
+    }
   }
 }
-dict for {pin register} $gate_pins {
-  if {![dict exists $moved $pin]} {
-    error "metal1: no spare takes over $pin, the next state of $register"
+foreach register $changed_registers {
+  if {![dict exists $reached $register]} {
+    error "metal1: no pin of the change list reaches $register"
   }
 }
 
@@ -157,22 +203,25 @@ foreach inst [$block getInsts] {
 }
 
 # Report each taken spare against the nearest free spare of its type
-# The distance is taken to the register whose next state the spare serves, or to the
-# register whose pin it drives.
+# The distance is taken to the register whose next state the spare serves, to the register
+# whose pin it drives, or to the gate whose input it takes over.
 set report_dir $::env(FLOW_REPORTS)
 set channel [open [file join $report_dir metal1_spares.rpt] w]
 puts $channel [format "%-24s %-8s %-8s %-52s %9s %-22s %9s" spare type cluster register "um" "nearest free" "um"]
 # The register that a spare serves is the one whose pin its output, or a spare that
-# reads it, takes over
+# reads it, takes over. A pin further back in the logic stands for its own cell.
 proc served_register {spare} {
-  foreach row [lsearch -all -inline -index 0 $::changes $spare] {
-    foreach load [split [lindex $row 5] ";"] {
-      if {$load ne ""} {
-        return [dict get $::gate_pins $load]
-      }
+  set output_row [lsearch -inline -index 3 [lsearch -all -inline -index 0 $::changes $spare] Y]
+  foreach load [split [lindex $output_row 5] ";"] {
+    if {$load eq ""} {
+      continue
     }
+    if {[dict exists $::gate_pins $load]} {
+      return [dict get $::gate_pins $load]
+    }
+    return [string range $load 0 [string last / $load]-1]
   }
-  set output [lindex [lsearch -inline -index 3 [lsearch -all -inline -index 0 $::changes $spare] Y] 4]
+  set output [lindex $output_row 4]
   foreach row $::changes {
     lassign $row reader - - pin net
     if {$net eq $output && $pin ne "Y"} {
@@ -407,16 +456,22 @@ read_spef $spef
 lassign [report_clock_slack [file join $report_dir metal1_timing.rpt] metal1] setup hold
 set channel [open [file join $report_dir metal1_paths.rpt] w]
 puts $channel [format "%-60s %-11s %10s" register scene "slack (ps)"]
-foreach register $changed_registers {
-  set pin [get_pins [db_name $register]/D]
-  foreach {scene mode delay} $timing_scenes {
-    set_mode $mode
-    set paths [find_timing_paths -to $pin -path_delay $delay -scenes $scene -group_path_count 1]
-    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
-    puts $channel [format "%-60s %-11s %10s" $register $scene $slack]
+# Take the scenes in the outer loop, so that the mode changes once per scene and not once per
+# register of the lane select.
+set slacks [dict create]
+foreach {scene mode delay} $timing_scenes {
+  set_mode $mode
+  foreach register $changed_registers {
+    set paths [find_timing_paths -to [get_pins [db_name $register]/D] -path_delay $delay -scenes $scene -group_path_count 1]
+    dict set slacks $register $scene [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "untimed"}]
   }
 }
 set_mode func
+foreach register $changed_registers {
+  foreach {scene mode delay} $timing_scenes {
+    puts $channel [format "%-60s %-11s %10s" $register $scene [dict get $slacks $register $scene]]
+  }
+}
 puts $channel ""
 close $channel
 

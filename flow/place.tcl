@@ -1,6 +1,7 @@
 # Placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_HOOKS)
 load_stage
 set_routing_layers -signal M2-M7
 set block [ord::get_db_block]
@@ -27,7 +28,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_placed_setup [plan place_sizing 1]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -238,9 +238,94 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 12,399
+   * - mends_metal1 (2.1, corrections)
+     - final views
+     - 23
+     - +112.5 / +58.1 / +1039.0
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 10,372
+   * - mends_fast_a (3.0, first layout)
+     - final views
+     - 23
+     - +43.7 (worst of the three)
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 10,543
+   * - mends_fast (3.0, bypass cells and clock pins)
+     - final views
+     - 23
+     - +37.7 / +203.1 / +698.2
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 10,592
+   * - mends_banked_a (4.0, first layout)
+     - final views
+     - 23
+     - +148.7 (worst of the three)
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 12,480
+   * - mends_banked_b (4.0, power recovery)
+     - power stage
+     - 23
+     - +7.2 (worst of the three)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - -
+   * - mends_banked_c (4.0, placement without sizing)
+     - final views
+     - 23
+     - +65.1 / +30.7 / +617.1
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 12,415
+   * - mends_banked_d (4.0, recovery repair to 15 ps)
+     - final views
+     - 23
+     - +65.1 / +16.0 / +617.2
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 12,416
+   * - mends_banked_e (4.0, sizing, repair to 15 ps)
+     - final views
+     - 23
+     - +28.8 / +15.4 / +646.1
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 12,495
+   * - mends_banked (4.0, c with clock pins)
+     - final views
+     - 23
+     - +65.1 / +30.7 / +617.1
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 12,416
 
 Records
 -------
+
+* mends.rst: revision 3's corrections in releases 2.1, 3.0 and 4.0, with the tests that catch each
+  defect, release 2.1's nine more spares, release 3.0's reset bypass cells and clock-pin stage, and
+  release 4.0's power trials, its power recovery stage and its clock-pin stage.
 
 * port_items.rst: the clocks check alone on the rebuilt final layouts of releases 3.0 and 4.0, with
   the port items of each clock, mode and corner and their allowances.

@@ -86,3 +86,20 @@ fails = "bench"
 patch = "tests/faults/metal1_id_revision2.patch"
 build = "make banked-src"
 fails = "bench"
+
+# The testbench must catch each of the three mends taken back: the earliest of two frame-start
+# groups, the loss rule in 400G mode and the SNAPSHOT response after a reset
+[[fault]]
+patch = "tests/faults/rev3_search_or_offsets.patch"
+build = "make banked-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev3_loss_rule_any_start.patch"
+build = "make banked-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev3_snapshot_response_late.patch"
+build = "make banked-src"
+fails = "bench"

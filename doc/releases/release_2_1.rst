@@ -4,14 +4,18 @@ Release 2.1
 Release 2.1 is register revision 3, made in the metal layers of release 2.0, whose base layers are
 the next chip's. In revision 3 an instance out of service is failed, so its kept slots are replaced
 by EC blocks, STATUS.FAILED shows it and BLOCKS_REPLACED counts them. The IN_SERVICE synchronizers
-reset to 1, and ID reads 0x4658_5303.
+reset to 1, and ID reads 0x4658_5303. Revision 3 also carries three corrections: at a search hit the
+lanes take the earliest of two frame-start groups, in 400G mode alignment is lost when the group at
+j = 0 is not whole for three frames in a row, and a SNAPSHOT write still pending when a domain reset
+is seen ends with ERROR.
 
 Revision 3 is a patch on release 1.1's patched sources (``eco/rev3/``), which make applies with its
 testbench patch to a copy in ``build/metal1/src``. Releases 1.0 to 2.0 keep their revisions. The ECO
-stage, ``flow/metal1.tcl``, reads release 2.0's final database and finds the thirteen changed
-registers' next-state gates. It rewires 23 of the 1,032 spare cells from the change list
-``eco/rev3/spare_changes.csv`` and routes only the changed nets, in M2 to M4. The finish stage then
-writes the final views.
+stage, ``flow/metal1.tcl``, reads release 2.0's final database, finds the changed registers'
+next-state gates and checks that the pins which the change list moves reach exactly those
+registers. It rewires 32 of the 1,032 spare cells from the change list
+``eco/rev3/spare_changes.csv``, moves four input pins of existing gates onto existing nets and routes
+only the changed nets, in M2 to M4. The finish stage then writes the final views.
 
 The Caph-FXS specification gives the mapping, the masks and the timing in section Revision 3, and
 the Caph-FXS design review gives its findings (rows 36 to 49). The Caph-FXS integration notes,
@@ -20,9 +24,10 @@ section Release 2.1, tell you what changes at the chip level.
 .. figure:: ../images/caph_fxs_metal1.png
    :alt: Release 2.1 layout with the spare clusters that it takes
 
-   Release 2.1's final layout (``make metal1-picture``), with the spare cells in green and the 23
-   taken in magenta. The rings mark their seven clusters west of the compactor strip, near the
-   overhead unit's fail flags, the IN_SERVICE synchronizers and the register block.
+   Release 2.1's final layout (``make metal1-picture``), with the spare cells in green and the 32
+   taken in magenta. The rings mark their nine clusters west of the compactor strip, near the
+   overhead unit's fail flags and alignment counter, the IN_SERVICE synchronizers, the PHY port's
+   lane select and the register block.
 
 Sign-off
 --------
@@ -33,13 +38,14 @@ revision 3's sources and their synthesis with release 1.0's settings. A [frozen]
 2.0's final database holds the ports, pins, pin order, outline, clock trees and base layers, and M5
 to M9 with their vias. Its goals are no cell added, removed, moved or resized, and release 2.0's
 area, power and margins. ``make mask-list`` compares the two releases' GDS layer by layer. Run
-metal1 records the release's layout and sign-off.
+metal1 records the release's first layout and sign-off, and run mends the layout with revision 3's
+corrections.
 
-Release 2.1 is commit 6649d5a. A fresh clone of it with an empty build folder rebuilt the five
-releases with ``make signoff``, releases 1.0 to 2.0 bit for bit, and the five sign-offs passed with
-their record checks. Every own check passed with its bad case failing, and the mask list passed.
-``signoff run --release`` passed on releases 2.0 and 2.1 in that clone's build (run release_2_1).
-``make views-check`` was not run on release 2.1's views at its release. It passed on them in release 3.0's release run, with every clock period as named (run release_3_0).
+With the corrections, ``signoff run signoff/caph_fxs_metal1.toml --record`` passed in the working
+build with 30 checks, release 2.0 rebuilt bit for bit beneath it, and every own check passed with its
+bad case failing, the mask list included (run mends). The release as first signed off is commit
+6649d5a, whose fresh clone passed ``make signoff`` with five releases and ``signoff run --release``
+(run release_2_1).
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +54,7 @@ their record checks. Every own check passed with its bad case failing, and the m
    * - Release 2.1 figure
      - Goal or limit
      - Release 2.0 (run compact_c)
-     - Release 2.1 (run metal1)
+     - Release 2.1 (run mends)
    * - Cells added, removed, moved, resized
      - 0
      - not applicable
@@ -60,19 +66,19 @@ their record checks. Every own check passed with its bad case failing, and the m
    * - Spare cells taken
      - no limit
      - not applicable
-     - 23 in 7 clusters, 1,009 left
+     - 32 in 9 clusters, 1,000 left
    * - Nets rerouted (sign-off)
      - no limit
      - not applicable
-     - 64 (23 new, 12 removed)
+     - 93 (32 new, 13 removed)
    * - Worst setup and hold, every mode and corner
      - 45 ps, 10 ps
      - +105.8 ps, +14.1 ps
-     - +74.8 ps, +14.1 ps
+     - +74.7 ps, +14.1 ps
    * - Worst path through the spares (sts_failed[2], phy_clk, SS)
      - 45 ps
      - not applicable
-     - +74.8 ps (flow +58.0 ps)
+     - +74.7 ps (flow +58.1 ps)
    * - Power at TT on the workload
      - at most 96.5 mW
      - 96.22 mW
@@ -132,9 +138,18 @@ Open points
   window as the interface states it, so up to about three cycles of extra latency would go unseen.
   It also changes one CTRL value at a time, does not exercise the vote within the window, reads
   STATUS once after each change in traffic and polls it after a reset without traffic.
-* Revision 3's two new tests run behind release 1.1's member and phy_reset tests in the same runs,
-  because the sign-off allows twelve runs. They start from the bench's time-zero state, but with
-  the macros' contents of the first test and different random traffic from a run of their own.
+* Revision 3's five new tests run behind release 1.1's member, phy_reset, oh_errors, calswitch and
+  core_reset tests in the same runs, because the sign-off allows twelve runs. They start from the
+  bench's time-zero state, but with the macros' contents of the first test and different random
+  traffic from a run of their own.
+* The SNAPSHOT test sweeps the resets without traffic, so the counters of the reset domain read 0
+  after the reset whatever the response. The response check catches a wrong OKAY, the counters do
+  not.
+* The offset tests and the search test run without pad groups, apart from the two cases of a pad
+  group right after the deciding group of a loss, so a pad group that moves the restart of the search
+  is not covered.
+* Revision 3's corrections were signed off in the working build (run mends), not in a release run
+  from a fresh clone.
 * The mask list compares the layers' shapes, and the macros are empty cells in the GDS, so it would
   not see a moved macro. The sign-off's frozen check of the base layers would.
 * Release 2.1's power (95.86 mW) is 0.36 mW below release 2.0's because revision 3's bench sequence

@@ -22,6 +22,15 @@ an outline of 181.116 x 139.320 um derived at 48% from the frozen synthesis, the
 rows of three lanes in the north-west, each lane's banks facing across a 16 um channel, the compactor
 strip over the full height in the east, release 3.0's grid and spare clusters, and SLVT clock leaves.
 
+With revision 3's corrections the layout was built again (run mends). Its placement repairs setup
+by buffering and logic rebuilds without sizing (``plan(place_sizing) 0``), since sizing every cell
+together for a near miss cost 0.47 mW in the routed block. Two stages follow the ECO stage:
+``flow/power_recovery.tcl`` gives the setup slack to power by smaller drives and higher thresholds
+in place, keeping the test controls' trees, and repairs back to the ECO stage's margins, and
+``flow/clock_pins.tcl`` gives the next size to an SLVT clock cell that drives a register clock pin
+over 86 ps at SS, and two sizes more to a clock gate in front of a core_clk register that arrives
+after 318 ps in func at SS.
+
 The Caph-FXS specification gives the macro, the banks, the outline, the power budget, the drop
 estimate and the clocks in section 64-word register files, and the Caph-FXS design review gives the
 section's review (rows 67 to 75) and the plan's (rows 76 to 79), both made before any placement of
@@ -41,10 +50,18 @@ Sign-off
 ``signoff/caph_fxs_banked.toml`` includes the release's own limits (2.5 mW for each 64-word macro,
 die at most 26,200 um2), derates the 64-word macro in each mode's constraints (``ROW_MACRO``) and
 takes the project's model of the macro. Its goals are the derived die (25,234 um2), the derived power
-with the banks' leakage (105.6 mW; 103.3 mW in the first budget), 10 ps of setup and hold slack in every mode and corner, and revision 3's three faults.
-Run banked_c records the layout and its sign-off.
+with the banks' leakage (105.6 mW; 103.3 mW in the first budget), 10 ps of setup and hold slack in
+every mode and corner, and revision 3's faults. Run banked_c records the first layout and its
+sign-off, and run mends the layout with revision 3's corrections.
 
-Release 4.0's layout is that of commit 0a8e956, signed off at commit 60fa933. Its layout and first sign-off are run banked_c, which passed
+With the corrections, ``signoff run signoff/caph_fxs_banked.toml --record`` gave SIGNOFF OPEN in the
+working build: 29 checks passed and the goals are open, because 105.67 mW misses the power goal by
+0.07 mW. The own clock check fails capture insertion at SS, 352.6 ps against 350 ps. Both stand in
+``signoff/pending``, and every other own check passed with its bad case failing (run mends). This
+release is therefore not signed off with the corrections.
+
+Before the corrections, release 4.0's layout was that of commit 0a8e956, signed off at commit
+60fa933. Its layout and first sign-off are run banked_c, which passed
 every check but the power goal of the first budget (105.54 mW against 103.3 mW), since that budget
 left out the 64-word macro's leakage. Against the corrected goal of 105.6 mW the same layout gave SIGNOFF PASS with its
 record check in the working build of commit 60fa933 (run banked_d). A fresh clone of commit ae92f87
@@ -60,23 +77,23 @@ views-check`` read back the seven releases' views (run release_4_0).
    * - Figure
      - Goal or limit
      - Release 2.1 (run metal1)
-     - Release 4.0 (run banked_c)
+     - Release 4.0 (run mends)
    * - Worst setup, every mode and corner
      - 10 ps
-     - +74.8 ps
-     - +141.1 ps
+     - +74.7 ps
+     - +41.1 ps
    * - Worst hold, every mode and corner
      - 10 ps
      - +14.1 ps
-     - +13.7 ps
+     - +11.1 ps
    * - Power at TT on the workload
      - 105.6 mW
      - 95.86 mW
-     - 105.54 mW
+     - 105.67 mW
    * - Unit's own power (less the limits' macro figure)
      - 72.2 mW
      - 72.16 mW
-     - 59.34 mW
+     - 59.47 mW
    * - Static drop
      - 3%
      - 2.51%
@@ -88,15 +105,15 @@ views-check`` read back the seven releases' views (run release_4_0).
    * - Skew (core_clk / phy_clk / hclk, func, SS)
      - 80 ps
      - 39.5 / 31.9 / 5.2 ps
-     - 58.8 / 69.2 / 4.8 ps
+     - 64.4 / 57.2 / 4.5 ps
    * - Insertion delay, OCC included
      - 350 ps
      - 314.9 ps
-     - 348.3 ps
+     - 352.6 ps
    * - SLVT share
      - 32%
      - 4.4%
-     - 3.8%
+     - 2.6%
 
 Targets
 -------
@@ -111,35 +128,35 @@ Targets
      - Run or check
    * - core_clk setup at SS, 30 ps uncertainty
      - 1.000 ns
-     - +141.1 ps (capture), +146.0 ps (func)
-     - banked_c
+     - +55.1 ps (capture and func)
+     - mends
    * - phy_clk setup at SS, 25 ps uncertainty
      - 1.280 ns
-     - +208.6 ps
-     - banked_c
+     - +41.1 ps
+     - mends
    * - hclk setup at SS, 100 ps uncertainty
      - 4.000 ns
-     - +735.8 ps
-     - banked_c
+     - +653.8 ps
+     - mends
    * - Hold in every mode at FF
      - 0 ps (goal 10 ps)
-     - +13.7 ps
-     - banked_c
+     - +11.1 ps
+     - mends
    * - Port budgets from the mean clock arrival
      - PHY 550 ps, client 500 and 450 ps, AHB 1.8 and 1.6 ns
-     - met, worst core_clk path from cli_ready
-     - banked_c
+     - met
+     - mends
    * - Port registers' clock arrival from the domain's mean, every mode and corner
      - 5% of the clock's period: 50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk
-     - 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS)
-     - release_4_0, port_items
+     - 35.5 ps (scan_clk, shift, SS); nearest its allowance 13.6 of 50 ps (core_clk, func, SS)
+     - mends
    * - Skew per domain, the 36 bank clock pins included
      - 80 ps
-     - 58.8 / 69.2 / 4.8 ps
+     - 64.4 / 57.2 / 4.5 ps
      - check-clocks
    * - Insertion delay with the OCC, func and capture
      - 350 ps
-     - 348.3 ps
+     - 352.6 ps, missed and open
      - check-clocks
    * - OCC pulses and phases
      - exact count, 45%
@@ -147,28 +164,28 @@ Targets
      - occ-sim
    * - Scan chains within one domain
      - 400 flops
-     - 28 chains, at most 390
+     - 28 chains, at most 393
      - check-floorplan, scan-sim
    * - SLVT share
      - 32%
-     - 3.8%
+     - 2.6%
      - check-slvt
    * - Static drop per rail, with the macro figures
      - 3%
      - 1.73%
-     - banked_c
+     - mends
    * - Starting and placed utilization
      - 48%, at most 60%
-     - 48.0%, 49.6%
+     - 47.9%, 49.6%
      - check-floorplan
    * - Sustained input
      - 8 blocks per phy_clk cycle
      - 8
-     - banked_c (bench)
+     - mends (bench)
    * - Latency from the row-buffer read
      - 9 core cycles
      - 8, or 9 for a flushed row, exactly, in the flush run
-     - banked_c (bench)
+     - mends (bench)
    * - Control outputs known after each reset
      - no unknown
      - passed
@@ -182,7 +199,7 @@ How to build
    make banked-src      # revision 3's sources with the banked wrapper in build/banked/src
    make banked-synth    # synthesis in build/banked/synth
    make banked-place    # floorplan, scan and placement in build/banked/pnr
-   make banked-final    # clock trees, routing, the ECO stage and the final views
+   make banked-final    # clock trees, routing, the ECO, power and clock-pin stages and the final views
    make banked-bench    # the testbench on the release's sources with the 64-word model
    make banked-synth-equiv banked-equiv   # synthesis and placed netlist against the RTL
    make banked-early    # the sign-off's early checks on the placed design
@@ -196,11 +213,14 @@ sign-off's power less the limits' 46.2 mW of macro power to release 2.1's 72.2 m
 Open points
 -----------
 
+* With revision 3's corrections the layout draws 105.67 mW, 0.07 mW over the power goal, and
+  reaches 352.6 ps of capture insertion at SS, 2.6 ps over 350 ps. Both stand in
+  ``signoff/pending`` with the attempts that run mends records. The first layout met both, with
+  105.54 mW and 348.3 ps (run banked_c).
 * The power goal was corrected after the first sign-off, because the budget derived before layout
-  left out the 64-word macro's leakage (2.32 mW). The measured 105.54 mW lies 0.06 mW under the
-  corrected goal of 105.6 mW (run banked_c).
-* Capture insertion is 348.3 ps against 350 ps, 1.7 ps of margin, and the phy_clk skew of 69.2 ps is
-  set by an early bank write clock, not balanced further (run banked_c).
+  left out the 64-word macro's leakage (2.32 mW).
+* Revision 3's corrections were signed off in the working build (run mends), not in a release run
+  from a fresh clone.
 * The bank bit reaches its 64 mux selects through twelve inverters of the repairs, at +237 ps, which
   a single delay cell ahead of a small tree could replace (run banked_c).
 * The congestion map draws no outline of the 64-word macros (run banked_c).

@@ -64,3 +64,30 @@ spare_41_9_aoi21x1,AOI21x1,41,A1,_27795_,,fail flag 3 kept term of revision 2 (i
 spare_41_9_aoi21x1,AOI21x1,41,A2,rev3_in_service3,,
 spare_41_9_aoi21x1,AOI21x1,41,B,net4519,,PHY reset (asserted high)
 spare_41_9_aoi21x1,AOI21x1,41,Y,rev3_failed3_next,u_ovh.sts_failed[3]$_DFF_P_/D,fail flag 3 next state
+spare_52_0_nand2x1,NAND2x1,52,A,_28627_,_55791_/A1,lane 1 not first at a hit (also lane 1's hit term in place of group_at[4] low)
+spare_52_0_nand2x1,NAND2x1,52,B,_30165_,_55795_/A1;_55795_/A2,lane 2 not first at a hit (also lane 2's hit term in place of group_at[1] and group_at[5] low)
+spare_52_0_nand2x1,NAND2x1,52,Y,rev3_first_select12,,lane 1 or 2 first at a hit
+spare_52_2_nor2x1,NOR2x1,52,A,rev3_first_select12,,
+spare_52_2_nor2x1,NOR2x1,52,B,_30170_,_55801_/A3,lane 3 first at a hit (also lane 3's hit term in place of found_select[3])
+spare_52_2_nor2x1,NOR2x1,52,Y,rev3_first_select0,_55786_/B3,lane 0 first at a hit (in place of found_select[0])
+spare_46_2_nor2x1,NOR2x1,46,A,_37404_,,frame start of instance 0 (inverted)
+spare_46_2_nor2x1,NOR2x1,46,B,_37413_,,frame start of instance 2 (inverted)
+spare_46_2_nor2x1,NOR2x1,46,Y,rev3_frame_starts02,,frame starts of instances 0 and 2
+spare_46_3_nor2x1,NOR2x1,46,A,_37409_,,frame start of instance 1 (inverted)
+spare_46_3_nor2x1,NOR2x1,46,B,_37417_,,frame start of instance 3 (inverted)
+spare_46_3_nor2x1,NOR2x1,46,Y,rev3_frame_starts13,,frame starts of instances 1 and 3
+spare_46_0_nand2x1,NAND2x1,46,A,rev3_frame_starts02,,
+spare_46_0_nand2x1,NAND2x1,46,B,rev3_frame_starts13,,
+spare_46_0_nand2x1,NAND2x1,46,Y,rev3_frame_starts_all_n,,not all four frame starts
+spare_53_1_nand2x1,NAND2x1,53,A,_28599_,,member mode
+spare_53_1_nand2x1,NAND2x1,53,B,_37584_,,any frame start
+spare_53_1_nand2x1,NAND2x1,53,Y,rev3_member_start_n,,no frame start in member mode
+spare_53_0_nand2x1,NAND2x1,53,A,rev3_frame_starts_all_n,,
+spare_53_0_nand2x1,NAND2x1,53,B,rev3_member_start_n,,
+spare_53_0_nand2x1,NAND2x1,53,Y,rev3_group_whole,_64718_/A,whole frame-start group at j = 0 (in place of any frame start)
+spare_38_3_nor2x1,NOR2x1,38,A,_30473_,,PHY domain down
+spare_38_3_nor2x1,NOR2x1,38,B,_30475_,,core domain down
+spare_38_3_nor2x1,NOR2x1,38,Y,rev3_domains_up,,both domains up
+spare_55_0_nand2x1,NAND2x1,55,A,_10741_,,snapshot failed (inverted)
+spare_55_0_nand2x1,NAND2x1,55,B,rev3_domains_up,,
+spare_55_0_nand2x1,NAND2x1,55,Y,rev3_snapshot_error,_64877_/A1,SNAPSHOT ends in ERROR (in place of snapshot failed)

@@ -31,6 +31,11 @@ set plan(eco_hold_margin) 14
 # Clock-pin slew at the ECO stage
 set plan(clock_pin_slew) 82
 
+# Clock-pin slew of SLVT clock cells after the ECO stage
+# The layout of revision 3's corrections with the reset bypass cells left five pins of one SLVT BUFx4
+# leaf at 61.2 ps at TT in sign-off, where the flow read 89 ps at SS.
+set plan(clock_pin_upsize_slew) 86
+
 # Drop estimate at the floorplan with the grade's power budget (Caph-FXS specification,
 # Speed grade), each clock domain's cell power over its region, in mW: core_clk's with the
 # faster repair over the compactor strip, phy_clk's over the west column, hclk's over the

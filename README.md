@@ -12,48 +12,57 @@ buffer from eighteen 64-word register files for the chip's second product.
 
 ![Layout of release 4.0](doc/images/caph_fxs_banked.png)
 
-The picture is release 4.0's final layout (run banked_c, drawn by `make banked-picture`), with the
+The picture is release 4.0's final layout (run mends, drawn by `make banked-picture`), with the
 eighteen row-buffer banks in three rows in the north-west, the mask macros at the compactor strip's
 west edge, the spare cells in green and the clock leaf buffers in cyan.
 
 ## Targets and results
 
-Release 4.0's figures, each from the run or the project check in its last column; the checks ran on
-the layout and sources of run banked_c. The macros
+Release 4.0's figures with revision 3's corrections, each from the run or the project check in its
+last column; the checks ran on the layout and sources of run mends. The macros
 have a typical-only timing view, so figures on paths through them, the power and the drop are
 estimates. The other releases' figures are in their documents.
 
 | Target | Limit | Release 4.0 | Run or check |
 |---|---|---|---|
-| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +141.1 ps (capture), +146.0 ps (func) | banked_c |
-| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +208.6 ps | banked_c |
-| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +735.8 ps | banked_c |
-| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +141.1 ps, +13.7 ps | banked_c |
-| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | banked_c |
-| Port registers' clock arrival from the domain's mean, every mode and corner | 5% of the clock's period (50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk) | 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS) | release_4_0, port_items |
-| Skew per domain at SS, 36 bank clock pins included | 80 ps | 58.8 / 69.2 / 4.8 ps (core_clk / phy_clk / hclk) | check-clocks |
-| Insertion delay, OCC included | 350 ps | 348.3 ps (capture, core_clk, SS) | check-clocks |
-| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | banked_c |
+| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +55.1 ps (capture and func) | mends |
+| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +41.1 ps | mends |
+| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +653.8 ps | mends |
+| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +41.1 ps, +11.1 ps | mends |
+| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | mends |
+| Port registers' clock arrival from the domain's mean, every mode and corner | 5% of the clock's period (50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk) | 35.5 ps (scan_clk, shift, SS); nearest its allowance 13.6 of 50 ps (core_clk, func, SS) | mends |
+| Skew per domain at SS, 36 bank clock pins included | 80 ps | 64.4 / 57.2 / 4.5 ps (core_clk / phy_clk / hclk) | check-clocks |
+| Insertion delay, OCC included | 350 ps | **352.6 ps (capture, core_clk, SS), missed, open** | check-clocks |
+| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | mends |
 | OCC pulse count and 45% phase | exact, 45% | passed | occ-sim |
-| SLVT share of cells | 32% | 3.8% | check-slvt |
-| Static IR drop per rail | 3% | 1.73% | banked_c |
-| DRC, LVS, routing | no marker | passed | banked_c |
-| Scan chains, one domain each | 400 flops | 28 chains, at most 390, flushed in simulation | check-floorplan, scan-sim |
-| Sustained input | 8 blocks per phy_clk cycle | 8 | banked_c (bench) |
-| Latency from the row-buffer read | 9 core cycles | exactly 8, 9 for a flushed row | banked_c (bench, flush run) |
-| Instances | about 50,000 | 50,463 placed | banked_c |
-| Outline and utilization | 1.3:1, 48% starting, die at most 25,234 um2 (limit 26,200) | 181.116 x 139.320 um, 25,233.1 um2, 48.0% starting, 49.6% placed | banked_c, check-floorplan |
+| SLVT share of cells | 32% | 2.6% | check-slvt |
+| Static IR drop per rail | 3% | 1.73% | mends |
+| DRC, LVS, routing | no marker | passed | mends |
+| Scan chains, one domain each | 400 flops | 28 chains, at most 393, flushed in simulation | check-floorplan, scan-sim |
+| Sustained input | 8 blocks per phy_clk cycle | 8 | mends (bench) |
+| Latency from the row-buffer read | 9 core cycles | exactly 8, 9 for a flushed row | mends (bench, flush run) |
+| Instances | about 50,000 | 50,707 placed | mends |
+| Outline and utilization | 1.3:1, 48% starting, die at most 25,234 um2 (limit 26,200) | 181.116 x 139.320 um, 25,233.1 um2, 47.9% starting, 49.6% placed | mends, check-floorplan |
 | Control outputs known after reset | no unknown | passed after each reset sequence | xcheck |
-| Power at TT on the workload | 105.6 mW (goal) | 105.54 mW | banked_c |
-| Unit's own power (less the limits' 46.2 mW) | 72.2 mW | 59.34 mW | check-unit-power |
+| Power at TT on the workload | 105.6 mW (goal) | **105.67 mW, missed, open** | mends |
+| Unit's own power (less the limits' 46.2 mW) | 72.2 mW | 59.47 mW | check-unit-power |
 
 The power figure counts the macros twice (see the open points), and its goal was corrected after
-the first sign-off for the banks' leakage.
+the first sign-off for the banks' leakage. Release 4.0's first layout (run banked_c) met every
+target, with 348.3 ps of insertion and 105.54 mW.
 
 ## Releases
 
-**SIGNOFF PASS for releases 1.0 to 4.0.** Each was rebuilt from a fresh clone of its commit with an
-empty build folder and signed off in the run named below. The clone of release 4.0's commit rebuilt
+**SIGNOFF PASS for releases 1.0 to 3.0; release 4.0 is not signed off.** Releases 2.1, 3.0 and
+4.0 carry revision 3's three corrections (the earliest of two frame-start groups, the loss rule in
+400G mode, the SNAPSHOT response after a reset) and were built again from them in the working build
+of the commit that the table names (run mends). Release 2.1 takes them through nine more spares in
+its metal layers, on release 2.0's unchanged base layers, and releases 3.0 and 4.0 are laid out
+anew. Releases 2.1 and 3.0 gave SIGNOFF PASS, and every own check passed on them. Release 4.0 gave
+SIGNOFF OPEN, with its power goal missed by 0.07 mW, and its capture insertion delay is 2.6 ps over
+350 ps (check-clocks), both open in `signoff/pending` after the attempts that run mends records. Before
+the corrections, each release was rebuilt from a fresh clone of its commit with an empty build folder
+and signed off in the run named in parentheses. The clone of release 4.0's commit rebuilt
 releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown testbench, every
 own check passing and every bad case failing, and release 4.0 passed the release bars there (run
 release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal of its first
@@ -69,16 +78,22 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [1.1](doc/releases/release_1_1.rst) | Register revision 2 (IRQ_STATUS), an ECO on release 1.0's routed database | 968edb1 | release_1_1 (eco1) |
 | [1.2](doc/releases/release_1_2.rst) | Standard-cell power recovery on release 1.1's routed database | 6025f68 | release_1_2 (power1) |
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
-| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers | 6649d5a | release_2_1 (metal1) |
-| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline | f8a8536 | release_3_0 (fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline | ae92f87 | release_4_0 (banked_c) |
+| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections COMMIT38 | mends (release_2_1, metal1) |
+| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections COMMIT38 | mends (release_3_0, fast_b) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, again with the corrections | ae92f87, corrections COMMIT38 | mends, not signed off (release_4_0, banked_c) |
 
 ## Open points
 
 - [Release 1.0](doc/releases/release_1_0.rst#open-points) and every later release
-  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run, in each of run release_4_0's seven sign-offs too), neither a failing check.
+  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run, in each of run release_4_0's seven sign-offs and in run mends too), neither a failing check, besides release 4.0's two misses below.
   - SRAM timing and power rest on typical-only models, and the macro cells in the GDS are empty.
   - The hclk test mux's tester rules are given but not simulated.
+- Releases 1.0 to 2.0 keep three defects that revision 3's sources correct, since their layouts
+  stand as released: a search window with two frame-start groups gives a first row and a group
+  that are the OR of both offsets, in 400G mode an offset wrong by one to three blocks (after a
+  slip of the stream or after alignment on a frame-start block passing as data) is held until a
+  reset, and a SNAPSHOT write can end with OKAY at the fourth hclk edge after core_rst_n or
+  phy_rst_n falls, after the reset has cleared its copies.
 - [Release 1.1](doc/releases/release_1_1.rst#open-points)
   - The ECO copies whole cones (about 1,800 cells, run eco1).
 - [Release 1.2](doc/releases/release_1_2.rst#open-points)
@@ -93,7 +108,7 @@ placement (design review rows 50 to 66 and 67 to 79).
 - [Release 2.1](doc/releases/release_2_1.rst#open-points)
   - The specification's Revision 3 section was reviewed after three trial routes.
   - A write that swaps one fail cause for another can pass one row as data, seen by the bench only in part.
-  - Revision 3's two new tests share runs with release 1.1's tests.
+  - Revision 3's five new tests share runs with release 1.1's tests, and the SNAPSHOT and offset tests run without traffic or without pad groups where noted.
   - The mask list would not see a moved macro.
   - The lower power comes from the bench's activity, not from the change.
 - [Release 3.0](doc/releases/release_3_0.rst#open-points)
@@ -102,9 +117,10 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
   - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
+- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (run mends), not from a fresh clone.
 - [Release 4.0](doc/releases/release_4_0.rst#open-points)
-  - The power goal was corrected after the first sign-off for the banks' leakage, and 105.54 mW lies 0.06 mW under it (run banked_c).
-  - Capture insertion has 1.7 ps of margin (run banked_c), and an early bank write clock sets the phy_clk skew.
+  - With revision 3's corrections its new layout misses the power goal (105.67 against 105.6 mW) and the capture insertion delay (352.6 against 350 ps), both open in `signoff/pending`; its first layout met both (105.54 mW, 348.3 ps, run banked_c).
+  - The power goal was corrected after the first sign-off for the banks' leakage.
   - The bank bit drives its mux selects through twelve repair inverters (run banked_c), and the congestion map does not outline the banks.
   - The stall test cannot show from the ports which pipeline stage each stall reached.
 
