@@ -67,7 +67,8 @@ AHB fabric
 
 Connect the block as an AHB-Lite slave on a 64 KB window (ahb_addr[15:0]). It takes only aligned
 32-bit transfers and gives the two-cycle ERROR response to any other. A mask word access can hold the
-bus with wait states for up to 170 hclk cycles, so the fabric must not time it out sooner. ahb_irq is
+bus with wait states for up to 170 hclk cycles and a SNAPSHOT write for up to 14, so the fabric must
+not time out an access sooner than 170 hclk cycles. ahb_irq is
 a level from a register, active high, in the hclk domain.
 
 Client demux

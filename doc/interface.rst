@@ -66,9 +66,11 @@ PHY input
 Block format
 ~~~~~~~~~~~~
 
-A block holds its sync header in bits [1:0] (bit 0 is sent first) and its 64-bit payload in bits
-[65:2], so payload bit n is block bit n+2. A sync header of 2'b01 marks a data block and 2'b10 a
-control block, whose block type is payload[7:0]. The block recognizes three control blocks:
+A block holds its sync header in bits [1:0], with the header's first bit in bit 1, and its 64-bit
+payload in bits [65:2], so payload bit n is block bit n+2 and payload bit 0 is sent first. IEEE
+802.3's data header 01 is therefore 2'b01 and its control header 10 is 2'b10, whose block type is
+payload[7:0]. The client port gives its blocks in the same order. The block recognizes three control
+blocks:
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +156,11 @@ Bits [575:528] hold the sideband sb[47:0].
      - Written as zero
 
 The fail flag of instance i is FORCE_FAIL[i] or, when AUTO_FAIL is set and instance i is in service,
-the instance being unlocked or its last frame invalid. In revision 3 it is also set while instance i
-is out of service, so that its kept slots are replaced by EC blocks. The discontinuity flag is set in the first row
-written after alignment, after a row dropped because the buffer was full, and in the first row written
-after the row buffer was emptied by a reset.
+the instance being unlocked or its last frame invalid. A frame's result takes effect at its j = 2
+group, and a frame without a frame start counts as invalid there. In revision 3 the flag is also set
+while instance i is out of service, so that its kept slots are replaced by EC blocks. The
+discontinuity flag is set in the first row written after alignment, after a row dropped because the
+buffer was full, and in the first row written after the row buffer was emptied by a reset.
 
 Client output
 -------------
@@ -191,8 +194,9 @@ A flushed row holds n kept blocks in lanes 0 to n-1 and the EC block with tag 12
 with n from 1 to 7. The emit stage flushes only when the oldest block in the accumulator would
 otherwise miss the latency bound, and only when the blocks that can still join the partial row in
 time do not fill it. A block that completes a row is therefore never sent in a flushed row. Each input
-row causes at most one flush, and with every slot available no flush happens. Cycles in which the
-pipeline is stalled by cli_ready do not count toward the bound, so backpressure never causes a flush.
+row causes at most one flush, and with every slot available no flush happens. The bound counts only
+cycles in which the pipeline moves, so backpressure never causes a flush, and under backpressure the
+order and grouping of the blocks stay as without it.
 
 Valid and ready
 ~~~~~~~~~~~~~~~
@@ -207,7 +211,9 @@ Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The input sustains eight blocks every phy_clk cycle (6.25 G blocks/s) without loss while cli_ready is
-high. The latency bounds below hold with cli_ready high.
+high. The latency bounds below hold while cli_ready stays high from the read of the row to the
+transfer. Under backpressure the pipeline stalls behind the rows held at the port, which the ports do
+not show, so no bound is given then.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +375,8 @@ Every other address returns ERROR.
      - Calendar given to newly written rows, 0 = A, 1 = B
    * - [7:6]
      - ROTATION
-     - Rotation in 400G mode, 0 in member mode
+     - Position of instance 0's blocks within the input cycle, mod 4, in 400G mode. 0 in member
+       mode
    * - [11:8]
      - FAILED
      - Fail flag of instance i as written in the sideband
@@ -422,9 +429,10 @@ Counters
 
 Every counter is 32 bits wide, wraps, counts in its own domain and is cleared by that domain's reset.
 You read counters through their snapshots. A write to SNAPSHOT copies every counter into its snapshot,
-in each domain on its own clock, and the write completes once both domains have copied. An event in
-the cycle of the copy is included in the snapshot. The PHY and core copies are not taken at one
-instant. A snapshot reads 0 after hresetn or after a reset of its own domain, until the next SNAPSHOT.
+in each domain on its own clock, and the write completes once both domains have copied, at most 14
+hclk cycles after its address phase, since each domain first finishes the status exchange under way.
+An event in the cycle of the copy is included in the snapshot. The PHY and core copies are not taken
+at one instant. A snapshot reads 0 after hresetn or after a reset of its own domain, until the next SNAPSHOT.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +478,9 @@ instant. A snapshot reads 0 after hresetn or after a reset of its own domain, un
 
 Blocks received while the overhead unit searches for alignment are discarded and counted nowhere.
 When alignment is lost (the group at j = 0 incomplete for three frames in a row, as the Caph-FXS
-specification gives in section Alignment), the rows that complete in the two phy_clk cycles after
-the third such overhead group are still written and counted.
+specification gives in section Alignment), the unit is still aligned in the two phy_clk cycles after
+the third such overhead group, so the rows that complete there are still written and counted, pad
+groups there are counted and MISALIGN is raised there.
 Rows still in the row buffer when a reset empties it are lost without a count, and the next written
 row carries the discontinuity flag.
 
@@ -516,8 +525,9 @@ Alarms and interrupt
 
 The lock rules and the frame checks are given in the Caph-FXS specification, section Overhead unit.
 An alarm event in the PHY or core domain reaches ALARM through a handshake and sets its bit within 10
-hclk cycles. Events that follow each other merge into the one sticky bit, and none is lost. When a
-write of 1 and a new event meet on one bit in the same cycle, the bit stays set.
+hclk cycles. Events that follow each other merge into the one sticky bit, and none is lost, except
+that a reset of the event's own domain within those 10 hclk cycles can clear it before it is handed
+over. When a write of 1 and a new event meet on one bit in the same cycle, the bit stays set.
 
 ahb_irq is a register that is loaded at the same hclk edges as ALARM and IRQ_ENABLE, so from each edge
 on it is high if and only if some bit is set in both registers. It rises at the edge that sets an
@@ -594,13 +604,15 @@ row buffer. Each port is asserted asynchronously and is captured however short t
        which runs normally from the sixth phy_clk edge after that. In all, the PHY logic runs at most
        32 ns after the port rises.
    * - hresetn
-     - The hclk logic at the fifth hclk edge after the port falls, the core and PHY logic within three
-       of their own clock edges after the fourth. If the port falls again within two edges after it
-       rose, each of these comes up to two hclk edges later.
+     - The hclk logic at the fourth hclk edge after the port falls, the core and PHY logic within
+       three of their own clock edges after the third. A fall just before an hclk edge can be taken
+       one edge later in silicon, and each of these edges then comes one hclk edge later. If the port
+       falls again within two edges after it rose, each comes up to two hclk edges later.
      - The AHB fabric releases hresetn just after an hclk edge. The hclk logic runs normally from the
        first hclk edge after the port rises, if the port was low for at least eight hclk edges. After
-       a shorter pulse, which still resets the whole block, it runs from the eighth hclk edge after
-       the port fell. The core and PHY logic follow within six of their own clock edges.
+       a pulse of one to six hclk edges, which still resets the whole block, it serves a transfer
+       whose address phase is sampled at the seventh hclk edge after the port fell, or later. The
+       core and PHY logic follow within six of their own clock edges.
 
 The release of hresetn is timed as an AHB input (1.8 ns after hclk at most). At power-up, hold
 hresetn low, with every clock running, for at least eight hclk edges. phy_rst_n and core_rst_n may
@@ -657,8 +669,12 @@ After a reset ends, the first transfer at each port behaves as follows.
   rises, and from the ninth after phy_rst_n rises, once the PHY logic runs. In between it gets
   exactly one of ERROR and service, and served data is correct. After the port falls, such an access
   is accepted at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
-  the third. A mask access (core_rst_n) or SNAPSHOT write still pending after the third hclk edge
-  after the fall ends with ERROR (after the fourth where silicon takes the fall one edge later).
+  the third. These rules after the fall also apply to a pulse that falls and rises between two hclk
+  edges, so a read accepted there can return the snapshot from before the pulse. A mask access
+  (core_rst_n) or SNAPSHOT write still pending after the third hclk edge after the fall ends with
+  ERROR (after the fourth where silicon takes the fall one edge later). A SNAPSHOT write that ends
+  with ERROR this way may have copied the counters of the other domain. An access refused at its
+  address phase has no effect.
 
 Requests that meet
 ------------------
@@ -680,8 +696,9 @@ Requests that meet
      - Software addresses MASK_A and MASK_B directly, so a switch never changes which word an access
        reaches. Only the rows of the macro's calendar delay the access.
    * - Calendar switch and rows in flight
-     - Each row carries its calendar bit in the sideband. The new calendar applies from the first row
-       written after the deciding overhead group, and rows written before keep the old one.
+     - Each row carries its calendar bit in the sideband. The votes are counted at the j = 2 group of
+       each frame, the deciding group. The new calendar applies from the first row written after it,
+       and rows written before keep the old one.
    * - SNAPSHOT and a counter increment
      - An event in the cycle of the copy is included in the snapshot. Later events are not.
    * - ALARM clear and an alarm event

@@ -102,7 +102,8 @@ layout, the block follows this specification and not the agreement.
 Blocks
 ~~~~~~
 
-A 66-bit block holds the sync header in bits [1:0] and the payload in bits [65:2]. The block types,
+A 66-bit block holds the sync header in bits [1:0], with the header's first bit in bit 1, and the
+payload in bits [65:2], whose bit 0 is sent first. The block types,
 O codes and the EC block are listed in the Caph-FXS interface, section Block format.
 
 Overhead frame
@@ -132,6 +133,8 @@ of the frame (j = 0 to 7) uses these fields:
    * - 3 to 7
      - data
      - Management channel, ignored
+
+Blocks 1 and 2 are checked by their payload whatever their sync header.
 
 The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021) with a start value of 0 and no final
 inversion. It runs over 176 bits in this order: block 0 payload[63:0], block 1 payload[63:0] and
@@ -196,8 +199,11 @@ alignment on a frame-start block that passes as data, always leaves such a gap. 
 whose frame starts stop, which then takes the unit back to SEARCH together with its loss of lock, and
 the unit aligns again once all four instances show their frame starts. In member mode a failed
 member must not take the others down, so the group is incomplete only when no member shows a frame
-start. The decision is taken on the registered overhead group, so the rows that complete in the two
-phy_clk cycles after that group has been taken at the input are still written.
+start. The decision is taken on the registered overhead group, so the unit is still aligned in
+the two phy_clk cycles after that group has been taken at the input. The rows that complete there are
+still written, MISALIGN is raised and pad groups are counted there. The search then starts again,
+and a group that begins within the first three phy_clk cycles after the deciding group may or may not
+be found.
 
 In 400G mode the unit therefore leaves a wrong offset at the third j = 0 group after the slip or the
 false alignment, aligns on the next true group at j = 0, a frame later, and locks every instance at
@@ -222,15 +228,16 @@ frame-start block at a data position of instance i raises MISALIGN[i] and passes
 Calendar switch
 ~~~~~~~~~~~~~~~
 
-At the end of each frame an instance votes when it is in service (CTRL.IN_SERVICE), locked and its
-frame was valid. The active calendar changes only when at least one instance votes and the C bit of
+At the j = 2 group of each frame, the deciding group, an instance votes when it is in service
+(CTRL.IN_SERVICE), locked and its frame was valid. The active calendar changes only when at least one instance votes and the C bit of
 every voting instance differs from the active calendar. With no voting instance the calendar stays.
 The new calendar applies from the first row written after the deciding overhead group, and every row
 carries its calendar bit in the sideband, so rows in flight keep the calendar they were written with.
 A switch raises CAL_SWITCH. After a PHY reset the active calendar is A.
 
 In revisions 1 and 2 the fail flag of instance i is FORCE_FAIL[i], or AUTO_FAIL and IN_SERVICE[i]
-together with the instance unlocked or its last frame invalid. In revision 3 it is also set while
+together with the instance unlocked or its last frame invalid. A frame's result takes effect at its
+j = 2 group, where a frame without a frame start counts as invalid. In revision 3 it is also set while
 IN_SERVICE[i] is low. An unlocked member does not hold back the switch that moves the clients off
 it, because it does not vote.
 
