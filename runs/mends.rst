@@ -194,6 +194,13 @@ gates alone. ``signoff run signoff/caph_fxs_banked.toml --record`` on the commit
 Every own check passed with its bad case failing but the clock check, which stands open with
 352.6 ps of capture insertion (skew 64.4 / 57.2 / 4.5 ps). The unit's own power is 59.47 mW.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit 7773664, with an empty HOME and an empty build folder,
+passed in 860 s with nothing else running. It now runs release 3.0's lock, design, bench, coverage and
+mutant checks as well, and each of the five configurations gave its four checks.
+
 Not run
 -------
 

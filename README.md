@@ -78,9 +78,9 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [1.1](doc/releases/release_1_1.rst) | Register revision 2 (IRQ_STATUS), an ECO on release 1.0's routed database | 968edb1 | release_1_1 (eco1) |
 | [1.2](doc/releases/release_1_2.rst) | Standard-cell power recovery on release 1.1's routed database | 6025f68 | release_1_2 (power1) |
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
-| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections COMMIT38 | mends (release_2_1, metal1) |
-| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections COMMIT38 | mends (release_3_0, fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, again with the corrections | ae92f87, corrections COMMIT38 | mends, not signed off (release_4_0, banked_c) |
+| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections 742077b | mends (release_2_1, metal1) |
+| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections 742077b | mends (release_3_0, fast_b) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, again with the corrections | ae92f87, corrections 742077b | mends, not signed off (release_4_0, banked_c) |
 
 ## Open points
 
@@ -132,12 +132,13 @@ which judges the design. The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off's lock, design, bench, coverage and mutant checks of releases 1.0, 1.1, 2.1,
-3.0 and 4.0 (releases 1.2 and 2.0 have release 1.1's RTL and testbench), two side by side, revision 3's synthesis and its equivalence with its RTL, the floorplan check's bad
-cases, and then the flows of releases 1.0, 2.0, 3.0 and 4.0 side by side, each through placement
-with its floorplan and scan check, the placed netlist's equivalence with its RTL and the sign-off's
-early checks on the placed design. On a clean checkout of commit 08af247, with an empty HOME and an
-empty build folder, `.ci/run` passed in 20 minutes 16 seconds at the default 8 threads a flow,
-while release 4.0's sign-off shared the machine (run banked_c).
+3.0 and 4.0 (releases 1.2 and 2.0 have release 1.1's RTL and testbench), two side by side, revision
+3's synthesis and its equivalence with its RTL, the floorplan check's bad cases, and then the flows of
+releases 1.0, 2.0, 3.0 and 4.0 side by side, each through placement with its floorplan and scan
+check, the placed netlist's equivalence with its RTL and the sign-off's early checks on the placed
+design. On a clean checkout of commit 7773664, with an empty HOME and an empty build folder,
+`.ci/run` passed in 14 minutes 20 seconds at the default 8 threads a flow, with nothing else running
+(run mends).
 
 `make signoff` runs outside CI. It rebuilds the seven releases to GDS and runs `signoff` on each
 routed design in func, shift and capture at SS, TT and FF, with every project check on each layout.
