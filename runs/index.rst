@@ -310,15 +310,15 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 12,495
-   * - mends_banked (4.0, c with clock pins)
+   * - mends_banked (4.0, c with test controls kept and clock pins)
      - final views
      - 23
-     - +65.1 / +30.7 / +617.1
+     - +45.9 / +30.8 / +612.6
      - 0
-     - +14.7
+     - +15.9
      - 0
      - 0
-     - 12,416
+     - 12,419
 
 Records
 -------

@@ -204,8 +204,11 @@ mutant checks as well, and each of the five configurations gave its four checks.
 Not run
 -------
 
-No release run from a fresh clone was made of the three releases with the corrections, and
-``make views`` and ``make views-check`` were not run on them. Releases 1.0 to 1.2 were not built in
-this working build. Release 2.0 was built again after the placement stage took its hooks, with its
+No release run from a fresh clone was made of the three releases with the corrections.
+``make metal1-views fast-views banked-views`` wrote their hand-off views, and the read-back that
+``make views-check`` runs passed on each of the three (``scripts/check_views.py`` with each
+release's arguments, release 3.0's with core_clk at 833 ps); ``make views-check`` itself, which
+reads all seven releases, was not run, because releases 1.0 to 1.2 were not built in this working
+build. Release 2.0 was built again after the placement stage took its hooks, with its
 final DEF, netlist and SPEF unchanged, and release 3.0 likewise after each later change of the
 clock-pin stage.
