@@ -66,9 +66,10 @@ and signed off in the run named in parentheses. The clone of release 4.0's commi
 releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown testbench, every
 own check passing and every bad case failing, and release 4.0 passed the release bars there (run
 release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal of its first
-budget, which left out the banks' leakage; the corrected goal is stated as such. The run in parentheses gave the figures that
-`runs/signoff.csv` holds for the release (`caph_fxs`, `caph_fxs_eco1`, `caph_fxs_power1`,
-`caph_fxs_compact`, `caph_fxs_metal1`, `caph_fxs_fast`, `caph_fxs_banked`). The specification
+budget, which left out the banks' leakage; the corrected goal is stated as such. `runs/signoff.csv`
+holds the figures of run mends for releases 2.1, 3.0 and 4.0 (`caph_fxs_metal1`, `caph_fxs_fast`,
+`caph_fxs_banked`) and those of the run in parentheses for releases 1.0 to 2.0 (`caph_fxs`,
+`caph_fxs_eco1`, `caph_fxs_power1`, `caph_fxs_compact`). The specification
 sections of releases 3.0 and 4.0 were reviewed by a reviewer who had no part in them before any
 placement (design review rows 50 to 66 and 67 to 79).
 
@@ -117,7 +118,7 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
   - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
-- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (run mends), not from a fresh clone.
+- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (run mends), not from a fresh clone, though a fresh clone rebuilt their final layouts bit for bit.
 - [Release 4.0](doc/releases/release_4_0.rst#open-points)
   - With revision 3's corrections its new layout misses the power goal (105.67 against 105.6 mW) and the capture insertion delay (352.6 against 350 ps), both open in `signoff/pending`; its first layout met both (105.54 mW, 348.3 ps, run banked_c).
   - The power goal was corrected after the first sign-off for the banks' leakage.
