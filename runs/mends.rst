@@ -179,9 +179,13 @@ add 28 to 49 ps. Release 4.0's first layout reached 348.3 ps. Two attempts in th
    * - The same, and the leaves in front of those gates one size up
      - 360.6 ps
      - 72.4 ps
+   * - The same, and the buffers two levels above the gates one size up instead
+     - 356.5 ps
+     - 68.3 ps
 
-Larger leaves load the tap above them and delay the whole branch, so the committed stage resizes the
-gates alone. ``signoff run signoff/caph_fxs_banked.toml --record`` on the committed layout::
+The five gates hang below one tap of the H-tree (core_clk_h23, a BUFx16f that drives five leaves),
+partly behind balancing copies. Larger leaves or copies load the buffer above them and delay the
+whole branch, so the committed stage resizes the gates alone. ``signoff run signoff/caph_fxs_banked.toml --record`` on the committed layout::
 
    PASS  electrical   19 of 19 items passed
    PASS  clocks       24 of 24 items passed
