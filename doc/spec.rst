@@ -1133,8 +1133,8 @@ load their nets, which the timing includes.
 Corrections
 ~~~~~~~~~~~
 
-Revision 3's sources also carry three corrections, which sections Alignment and the Caph-FXS
-interface, section Resets, describe: at a search hit the lanes take the earliest offset, in 400G mode
+Revision 3's sources also carry three corrections, which section Alignment and the Caph-FXS
+interface (section Resets) describe: at a search hit the lanes take the earliest offset, in 400G mode
 the loss of alignment counts a group at j = 0 that is not whole, and a SNAPSHOT write takes a domain
 reset seen at its last edge. Releases 3.0 and 4.0 are synthesized from these sources, and release 2.1
 takes them in its metal layers like the rest of revision 3. Their registers change as follows, with M
