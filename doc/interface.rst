@@ -609,7 +609,7 @@ row buffer. Each port is asserted asynchronously and is captured however short t
        one edge later in silicon, and each of these edges then comes one hclk edge later. If the port
        falls again within two edges after it rose, each comes up to two hclk edges later.
      - The AHB fabric releases hresetn just after an hclk edge. The hclk logic runs normally from the
-       first hclk edge after the port rises, if the port was low for at least eight hclk edges. After
+       first hclk edge after the port rises, if the port was low for at least seven hclk edges. After
        a pulse of one to six hclk edges, which still resets the whole block, it serves a transfer
        whose address phase is sampled at the seventh hclk edge after the port fell, or later. The
        core and PHY logic follow within six of their own clock edges.
@@ -669,8 +669,8 @@ After a reset ends, the first transfer at each port behaves as follows.
   rises, and from the ninth after phy_rst_n rises, once the PHY logic runs. In between it gets
   exactly one of ERROR and service, and served data is correct. After the port falls, such an access
   is accepted at the first two hclk edges, returns ERROR from the fourth, and gets one of the two at
-  the third. These rules after the fall also apply to a pulse that falls and rises between two hclk
-  edges, so a read accepted there can return the snapshot from before the pulse. A mask access
+  the third. These rules after the fall also apply to a pulse that rises before the second hclk
+  edge after its fall, so a read accepted there can return the snapshot from before the pulse. A mask access
   (core_rst_n) or SNAPSHOT write still pending after the third hclk edge after the fall ends with
   ERROR (after the fourth where silicon takes the fall one edge later). A SNAPSHOT write that ends
   with ERROR this way may have copied the counters of the other domain. An access refused at its
