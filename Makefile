@@ -66,14 +66,16 @@ METAL_CONFIG := signoff/$(TOP)_$(METAL).toml
 METAL_BENCH_RUNS := member:out_of_service phy_reset:status_reset oh_errors:search calswitch:offset_recovery \
 	core_reset:snapshot_reset
 METAL_CHANGES := eco/rev3/spare_changes.csv
-# The metal-only ECO's own router hooks; only its stage reads them
+METAL_REGISTERS := eco/rev3/spare_registers.txt
+# The metal-only ECOs' own router hooks; only their stages read them
 PNR_METAL_HOOKS := tools/metal_hooks.tcl
 
 # metal_env: environment of a stage of release 2.1 that reads $(1) and writes $(2)
 metal_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(METAL_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
 	FLOW_REPORTS=$(METAL_PNR_DIR)/reports FLOW_IN=$(1) FLOW_ODB=$(METAL_PNR_DIR)/$(2).odb \
 	FLOW_DEF=$(METAL_PNR_DIR)/$(2).def FLOW_VERILOG=$(METAL_PNR_DIR)/$(2).v FLOW_HOOKS=$(PNR_HOOKS) \
-	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES) FLOW_METAL_HOOKS=$(PNR_METAL_HOOKS)
+	FLOW_PLAN=$(COMPACT_PLAN) FLOW_CHANGES=$(METAL_CHANGES) FLOW_REGISTERS=$(METAL_REGISTERS) FLOW_ECO=$(METAL) \
+	FLOW_METAL_HOOKS=$(PNR_METAL_HOOKS)
 
 # Release 3.0 is the 1.2 GHz speed grade of revision 3, laid out anew from revision 3's sources
 # with the grade's own patches, built beside the others
@@ -98,9 +100,10 @@ fast_env = CORE_CLK_PERIOD_PS=$(FAST_PERIOD_PS) FLOW_TOP=$(TOP) FLOW_NETLIST=$(F
 	FLOW_ODB=$(FAST_PNR_DIR)/$(2).odb FLOW_DEF=$(FAST_PNR_DIR)/$(2).def FLOW_VERILOG=$(FAST_PNR_DIR)/$(2).v \
 	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(FAST_PLAN)
 
-# Release 4.0 is revision 3 with the row buffer built from two 64-word banks a lane, laid out
-# anew from its own copy of revision 3's sources, which alone takes the banked wrapper and
-# the 64-word macro's model
+# Release 4.0 is revision 3 with the row buffer built from two 64-word banks a lane, from its
+# own copy of revision 3's sources, which alone takes the banked wrapper and the 64-word macro's
+# model. Its layout is that of revision 3 before the mends of the search, the loss rule and the
+# SNAPSHOT response, which then enter the routed design through its spare cells.
 BANKED := banked
 BANKED_DIR := $(BUILD)/$(BANKED)
 BANKED_SRC := $(BANKED_DIR)/src
@@ -113,12 +116,21 @@ BANKED_PLAN ?= flow/plans/$(BANKED).tcl
 BANKED_WRAPPER := rtl/banked/ram_2c_128x64.sv
 BANKED_MACROS := fakeregfile_64x64 fakeram7_64x28
 BANKED_MODELS := rtl/models/banked/fakeregfile_64x64.sv rtl/models/fakeram7_64x28.sv
+# The laid-out RTL: revision 3's RTL patch alone on release 1.1's copy, with the banked wrapper
+BANKED_BASE_DIR := $(BANKED_DIR)/base
+BANKED_BASE_SRC := $(BANKED_BASE_DIR)/src
+BANKED_BASE_SYNTH_DIR := $(BANKED_BASE_DIR)/synth
+BANKED_BASE_PATCHES := eco/rev3/revision3_rtl.patch
+BANKED_BASE_RTL := $(addprefix $(BANKED_BASE_SRC)/,$(RTL))
+BANKED_CHANGES := eco/banked/spare_changes.csv
+BANKED_REGISTERS := eco/banked/spare_registers.txt
 
 # banked_env: environment of a stage of release 4.0 that reads $(1) and writes $(2)
-banked_env = ROW_MACRO=fakeregfile_64x64 FLOW_TOP=$(TOP) FLOW_NETLIST=$(BANKED_SYNTH_DIR)/$(TOP).v \
+banked_env = ROW_MACRO=fakeregfile_64x64 FLOW_TOP=$(TOP) FLOW_NETLIST=$(BANKED_BASE_SYNTH_DIR)/$(TOP).v \
 	FLOW_SDC=$(MODE_SDC) FLOW_REPORTS=$(BANKED_PNR_DIR)/reports FLOW_IN=$(BANKED_PNR_DIR)/$(1).odb \
 	FLOW_ODB=$(BANKED_PNR_DIR)/$(2).odb FLOW_DEF=$(BANKED_PNR_DIR)/$(2).def FLOW_VERILOG=$(BANKED_PNR_DIR)/$(2).v \
-	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(BANKED_PLAN)
+	FLOW_HOOKS=$(PNR_HOOKS) FLOW_PLAN=$(BANKED_PLAN) FLOW_CHANGES=$(BANKED_CHANGES) \
+	FLOW_REGISTERS=$(BANKED_REGISTERS) FLOW_ECO=mends FLOW_METAL_HOOKS=$(PNR_METAL_HOOKS)
 
 # compact_env: environment of a stage of the derivative that reads $(1) and writes $(2)
 compact_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(COMPACT_SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -163,7 +175,7 @@ STAGE_SCRIPTS := flow/floorplan.tcl flow/scan.tcl flow/place.tcl flow/cts.tcl \
 	flow/route.tcl flow/eco.tcl flow/finish.tcl
 CLOCKED_SETTINGS := flow/scenes.tcl $(PNR_HOOKS)
 FLOW_SETTINGS = $(filter-out $(STAGE_SCRIPTS) $(CLOCKED_SETTINGS) flow/picture.tcl flow/clock_picture.tcl flow/views.tcl \
-	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl flow/metal1.tcl flow/power_recovery.tcl flow/clock_pins.tcl flow/routed_edits.tcl,$(wildcard flow/*.tcl))
+	flow/eco1.tcl flow/marked_picture.tcl flow/power1.tcl flow/spare_eco.tcl flow/power_recovery.tcl flow/clock_pins.tcl flow/routed_edits.tcl,$(wildcard flow/*.tcl))
 
 # stage_env: environment of a stage that reads $(1) and writes $(2)
 stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_SDC=$(MODE_SDC) \
@@ -528,6 +540,10 @@ picture: $(PNR_DIR)/3_place.odb $(PNR_DIR)/7_final.odb
 
 # marked_picture: the final layout in folder $(1) with the cells of PICTURE_MARKS $(2) marked,
 # labelled with the convert options $(3), scaled into $(4); the full picture is $(1)/7_final_$(5).png
+# picture_rings: options that draw a magenta ring of 14 pixels around each X,Y of $(1)
+picture_rings = -fill none -stroke magenta -strokewidth 2 \
+	$(foreach ring,$(1),-draw "circle $(ring) $(word 1,$(subst $(comma), ,$(ring)))$(comma)$(shell echo $$(( $(word 2,$(subst $(comma), ,$(ring))) + 14 )))")
+
 define marked_picture
 	@mkdir -p $(dir $(4))
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/7_final.def PICTURE_PNG=$(1)/7_final_$(5).png \
@@ -575,12 +591,16 @@ fast-picture: $(FAST_PNR_DIR)/7_final.def
 
 .PHONY: fast-picture
 
-# Release 4.0's final layout with its spare cells and clock leaves marked, and its congestion map
+# Release 4.0's final layout with its spare cells, the spares that the mends take and the clock
+# leaves marked, and its congestion map
 BANKED_PICTURE := doc/images/caph_fxs_banked.png
 BANKED_CONGESTION := doc/images/caph_fxs_banked_congestion.png
+# Rings around the three clusters of taken spares, in the picture's pixels
+BANKED_RINGS := 354,433 189,448 50,394
 
 banked-picture: $(BANKED_PNR_DIR)/7_final.def
-	$(call marked_picture,$(BANKED_PNR_DIR),clkbuf_leaf_* 2 spare_* 0,-annotate +450+60 "spare cells: green" -annotate +450+90 "leaf buffers: cyan",$(BANKED_PICTURE),spares)
+	$(call marked_picture,$(BANKED_PNR_DIR),clkbuf_leaf_* 2 spare_* 0 $$(cat $(BANKED_PNR_DIR)/reports/mends_marks.txt),-annotate +450+60 "spare cells: green" \
+		-annotate +450+90 "taken: magenta" -annotate +450+120 "leaf buffers: cyan" $(call picture_rings,$(BANKED_RINGS)),$(BANKED_PICTURE),spares)
 	convert $(BANKED_PNR_DIR)/5_route_congestion.png -resize 560x $(BANKED_CONGESTION)
 	@echo "picture: $(BANKED_PICTURE) and $(BANKED_CONGESTION) written from release 4.0's layout"
 
@@ -645,17 +665,18 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 eco1-synth: $(ECO_SYNTH_DIR)/$(TOP).v
 
 # patched_synth_command and patched_synthesis: synthesis into folder $(1) of the patched
-# sources $(2), whose copy's description is $(3)
+# sources $(2), whose copy's description is $(3), by the command that function $(4) gives
+# (patched_synth_command where none is named)
 patched_synth_command = $(SYNTH) out=$(1) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
 	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) $(2)
 
 define patched_synthesis
 $(1)/inputs.sha256: $(3) FORCE
-	$$(call stamp,$(2) $$(SDC) tools/synth.tcl tools/tools.mk,$$(call patched_synth_command,$(1),$(2)))
+	$$(call stamp,$(2) $$(SDC) tools/synth.tcl tools/tools.mk,$$(call $(or $(4),patched_synth_command),$(1),$(2)))
 
 $(1)/$(TOP).v: $(1)/inputs.sha256
 	rm -rf $$@ $(1)/stages
-	$$(call patched_synth_command,$(1),$(2)) 2>&1 | tee $(1)/synth.log
+	$$(call $(or $(4),patched_synth_command),$(1),$(2)) 2>&1 | tee $(1)/synth.log
 endef
 
 $(eval $(call patched_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL),$(ECO_DESIGN)))
@@ -896,10 +917,10 @@ metal1: $(METAL_PNR_DIR)/6_metal.odb
 metal1-final: $(METAL_PNR_DIR)/7_final.odb
 
 $(METAL_PNR_DIR)/6_metal.sha256: $(COMPACT_PNR_DIR)/7_final.odb FORCE
-	$(call stamp,$< $(COMPACT_PNR_DIR)/7_final.def $(METAL_CHANGES) flow/metal1.tcl $(PNR_METAL_HOOKS) $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,6_metal) $(PNR) flow/metal1.tcl)
+	$(call stamp,$< $(COMPACT_PNR_DIR)/7_final.def $(METAL_CHANGES) $(METAL_REGISTERS) flow/spare_eco.tcl $(PNR_METAL_HOOKS) $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,6_metal) $(PNR) flow/spare_eco.tcl)
 
 $(METAL_PNR_DIR)/6_metal.odb: $(METAL_PNR_DIR)/6_metal.sha256
-	$(call metal_env,$(COMPACT_PNR_DIR)/7_final.odb,6_metal) $(PNR) -log $(METAL_PNR_DIR)/6_metal.log flow/metal1.tcl
+	$(call metal_env,$(COMPACT_PNR_DIR)/7_final.odb,6_metal) $(PNR) -log $(METAL_PNR_DIR)/6_metal.log flow/spare_eco.tcl
 
 $(METAL_PNR_DIR)/7_final.sha256: $(METAL_PNR_DIR)/6_metal.odb FORCE
 	$(call stamp,$< $(basename $<).def flow/finish.tcl flow/picture.tcl scripts/merge_gds.py $(COMPACT_PLAN) $(CLOCKED_SETTINGS) $(FLOW_SETTINGS) $(SDC),$(call metal_env,$<,7_final) $(PNR) flow/finish.tcl)
@@ -923,8 +944,7 @@ $(METAL_PNR_DIR)/scan_chains.json: $(COMPACT_PNR_DIR)/scan_chains.json
 METAL_PICTURE := doc/images/caph_fxs_metal1.png
 METAL_RINGS := 296,445 338,418 246,418 246,445 246,391 154,418 154,345 154,491 63,418
 METAL_PICTURE_OPTIONS = -annotate +450+60 "spare cells: green" -annotate +450+90 "taken: magenta" \
-	-fill none -stroke magenta -strokewidth 2 \
-	$(foreach ring,$(METAL_RINGS),-draw "circle $(ring) $(word 1,$(subst $(comma), ,$(ring)))$(comma)$(shell echo $$(( $(word 2,$(subst $(comma), ,$(ring))) + 14 )))")
+	$(call picture_rings,$(METAL_RINGS))
 
 metal1-picture: $(METAL_PNR_DIR)/7_final.def
 	$(call marked_picture,$(METAL_PNR_DIR),spare_* 0 $$(cat $(METAL_PNR_DIR)/reports/metal1_marks.txt),$(METAL_PICTURE_OPTIONS),$(METAL_PICTURE),metal1)
@@ -1067,22 +1087,34 @@ $(BANKED_DESIGN): $(BANKED_SRC)/inputs.sha256
 	python3 -c 'import json, sys; d = json.loads(open("$(METAL_DESIGN)").read().replace("$(METAL_SRC)/", "$(BANKED_SRC)/")); \
 		d["macros"] = sys.argv[1:]; print(json.dumps(d, indent=2))' $(BANKED_MACROS) > $@
 
-banked_synth_command = ROW_MACRO=fakeregfile_64x64 $(SYNTH) out=$(BANKED_SYNTH_DIR) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
-	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) macros=$(subst $(eval) ,$(comma),$(BANKED_MACROS)) $(BANKED_RTL)
+# The laid-out RTL, without the testbench, which the mended copy alone serves
+$(BANKED_BASE_SRC)/inputs.sha256: $(ECO_DESIGN) FORCE
+	$(call stamp,$(ECO_RTL) $(BANKED_BASE_PATCHES) $(BANKED_WRAPPER),patch -p1 copy)
 
+$(BANKED_BASE_SRC)/rtl.done: $(BANKED_BASE_SRC)/inputs.sha256
+	rm -rf $(BANKED_BASE_SRC)/rtl
+	cp -r $(ECO_SRC)/rtl $(BANKED_BASE_SRC)/
+	for patch in $(BANKED_BASE_PATCHES); do \
+		echo "banked: applying $$patch"; patch -p1 -s --no-backup-if-mismatch -d $(BANKED_BASE_SRC) < $$patch; \
+	done
+	cp $(BANKED_WRAPPER) $(BANKED_BASE_SRC)/rtl/ram_2c_128x64.sv
+	touch $@
+
+# banked_synth_command: synthesis into folder $(1) of sources $(2) with the 64-word macro
+banked_synth_command = ROW_MACRO=fakeregfile_64x64 $(SYNTH) out=$(1) acc_depth=$(ACC_DEPTH) threads=$(THREADS) \
+	effort=$(SYNTH_EFFORT) sdc=$(MODE_SDC) macros=$(subst $(eval) ,$(comma),$(BANKED_MACROS)) $(2)
+
+$(eval $(call patched_synthesis,$(BANKED_SYNTH_DIR),$(BANKED_RTL),$(BANKED_DESIGN),banked_synth_command))
+$(eval $(call patched_synthesis,$(BANKED_BASE_SYNTH_DIR),$(BANKED_BASE_RTL),$(BANKED_BASE_SRC)/rtl.done,banked_synth_command))
+
+.PHONY: banked-base-synth
 banked-synth: $(BANKED_SYNTH_DIR)/$(TOP).v
-
-$(BANKED_SYNTH_DIR)/inputs.sha256: $(BANKED_DESIGN) FORCE
-	$(call stamp,$(BANKED_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(banked_synth_command))
-
-$(BANKED_SYNTH_DIR)/$(TOP).v: $(BANKED_SYNTH_DIR)/inputs.sha256
-	rm -rf $@ $(BANKED_SYNTH_DIR)/stages
-	$(banked_synth_command) 2>&1 | tee $(BANKED_SYNTH_DIR)/synth.log
+banked-base-synth: $(BANKED_BASE_SYNTH_DIR)/$(TOP).v
 
 # banked_stage: stage $(2) of release 4.0, run by script $(3) on stage $(1), whose stamp also
 # covers the files $(4)
 define banked_stage
-$(BANKED_PNR_DIR)/$(2).sha256: $(if $(filter none,$(1)),$(BANKED_SYNTH_DIR)/$(TOP).v,$(BANKED_PNR_DIR)/$(1).odb) FORCE
+$(BANKED_PNR_DIR)/$(2).sha256: $(if $(filter none,$(1)),$(BANKED_BASE_SYNTH_DIR)/$(TOP).v,$(BANKED_PNR_DIR)/$(1).odb) FORCE
 	$$(call stamp,$$< $(if $(filter none,$(1)),,$(BANKED_PNR_DIR)/$(1).def) $(3) $(4) $$(BANKED_PLAN) $$(FLOW_SETTINGS) $$(SDC),$$(call banked_env,$(1),$(2)) $$(PNR) $(3))
 
 $(BANKED_PNR_DIR)/$(2).odb: $(BANKED_PNR_DIR)/$(2).sha256
@@ -1098,18 +1130,16 @@ $(eval $(call banked_stage,2_scan,3_place,flow/place.tcl,flow/picture.tcl $(PNR_
 $(eval $(call banked_stage,3_place,4_cts,flow/cts.tcl,flow/clock_picture.tcl $(CLOCKED_SETTINGS)))
 $(eval $(call banked_stage,4_cts,5_route,flow/route.tcl,scripts/congestion_map.py $(CLOCKED_SETTINGS)))
 $(eval $(call banked_stage,5_route,6_eco,flow/eco.tcl,$(CLOCKED_SETTINGS)))
-$(eval $(call banked_stage,6_eco,6_power,flow/power_recovery.tcl,flow/routed_edits.tcl $(CLOCKED_SETTINGS)))
-$(eval $(call banked_stage,6_power,6_clock,flow/clock_pins.tcl,flow/routed_edits.tcl $(CLOCKED_SETTINGS)))
-$(eval $(call banked_stage,6_clock,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_eco,6_mends,flow/spare_eco.tcl,$(BANKED_CHANGES) $(BANKED_REGISTERS) $(PNR_METAL_HOOKS) $(CLOCKED_SETTINGS)))
+$(eval $(call banked_stage,6_mends,7_final,flow/finish.tcl,flow/picture.tcl scripts/merge_gds.py $(CLOCKED_SETTINGS)))
 
-.PHONY: banked-floorplan banked-place banked-cts banked-route banked-eco banked-power banked-clock banked-final
+.PHONY: banked-floorplan banked-place banked-cts banked-route banked-eco banked-mends banked-final
 banked-floorplan: $(BANKED_PNR_DIR)/1_floorplan.odb
 banked-place: $(BANKED_PNR_DIR)/3_place.odb
 banked-cts: $(BANKED_PNR_DIR)/4_cts.odb
 banked-route: $(BANKED_PNR_DIR)/5_route.odb
 banked-eco: $(BANKED_PNR_DIR)/6_eco.odb
-banked-power: $(BANKED_PNR_DIR)/6_power.odb
-banked-clock: $(BANKED_PNR_DIR)/6_clock.odb
+banked-mends: $(BANKED_PNR_DIR)/6_mends.odb
 banked-final: $(BANKED_PNR_DIR)/7_final.odb
 
 $(addprefix $(BANKED_PNR_DIR)/7_final.,gds spef): $(BANKED_PNR_DIR)/7_final.odb
@@ -1132,11 +1162,11 @@ $(BANKED_PNR_DIR)/scan_chains.json: $(BANKED_PNR_DIR)/3_place.odb
 
 # Floorplan and clock checks of release 4.0. The floorplan items run on its floorplan alone
 # before the placement and the chains exist.
-# The spare-cell and scan items again on release 4.0's final layout
+# The spare-cell and scan items again on release 4.0's final layout, with the spares that the mends take
 .PHONY: banked-check-floorplan-final
 banked-check-floorplan-final: $(BANKED_PNR_DIR)/7_final.def
 	$(MAKE) --no-print-directory check-floorplan $(BANKED_CHECK_VARS) FLOORPLAN_DEF=$(BANKED_PNR_DIR)/7_final.def \
-		FLOORPLAN_ARGS="--items final"
+		FLOORPLAN_ARGS="--items final --spare-changes $(BANKED_CHANGES)"
 
 .PHONY: banked-check-floorplan banked-check-floorplan-start banked-check-clocks banked-check-clocks-bad-macro
 banked-check-floorplan-start: $(BANKED_PNR_DIR)/1_floorplan.def
@@ -1148,15 +1178,18 @@ banked-check-floorplan: $(BANKED_PNR_DIR)/3_place.def $(BANKED_PNR_DIR)/scan_cha
 banked-check-clocks banked-check-clocks-bad-macro: banked-%: $(BANKED_PNR_DIR)/7_final.def $(BANKED_PNR_DIR)/7_final.spef
 	$(MAKE) --no-print-directory $* $(BANKED_CHECK_VARS)
 
-# Equivalence of the synthesis and of the placed netlist with release 4.0's RTL, and its
-# early sign-off on the placed design
+# Equivalence of the synthesis with release 4.0's RTL and of the placed netlist with the laid-out
+# RTL before the mends, and its early sign-off on the placed design. The sign-off proves the final
+# netlist, with the mends, equal to the synthesis of release 4.0's RTL.
 banked_equiv = EQCHECK_MACROS="$(BANKED_MACROS)" $(EQUIV) $(1) $(BANKED_SYNTH_DIR)/stages $(2) $(ACC_DEPTH) $(THREADS) $(BANKED_RTL)
+banked_base_equiv = EQCHECK_MACROS="$(BANKED_MACROS)" $(EQUIV) $(1) $(BANKED_BASE_SYNTH_DIR)/stages $(2) $(ACC_DEPTH) \
+	$(THREADS) $(BANKED_BASE_RTL)
 
 banked-synth-equiv: $(BANKED_SYNTH_DIR)/$(TOP).v
 	$(call banked_equiv,$<,$(BANKED_DIR)/synth_equiv)
 
-banked-equiv: $(BANKED_PNR_DIR)/3_place.v $(BANKED_SYNTH_DIR)/$(TOP).v
-	$(call banked_equiv,$<,$(BANKED_DIR)/equiv)
+banked-equiv: $(BANKED_PNR_DIR)/3_place.v $(BANKED_BASE_SYNTH_DIR)/$(TOP).v
+	$(call banked_base_equiv,$<,$(BANKED_DIR)/equiv)
 
 .PHONY: banked-early
 banked-early: $(BANKED_PNR_DIR)/3_place.odb $(BANKED_PNR_DIR)/power_feed.toml

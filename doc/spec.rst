@@ -1136,8 +1136,9 @@ Corrections
 Revision 3's sources also carry three corrections, which section Alignment and the Caph-FXS
 interface (section Resets) describe: at a search hit the lanes take the earliest offset, in 400G mode
 the loss of alignment counts a group at j = 0 that is not whole, and a SNAPSHOT write takes a domain
-reset seen at its last edge. Releases 3.0 and 4.0 are synthesized from these sources, and release 2.1
-takes them in its metal layers like the rest of revision 3. Their registers change as follows, with M
+reset seen at its last edge. Release 3.0 is synthesized from these sources, release 2.1 takes them
+in its metal layers like the rest of revision 3, and release 4.0 takes them in the metal layers of
+its own layout (section 64-word register files). Their registers change as follows, with M
 the member mode, H a search hit, R[r] the rotation register, FS the four frame starts at j = 0, F the
 registered SNAPSHOT failure, and P and C the PHY and core domains seen down.
 
@@ -2175,3 +2176,22 @@ synthesis with release 1.0's settings gives 38,654 cells and 10,793 registers ag
 37,346 and 10,784. The difference is the bank logic: nine bank flops, 576 mux bits, 36 clock gates
 and their enables, and the inverters and buffers that synthesis adds for the doubled address load.
 ACC_DEPTH stays 23.
+
+Corrections
+~~~~~~~~~~~
+
+The derivative's layout is that of revision 3's RTL before the corrections of section Corrections,
+and it takes them through its spare cells in the metal layers, as release 2.1 takes revision 3, so
+its cells, their places and its clock trees stay as first laid out. Twelve spares in three clusters
+are taken, and seven input pins of existing gates move onto other nets. The rotation register's
+next state already carries the earliest offset: NOT first_select[1] (_20211_), and first_select[2]
+and first_select[3] ANDed with NOT M (_31316_, _31319_). Rotations 2 and 3 take the last two on
+their hit terms (pins _48045_/A3 and _48053_/A3), an INVx2 of the first gives rotation 1's (pins
+_48038_/A2 and A3), and a NOR2, a NAND2 and an INVx2 give rotation 0's as none of the other three
+(pin _48049_/A3), all in cluster 36 beside the lane select. In cluster 32 two NOR2 of the inverted
+frame starts and a NAND2 give NOT AND(FS), an AOI21 whose third input stays on its tie gives NOT (M
+AND OR(FS)), and a NAND2 of the two gives W on pin _66533_/A, which took OR(FS). In cluster 16 a NOR2
+of the PHY domain's two down terms (_10528_, _10572_), a NAND2 of that with the inverted failure
+(_10750_) and a NOR2 with the core domain's down term (_31624_) give NOT (F OR P OR C) on pin
+_66744_/C, which took NOT F. New and rerouted nets keep to M2 to M4, and the two that gain a pin on
+M5 keep to M5.

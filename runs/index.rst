@@ -319,9 +319,21 @@ scripts with a copy of its settings file that differs in the line that the row n
      - 0
      - 0
      - 12,419
+   * - mends_spares (4.0, corrections through spares on banked_c's layout)
+     - final views
+     - 23
+     - +141.9 / +196.7 / +700.9
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 12,399
 
 Records
 -------
+
+* mends_spares.rst: revision 3's corrections in release 4.0 through 12 spare cells on the layout of
+  its first sign-off, the change list and the stage shared with release 2.1, and the sign-off.
 
 * mends.rst: revision 3's corrections in releases 2.1, 3.0 and 4.0, with the tests that catch each
   defect, release 2.1's nine more spares, release 3.0's reset bypass cells and clock-pin stage, and

@@ -14,19 +14,19 @@ caph_fxs,synth_cells,37745
 caph_fxs,timed_endpoints,69434
 caph_fxs,wire_length_um,369651
 caph_fxs_banked,bench_phy_blocks_per_cycle,8
-caph_fxs_banked,cell_area_um2,7895.83
+caph_fxs_banked,cell_area_um2,7875.88
 caph_fxs_banked,core_area_um2,23867.5
 caph_fxs_banked,die_area_um2,25233.1
-caph_fxs_banked,excepted_endpoints,17469
+caph_fxs_banked,excepted_endpoints,17473
 caph_fxs_banked,exceptions,38
-caph_fxs_banked,hold_slack_ns,0.011068
+caph_fxs_banked,hold_slack_ns,0.01372
 caph_fxs_banked,max_delays_ns,6.28
 caph_fxs_banked,period_ns,1
-caph_fxs_banked,power_mw,105.667
-caph_fxs_banked,setup_slack_ns,0.041104
+caph_fxs_banked,power_mw,105.537
+caph_fxs_banked,setup_slack_ns,0.141068
 caph_fxs_banked,synth_cells,38778
-caph_fxs_banked,timed_endpoints,71595
-caph_fxs_banked,wire_length_um,419212
+caph_fxs_banked,timed_endpoints,71519
+caph_fxs_banked,wire_length_um,417265
 caph_fxs_compact,bench_phy_blocks_per_cycle,8
 caph_fxs_compact,cell_area_um2,7574.92
 caph_fxs_compact,core_area_um2,16799.8

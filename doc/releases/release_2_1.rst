@@ -11,9 +11,9 @@ is seen ends with ERROR.
 
 Revision 3 is a patch on release 1.1's patched sources (``eco/rev3/``), which make applies with its
 testbench patch to a copy in ``build/metal1/src``. Releases 1.0 to 2.0 keep their revisions. The ECO
-stage, ``flow/metal1.tcl``, reads release 2.0's final database, finds the changed registers'
-next-state gates and checks that the pins which the change list moves reach exactly those
-registers. It rewires 32 of the 1,032 spare cells from the change list
+stage, ``flow/spare_eco.tcl``, reads release 2.0's final database, finds the next-state gates of
+the registers that ``eco/rev3/spare_registers.txt`` lists and checks that the pins which the change
+list moves reach exactly those registers. It rewires 32 of the 1,032 spare cells from the change list
 ``eco/rev3/spare_changes.csv``, moves four input pins of existing gates onto existing nets and routes
 only the changed nets, in M2 to M4. The finish stage then writes the final views.
 

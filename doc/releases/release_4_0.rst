@@ -22,14 +22,14 @@ an outline of 181.116 x 139.320 um derived at 48% from the frozen synthesis, the
 rows of three lanes in the north-west, each lane's banks facing across a 16 um channel, the compactor
 strip over the full height in the east, release 3.0's grid and spare clusters, and SLVT clock leaves.
 
-With revision 3's corrections the layout was built again (run mends). Its placement repairs setup
-by buffering and logic rebuilds without sizing (``plan(place_sizing) 0``), since sizing every cell
-together for a near miss cost 0.47 mW in the routed block. Two stages follow the ECO stage:
-``flow/power_recovery.tcl`` gives the setup slack to power by smaller drives and higher thresholds
-in place, keeping the test controls' trees, and repairs back to the ECO stage's margins, and
-``flow/clock_pins.tcl`` gives the next size to an SLVT clock cell that drives a register clock pin
-over 86 ps at SS, and two sizes more to a clock gate in front of a core_clk register that arrives
-after 318 ps in func at SS.
+Revision 3's three corrections enter the routed design through its spare cells. make lays out
+revision 3 as synthesized before them (``build/banked/base``: revision 3's RTL patch on release
+1.1's copy, with the banked wrapper), which gives the layout of the release's first sign-off (run
+banked_c) to the last bit, and after the ECO stage ``flow/spare_eco.tcl``, release 2.1's stage, rewires 12 spares in three
+clusters and moves seven input pins of existing gates as ``eco/banked/spare_changes.csv`` lists,
+routing only the changed nets in M2 to M5. No cell is added, moved or resized, and no clock net
+changes. The synthesis of the corrected sources (``build/banked/synth``) is the reference of the
+sign-off's comparison with the final netlist.
 
 The Caph-FXS specification gives the macro, the banks, the outline, the power budget, the drop
 estimate and the clocks in section 64-word register files, and the Caph-FXS design review gives the
@@ -41,8 +41,10 @@ level.
    :alt: Release 4.0 layout with its spare cells and clock leaves
 
    Release 4.0's final layout (``make banked-picture``), with the eighteen banks in three rows in
-   the north-west, the mask macros at mid-height at the strip's west edge, the spare cells in green
-   and the clock leaf buffers in cyan.
+   the north-west, the mask macros at mid-height at the strip's west edge, the spare cells in green,
+   the clock leaf buffers in cyan and rings around the three clusters whose spares the corrections
+   take: the lane select below the row buffer's west end, the alignment counter and the data phase
+   in the register block.
 
 Sign-off
 --------
@@ -52,13 +54,12 @@ die at most 26,200 um2), derates the 64-word macro in each mode's constraints (`
 takes the project's model of the macro. Its goals are the derived die (25,234 um2), the derived power
 with the banks' leakage (105.6 mW; 103.3 mW in the first budget), 10 ps of setup and hold slack in
 every mode and corner, and revision 3's faults. Run banked_c records the first layout and its
-sign-off, and run mends the layout with revision 3's corrections.
+sign-off, and run mends_spares the corrections through the spare cells.
 
-With the corrections, ``signoff run signoff/caph_fxs_banked.toml --record`` gave SIGNOFF OPEN in the
-working build: 29 checks passed and the goals are open, because 105.67 mW misses the power goal by
-0.07 mW. The own clock check fails capture insertion at SS, 352.6 ps against 350 ps. Both stand in
-``signoff/pending``, and every other own check passed with its bad case failing (run mends). This
-release is therefore not signed off with the corrections.
+With the corrections, ``signoff run signoff/caph_fxs_banked.toml --record`` gave SIGNOFF PASS in the
+working build (30 checks passed), and every own check passed with its bad case failing (run
+mends_spares). The corrections change no figure of the first layout's sign-off: setup, hold, power,
+drop, skew and insertion are those of run banked_c.
 
 Before the corrections, release 4.0's layout was that of commit 0a8e956, signed off at commit
 60fa933. Its layout and first sign-off are run banked_c, which passed
@@ -77,23 +78,23 @@ views-check`` read back the seven releases' views (run release_4_0).
    * - Figure
      - Goal or limit
      - Release 2.1 (run metal1)
-     - Release 4.0 (run mends)
+     - Release 4.0 (run mends_spares)
    * - Worst setup, every mode and corner
      - 10 ps
      - +74.7 ps
-     - +41.1 ps
+     - +141.1 ps
    * - Worst hold, every mode and corner
      - 10 ps
      - +14.1 ps
-     - +11.1 ps
+     - +13.7 ps
    * - Power at TT on the workload
      - 105.6 mW
      - 95.86 mW
-     - 105.67 mW
+     - 105.54 mW
    * - Unit's own power (less the limits' macro figure)
      - 72.2 mW
      - 72.16 mW
-     - 59.47 mW
+     - 59.34 mW
    * - Static drop
      - 3%
      - 2.51%
@@ -105,15 +106,15 @@ views-check`` read back the seven releases' views (run release_4_0).
    * - Skew (core_clk / phy_clk / hclk, func, SS)
      - 80 ps
      - 39.5 / 31.9 / 5.2 ps
-     - 64.4 / 57.2 / 4.5 ps
+     - 58.8 / 69.2 / 4.8 ps
    * - Insertion delay, OCC included
      - 350 ps
      - 314.9 ps
-     - 352.6 ps
+     - 348.3 ps
    * - SLVT share
      - 32%
      - 4.4%
-     - 2.6%
+     - 3.8%
 
 Targets
 -------
@@ -128,35 +129,35 @@ Targets
      - Run or check
    * - core_clk setup at SS, 30 ps uncertainty
      - 1.000 ns
-     - +55.1 ps (capture and func)
-     - mends
+     - +141.1 ps (capture), +146.0 ps (func)
+     - mends_spares
    * - phy_clk setup at SS, 25 ps uncertainty
      - 1.280 ns
-     - +41.1 ps
-     - mends
+     - +208.6 ps
+     - mends_spares
    * - hclk setup at SS, 100 ps uncertainty
      - 4.000 ns
-     - +653.8 ps
-     - mends
+     - +735.8 ps
+     - mends_spares
    * - Hold in every mode at FF
      - 0 ps (goal 10 ps)
-     - +11.1 ps
-     - mends
+     - +13.7 ps
+     - mends_spares
    * - Port budgets from the mean clock arrival
      - PHY 550 ps, client 500 and 450 ps, AHB 1.8 and 1.6 ns
      - met
-     - mends
+     - mends_spares
    * - Port registers' clock arrival from the domain's mean, every mode and corner
      - 5% of the clock's period: 50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk
-     - 35.5 ps (scan_clk, shift, SS); nearest its allowance 13.6 of 50 ps (core_clk, func, SS)
-     - mends
+     - 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS)
+     - mends_spares
    * - Skew per domain, the 36 bank clock pins included
      - 80 ps
-     - 64.4 / 57.2 / 4.5 ps
+     - 58.8 / 69.2 / 4.8 ps
      - check-clocks
    * - Insertion delay with the OCC, func and capture
      - 350 ps
-     - 352.6 ps, missed and open
+     - 348.3 ps (capture, core_clk, SS)
      - check-clocks
    * - OCC pulses and phases
      - exact count, 45%
@@ -164,28 +165,28 @@ Targets
      - occ-sim
    * - Scan chains within one domain
      - 400 flops
-     - 28 chains, at most 393
+     - 28 chains, at most 390
      - check-floorplan, scan-sim
    * - SLVT share
      - 32%
-     - 2.6%
+     - 3.8%
      - check-slvt
    * - Static drop per rail, with the macro figures
      - 3%
      - 1.73%
-     - mends
+     - mends_spares
    * - Starting and placed utilization
      - 48%, at most 60%
-     - 47.9%, 49.6%
+     - 48.0%, 49.6%
      - check-floorplan
    * - Sustained input
      - 8 blocks per phy_clk cycle
      - 8
-     - mends (bench)
+     - mends_spares (bench)
    * - Latency from the row-buffer read
      - 9 core cycles
      - 8, or 9 for a flushed row, exactly, in the flush run
-     - mends (bench)
+     - mends_spares (bench)
    * - Control outputs known after each reset
      - no unknown
      - passed
@@ -196,12 +197,14 @@ How to build
 
 ::
 
-   make banked-src      # revision 3's sources with the banked wrapper in build/banked/src
-   make banked-synth    # synthesis in build/banked/synth
+   make banked-src      # revision 3's sources with the corrections and the banked wrapper in build/banked/src
+   make banked-synth    # their synthesis in build/banked/synth, the sign-off's reference
+   make banked-base-synth   # the laid-out synthesis, before the corrections, in build/banked/base
    make banked-place    # floorplan, scan and placement in build/banked/pnr
-   make banked-final    # clock trees, routing, the ECO, power and clock-pin stages and the final views
+   make banked-final    # clock trees, routing, the ECO stage, the corrections and the final views
    make banked-bench    # the testbench on the release's sources with the 64-word model
-   make banked-synth-equiv banked-equiv   # synthesis and placed netlist against the RTL
+   make banked-synth-equiv  # the synthesis against the corrected RTL
+   make banked-equiv    # the placed netlist against the RTL before the corrections
    make banked-early    # the sign-off's early checks on the placed design
    make banked-check-floorplan banked-check-floorplan-final banked-check-clocks
    make banked-views banked-picture
@@ -213,14 +216,15 @@ sign-off's power less the limits' 46.2 mW of macro power to release 2.1's 72.2 m
 Open points
 -----------
 
-* With revision 3's corrections the layout draws 105.67 mW, 0.07 mW over the power goal, and
-  reaches 352.6 ps of capture insertion at SS, 2.6 ps over 350 ps. Both stand in
-  ``signoff/pending`` with the attempts that run mends records. The first layout met both, with
-  105.54 mW and 348.3 ps (run banked_c).
+* The corrected final netlist is proved equal to the corrected synthesis by the sign-off alone. The project's own
+  equivalence run compares the placed netlist with the RTL before the corrections; on the netlist
+  after the clock tree it found no answer, since the clock gate copies have no partners (run
+  mends_spares).
+* The capture insertion delay at SS, 348.3 ps, is 1.7 ps inside 350 ps.
 * The power goal was corrected after the first sign-off, because the budget derived before layout
   left out the 64-word macro's leakage (2.32 mW).
-* Revision 3's corrections were signed off in the working build (run mends), not in a release run
-  from a fresh clone.
+* Revision 3's corrections were signed off in the working build (run mends_spares), not in a
+  release run from a fresh clone.
 * The bank bit reaches its 64 mux selects through twelve inverters of the repairs, at +237 ps, which
   a single delay cell ahead of a small tree could replace (run banked_c).
 * The congestion map draws no outline of the 64-word macros (run banked_c).

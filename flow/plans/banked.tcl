@@ -36,29 +36,12 @@ set plan(spare_regions) {
 # box's west taps and arrived 53 ps after the mean (326 ps in func, 359 ps in capture at SS).
 set plan(tree_trim) 0.0
 
-# Setup repair at placement
-# Sized together for a near miss in the PHY domain, 5,324 cells took larger drives on paths that met
-# in the first layout of revision 3's corrections, and the routed block drew 0.65 mW more than
-# release 4.0's own layout. Buffering and logic rebuilds mend such misses without sizing.
-set plan(place_sizing) 0
-
 # ECO guards
 set plan(eco_setup_margin) 30
 set plan(eco_hold_margin) 12
 
 # Clock-pin slew at the ECO stage
 set plan(clock_pin_slew) 82
-
-# Clock-pin slew of SLVT clock cells after the power recovery
-# The layout with the placement's repair above left 20 pins of one SLVT ICGx2 gate copy at 60.8 ps
-# at TT in sign-off, where the flow read 91.8 ps at SS.
-set plan(clock_pin_upsize_slew) 86
-
-# core_clk's arrival in func at SS after the power recovery
-# The same layout reached 356.4 ps of insertion in capture at SS, over the 350 ps limit, at lane 0's
-# read registers behind one ICGx2 gate copy and at compactor registers behind three more, 29 ps
-# later than in func.
-set plan(clock_late_limit) 318
 
 # Drop estimate at the floorplan with the derivative's power budget (Caph-FXS specification,
 # 64-word register files), each clock domain's cell power over its region, in mW: core_clk's over

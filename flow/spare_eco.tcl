@@ -1,4 +1,7 @@
-# Revision 3 in the metal layers of release 2.0
+# A change in the metal layers of a routed design, through its spare cells
+# FLOW_CHANGES lists the spares' new pins, FLOW_REGISTERS the registers whose next state the
+# change may alter, and FLOW_ECO names the reports and messages. The new nets are revision 3's,
+# named rev3_*.
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scenes.tcl]
@@ -7,6 +10,7 @@ load_clocked_stage
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set summary_lines {}
+set eco $::env(FLOW_ECO)
 
 # Database names escape the brackets of the netlist's names
 proc db_name {name} {
@@ -16,7 +20,7 @@ proc db_name {name} {
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [db_name $name]]
   if {$inst eq "NULL"} {
-    error "metal1: no cell $name in release 2.0's design"
+    error "$::eco: no cell $name in the routed design"
   }
   return $inst
 }
@@ -40,39 +44,43 @@ set changes_path $::env(FLOW_CHANGES)
 set channel [open $changes_path]
 gets $channel header
 if {$header ne "spare,type,cluster,pin,net,loads,signal"} {
-  error "metal1: unexpected header in $changes_path: $header"
+  error "$eco: unexpected header in $changes_path: $header"
 }
 set changes {}
 while {[gets $channel line] >= 0} {
   set fields [split $line ,]
   if {[llength $fields] != 7} {
-    error "metal1: a row of $changes_path has [llength $fields] fields: $line"
+    error "$eco: a row of $changes_path has [llength $fields] fields: $line"
   }
   lappend changes $fields
 }
 close $channel
 set spares [lsort -unique [lmap row $changes {lindex $row 0}]]
-puts "metal1: [llength $changes] pins of [llength $spares] spare cells in $changes_path"
+puts "$eco: [llength $changes] pins of [llength $spares] spare cells in $changes_path"
 
-# Registers whose next state revision 3 changes
-set changed_registers {u_regs.rdata_q[0]$_DFF_P_}
-for {set i 0} {$i < 4} {incr i} {
-  lappend changed_registers "u_ovh.sts_failed\[$i\]\$_DFF_P_"
-  foreach stage {0 1} {
-    lappend changed_registers "u_ovh.g_control_sync\[$i\].u_in_service_sync.stage\[$stage\]\$_DFF_P_"
+# Read the registers whose next state changes
+# A line holds a name, or a name with one %d and the first and last bit that it stands for;
+# a line that starts with # is a comment.
+set changed_registers {}
+set channel [open $::env(FLOW_REGISTERS)]
+while {[gets $channel line] >= 0} {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 1} {
+    lappend changed_registers [lindex $fields 0]
+  } elseif {[llength $fields] == 3 && [string is integer -strict [lindex $fields 1]] && [string is integer -strict [lindex $fields 2]]} {
+    lassign $fields pattern first last
+    for {set bit $first} {$bit <= $last} {incr bit} {
+      lappend changed_registers [format $pattern $bit]
+    }
+  } else {
+    error "$eco: unexpected line in $::env(FLOW_REGISTERS): $line"
   }
 }
-
-# Add the registers behind the lane select, the alignment counter and the data phase
-for {set bit 0} {$bit < 528} {incr bit} {
-  lappend changed_registers "u_phy_port.a_data\[$bit\]\$_DFF_P_"
-}
-for {set bit 0} {$bit < 8} {incr bit} {
-  lappend changed_registers "u_phy_port.a_start\[$bit\]\$_DFF_P_"
-}
-lappend changed_registers {u_phy_port.a_pad[0]$_DFF_P_} {u_phy_port.a_pad[1]$_DFF_P_}
-lappend changed_registers {u_ovh.empty_frames[0]$_DFFE_PP_} {u_ovh.empty_frames[1]$_DFFE_PP_} {u_ovh.realign$_DFF_P_}
-lappend changed_registers {u_regs.state[2]$_DFF_P_} {u_regs.readyout_q$_DFF_P_} {u_regs.resp_q$_DFF_P_}
+close $channel
+puts "$eco: [llength $changed_registers] registers may change their next state"
 
 # Find each changed register's next-state gate behind its chain of hold buffers
 set register_of_gate [dict create]
@@ -85,7 +93,7 @@ foreach register $changed_registers {
   while {1} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      error "metal1: the D net of $register has no driver"
+      error "$eco: the D net of $register has no driver"
     }
     set gate [$driver getInst]
     if {![string match hold* [$gate getName]]} {
@@ -98,7 +106,7 @@ foreach register $changed_registers {
   set pin [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
   dict set register_of_gate [$gate getName] $register
   dict set gate_pins $pin $register
-  puts [format "metal1: %-58s next state from %s (%s) on %s%s" $register [$gate getName] \
+  puts [format "$eco: %-58s next state from %s (%s) on %s%s" $register [$gate getName] \
     [[$gate getMaster] getName] [$net getName] [expr {[llength $chain] ? " through [join $chain {, }]" : ""}]]
 }
 
@@ -143,7 +151,7 @@ foreach row $changes {
     set iterm [[find_inst [string range $load 0 $slash-1]] findITerm [string range $load $slash+1 end]]
     foreach register [registers_behind $iterm] {
       if {[lsearch -exact $changed_registers $register] < 0} {
-        error "metal1: $load of $spare reaches $register, whose next state does not change"
+        error "$eco: $load of $spare reaches $register, whose next state does not change"
       }
       dict set reached $register $load
     }
@@ -151,7 +159,7 @@ foreach row $changes {
 }
 foreach register $changed_registers {
   if {![dict exists $reached $register]} {
-    error "metal1: no pin of the change list reaches $register"
+    error "$eco: no pin of the change list reaches $register"
   }
 }
 
@@ -185,10 +193,10 @@ foreach row $changes {
   lassign $row spare type cluster
   set inst [find_inst $spare]
   if {![string match ${type}_ASAP7_75t_* [[$inst getMaster] getName]] || ![string match spare_${cluster}_* $spare]} {
-    error "metal1: $spare is no $type of cluster $cluster"
+    error "$eco: $spare is no $type of cluster $cluster"
   }
   if {![is_free $inst]} {
-    error "metal1: $spare is not free in release 2.0's design"
+    error "$eco: $spare is not free in the routed design"
   }
 }
 
@@ -206,7 +214,7 @@ foreach inst [$block getInsts] {
 # The distance is taken to the register whose next state the spare serves, to the register
 # whose pin it drives, or to the gate whose input it takes over.
 set report_dir $::env(FLOW_REPORTS)
-set channel [open [file join $report_dir metal1_spares.rpt] w]
+set channel [open [file join $report_dir ${eco}_spares.rpt] w]
 puts $channel [format "%-24s %-8s %-8s %-52s %9s %-22s %9s" spare type cluster register "um" "nearest free" "um"]
 # The register that a spare serves is the one whose pin its output, or a spare that
 # reads it, takes over. A pin further back in the logic stands for its own cell.
@@ -228,7 +236,7 @@ proc served_register {spare} {
       return [served_register $reader]
     }
   }
-  error "metal1: the output of $spare reaches no changed register"
+  error "$eco: the output of $spare reaches no changed register"
 }
 
 foreach spare $spares {
@@ -270,7 +278,7 @@ foreach row $changes {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     if {![string match rev3_* $net_name]} {
-      error "metal1: no net $net_name in release 2.0's design"
+      error "$eco: no net $net_name in the routed design"
     }
     set net [odb::dbNet_create $block $net_name]
     lappend new_nets $net_name
@@ -309,7 +317,7 @@ foreach name [lsort -unique $lost_pin] {
     continue
   }
   foreach iterm [$net getITerms] {
-    puts "metal1: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) drives nothing now"
+    puts "$eco: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) drives nothing now"
     $iterm disconnect
   }
   lappend removed_nets $name
@@ -335,7 +343,7 @@ set rerouted [lsort -unique [concat [lmap name $lost_pin {
   expr {[lsearch -exact $removed_nets $name] < 0 ? $name : [continue]}}] $new_nets]]
 set gained_pin [lsort -unique [lmap name $gained_pin {
   expr {[lsearch -exact $lost_pin $name] < 0 ? $name : [continue]}}]]
-puts "metal1: [llength $new_nets] new nets, [llength $lost_pin] nets lost a pin ([llength $removed_nets] removed),\
+puts "$eco: [llength $new_nets] new nets, [llength $lost_pin] nets lost a pin ([llength $removed_nets] removed),\
   [llength $gained_pin] nets gained one"
 
 # Find the highest routing layer of a net's wires
@@ -370,22 +378,22 @@ foreach name $gained_pin {
   } elseif {$level == 5} {
     lappend upper_nets $name
   } else {
-    error "metal1: $name gains a pin and has wiring on level $level"
+    error "$eco: $name gains a pin and has wiring on level $level"
   }
 }
 keep_net_layers $low_nets M2-M4
 if {[llength $upper_nets]} {
-  puts "metal1: [join $upper_nets {, }] keep their wiring up to M5"
+  puts "$eco: [join $upper_nets {, }] keep their wiring up to M5"
   keep_net_layers $upper_nets M2-M5
 }
 
 # Route the changed nets
 # Antenna violations may be cured with metal alone, since a diode would be a new cell.
 global_route -end_incremental
-route_metal_only [file join $report_dir metal1_drc.rpt]
+route_metal_only [file join $report_dir ${eco}_drc.rpt]
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-  error "metal1: $violations routing violations are left"
+  error "$eco: $violations routing violations are left"
 }
 
 # Save the routed design before extraction, which drops the router's patches
@@ -393,7 +401,7 @@ save_stage
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_masters] $::env(FLOW_VERILOG)
 
 # List the nets whose wiring changed
-set channel [open [file join $report_dir metal1_nets.rpt] w]
+set channel [open [file join $report_dir ${eco}_nets.rpt] w]
 foreach {label names} [list "new" $new_nets "routed again" [lsort [lmap n $rerouted {
     expr {[lsearch -exact $new_nets $n] < 0 ? $n : [continue]}}]] "gained a branch" $gained_pin "removed" $removed_nets] {
   puts $channel "$label ([llength $names]): [join $names { }]"
@@ -401,7 +409,7 @@ foreach {label names} [list "new" $new_nets "routed again" [lsort [lmap n $rerou
 close $channel
 
 # List the taken spares for the picture
-set channel [open [file join $report_dir metal1_marks.txt] w]
+set channel [open [file join $report_dir ${eco}_marks.txt] w]
 foreach spare $spares {
   puts $channel "$spare 3"
 }
@@ -409,10 +417,12 @@ close $channel
 
 # Count the spares taken and left by region
 # The compactor strip starts a sideband channel east of the row-buffer macros, and the
-# register block is the plan's region west of it.
+# register block is the plan's region west of it. The row-buffer macro is ROW_MACRO's where the
+# environment names one.
+set row_macro [expr {[info exists ::env(ROW_MACRO)] ? $::env(ROW_MACRO) : "fakeregfile_128x64"}]
 set band_east 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {[[$inst getMaster] getName] eq $row_macro} {
     set band_east [expr {max($band_east, [[$inst getBBox] xMax] / double($dbu))}]
   }
 }
@@ -437,7 +447,7 @@ foreach inst [$block getInsts] {
   set type [lindex [split [[$inst getMaster] getName] _] 0]
   dict incr counts [list $region $type [expr {[lsearch -exact $spares $name] >= 0 ? "taken" : "left"}]]
 }
-set channel [open [file join $report_dir metal1_regions.rpt] w]
+set channel [open [file join $report_dir ${eco}_regions.rpt] w]
 puts $channel [format "%-28s %-8s %6s %6s" region type taken left]
 foreach region {"compactor strip" "register block" "west of the register block"} {
   foreach type {NAND2x1 NOR2x1 INVx2 INVx4 BUFx2 BUFx4 AOI21x1 OAI21x1} {
@@ -453,8 +463,8 @@ extract_parasitics
 set spef [file rootname $::env(FLOW_ODB)].spef
 write_spef $spef
 read_spef $spef
-lassign [report_clock_slack [file join $report_dir metal1_timing.rpt] metal1] setup hold
-set channel [open [file join $report_dir metal1_paths.rpt] w]
+lassign [report_clock_slack [file join $report_dir ${eco}_timing.rpt] $eco] setup hold
+set channel [open [file join $report_dir ${eco}_paths.rpt] w]
 puts $channel [format "%-60s %-11s %10s" register scene "slack (ps)"]
 # Take the scenes in the outer loop, so that the mode changes once per scene and not once per
 # register of the lane select.
@@ -478,7 +488,7 @@ close $channel
 # Report the worst setup path of each clock
 foreach clock {core_clk phy_clk hclk} {
   report_checks -path_delay max -scenes func_ss -path_group $clock -format full_clock -digits 1 \
-    >> [file join $report_dir metal1_paths.rpt]
+    >> [file join $report_dir ${eco}_paths.rpt]
 }
 
 set lines [list \
@@ -489,9 +499,9 @@ set lines [list \
   [format "routing violations     %d" $violations] \
   [format "worst setup, SS        %.1f ps" $setup] \
   [format "worst hold, FF         %.1f ps" $hold]]
-set channel [open [file join $report_dir metal1_summary.rpt] w]
+set channel [open [file join $report_dir ${eco}_summary.rpt] w]
 puts $channel [join $lines \n]
 close $channel
 foreach line $lines {
-  puts "metal1: $line"
+  puts "$eco: $line"
 }

@@ -12,64 +12,65 @@ buffer from eighteen 64-word register files for the chip's second product.
 
 ![Layout of release 4.0](doc/images/caph_fxs_banked.png)
 
-The picture is release 4.0's final layout (run mends, drawn by `make banked-picture`), with the
-eighteen row-buffer banks in three rows in the north-west, the mask macros at the compactor strip's
-west edge, the spare cells in green and the clock leaf buffers in cyan.
+The picture is release 4.0's final layout (run mends_spares, drawn by `make banked-picture`), with
+the eighteen row-buffer banks in three rows in the north-west, the mask macros at the compactor
+strip's west edge, the spare cells in green, the clock leaf buffers in cyan and rings around the
+three spare clusters that revision 3's corrections take.
 
 ## Targets and results
 
 Release 4.0's figures with revision 3's corrections, each from the run or the project check in its
-last column; the checks ran on the layout and sources of run mends. The macros
+last column; the checks ran on the layout and sources of run mends_spares. The macros
 have a typical-only timing view, so figures on paths through them, the power and the drop are
 estimates. The other releases' figures are in their documents.
 
 | Target | Limit | Release 4.0 | Run or check |
 |---|---|---|---|
-| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +55.1 ps (capture and func) | mends |
-| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +41.1 ps | mends |
-| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +653.8 ps | mends |
-| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +41.1 ps, +11.1 ps | mends |
-| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | mends |
-| Port registers' clock arrival from the domain's mean, every mode and corner | 5% of the clock's period (50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk) | 35.5 ps (scan_clk, shift, SS); nearest its allowance 13.6 of 50 ps (core_clk, func, SS) | mends |
-| Skew per domain at SS, 36 bank clock pins included | 80 ps | 64.4 / 57.2 / 4.5 ps (core_clk / phy_clk / hclk) | check-clocks |
-| Insertion delay, OCC included | 350 ps | **352.6 ps (capture, core_clk, SS), missed, open** | check-clocks |
-| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | mends |
+| core_clk setup at SS, 30 ps uncertainty | 1.000 ns | +141.1 ps (capture), +146.0 ps (func) | mends_spares |
+| phy_clk setup at SS, 25 ps uncertainty | 1.280 ns | +208.6 ps | mends_spares |
+| hclk setup at SS, 100 ps uncertainty | 4.000 ns | +735.8 ps | mends_spares |
+| Worst setup and hold, every mode and corner | 0 ps (goals 10 ps, 10 ps) | +141.1 ps, +13.7 ps | mends_spares |
+| Port budgets (PHY 550 ps, client 500/450 ps, AHB and hresetn 1.8/1.6 ns) | from mean clock arrival | met | mends_spares |
+| Port registers' clock arrival from the domain's mean, every mode and corner | 5% of the clock's period (50 ps core_clk, 64 ps phy_clk, 200 ps hclk, 500 ps scan_clk) | 33.6 ps (scan_clk, shift, SS); nearest its allowance 17.7 of 50 ps (core_clk, func, SS) | mends_spares |
+| Skew per domain at SS, 36 bank clock pins included | 80 ps | 58.8 / 69.2 / 4.8 ps (core_clk / phy_clk / hclk) | check-clocks |
+| Insertion delay, OCC included | 350 ps | 348.3 ps (capture, core_clk, SS) | check-clocks |
+| At-speed capture in both fast domains | full rate | capture mode met at SS and FF | mends_spares |
 | OCC pulse count and 45% phase | exact, 45% | passed | occ-sim |
-| SLVT share of cells | 32% | 2.6% | check-slvt |
-| Static IR drop per rail | 3% | 1.73% | mends |
-| DRC, LVS, routing | no marker | passed | mends |
-| Scan chains, one domain each | 400 flops | 28 chains, at most 393, flushed in simulation | check-floorplan, scan-sim |
-| Sustained input | 8 blocks per phy_clk cycle | 8 | mends (bench) |
-| Latency from the row-buffer read | 9 core cycles | exactly 8, 9 for a flushed row | mends (bench, flush run) |
-| Instances | about 50,000 | 50,707 placed | mends |
-| Outline and utilization | 1.3:1, 48% starting, die at most 25,234 um2 (limit 26,200) | 181.116 x 139.320 um, 25,233.1 um2, 47.9% starting, 49.6% placed | mends, check-floorplan |
+| SLVT share of cells | 32% | 3.8% | check-slvt |
+| Static IR drop per rail | 3% | 1.73% | mends_spares |
+| DRC, LVS, routing | no marker | passed | mends_spares |
+| Scan chains, one domain each | 400 flops | 28 chains, at most 390, flushed in simulation | check-floorplan, scan-sim |
+| Sustained input | 8 blocks per phy_clk cycle | 8 | mends_spares (bench) |
+| Latency from the row-buffer read | 9 core cycles | exactly 8, 9 for a flushed row | mends_spares (bench, flush run) |
+| Instances | about 50,000 | 50,463 placed | mends_spares |
+| Outline and utilization | 1.3:1, 48% starting, die at most 25,234 um2 (limit 26,200) | 181.116 x 139.320 um, 25,233.1 um2, 48.0% starting, 49.6% placed | mends_spares, check-floorplan |
 | Control outputs known after reset | no unknown | passed after each reset sequence | xcheck |
-| Power at TT on the workload | 105.6 mW (goal) | **105.67 mW, missed, open** | mends |
-| Unit's own power (less the limits' 46.2 mW) | 72.2 mW | 59.47 mW | check-unit-power |
+| Power at TT on the workload | 105.6 mW (goal) | 105.54 mW | mends_spares |
+| Unit's own power (less the limits' 46.2 mW) | 72.2 mW | 59.34 mW | check-unit-power |
 
 The power figure counts the macros twice (see the open points), and its goal was corrected after
-the first sign-off for the banks' leakage. Release 4.0's first layout (run banked_c) met every
-target, with 348.3 ps of insertion and 105.54 mW.
+the first sign-off for the banks' leakage. The corrections enter the layout of release 4.0's first
+sign-off (run banked_c) through 12 spare cells, so every figure above is that layout's.
 
 ## Releases
 
-**SIGNOFF PASS for releases 1.0 to 3.0; release 4.0 is not signed off.** Releases 2.1, 3.0 and
-4.0 carry revision 3's three corrections (the earliest of two frame-start groups, the loss rule in
-400G mode, the SNAPSHOT response after a reset) and were built again from them in the working build
-of the commit that the table names (run mends). Release 2.1 takes them through nine more spares in
-its metal layers, on release 2.0's unchanged base layers, and releases 3.0 and 4.0 are laid out
-anew. Releases 2.1 and 3.0 gave SIGNOFF PASS, and every own check passed on them. Release 4.0 gave
-SIGNOFF OPEN, with its power goal missed by 0.07 mW, and its capture insertion delay is 2.6 ps over
-350 ps (check-clocks), both open in `signoff/pending` after the attempts that run mends records. Before
-the corrections, each release was rebuilt from a fresh clone of its commit with an empty build folder
-and signed off in the run named in parentheses. The clone of release 4.0's commit rebuilt
-releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown testbench, every
-own check passing and every bad case failing, and release 4.0 passed the release bars there (run
-release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal of its first
-budget, which left out the banks' leakage; the corrected goal is stated as such. `runs/signoff.csv`
-holds the figures of run mends for releases 2.1, 3.0 and 4.0 (`caph_fxs_metal1`, `caph_fxs_fast`,
-`caph_fxs_banked`) and those of the run in parentheses for releases 1.0 to 2.0 (`caph_fxs`,
-`caph_fxs_eco1`, `caph_fxs_power1`, `caph_fxs_compact`). The specification
+**SIGNOFF PASS for every release.** Releases 2.1, 3.0 and 4.0 carry revision 3's three
+corrections (the earliest of two frame-start groups, the loss rule in 400G mode, the SNAPSHOT
+response after a reset). Release 2.1 takes them through nine more spares in its metal layers, on
+release 2.0's unchanged base layers, and release 3.0 is laid out anew (both run mends). Release 4.0
+takes them through 12 spares in the metal layers of its own layout as first signed off, which make
+builds from revision 3's RTL before the corrections (run mends_spares). Each of the three gave
+SIGNOFF PASS in the working build of the commit that the table names, and every own check passed
+on it. Before the corrections, each release was rebuilt from a fresh clone of its commit with an
+empty build folder and signed off in the run named in parentheses. The clone of release 4.0's
+commit rebuilt releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown
+testbench, every own check passing and every bad case failing, and release 4.0 passed the release
+bars there (run release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal
+of its first budget, which left out the banks' leakage; the corrected goal is stated as such.
+`runs/signoff.csv` holds the figures of run mends for releases 2.1 and 3.0, those of run
+mends_spares for release 4.0 (`caph_fxs_metal1`, `caph_fxs_fast`, `caph_fxs_banked`) and those of
+the run in parentheses for releases 1.0 to 2.0 (`caph_fxs`, `caph_fxs_eco1`, `caph_fxs_power1`,
+`caph_fxs_compact`). The specification
 sections of releases 3.0 and 4.0 were reviewed by a reviewer who had no part in them before any
 placement (design review rows 50 to 66 and 67 to 79).
 
@@ -81,12 +82,12 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
 | [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections 742077b | mends (release_2_1, metal1) |
 | [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections 742077b | mends (release_3_0, fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, again with the corrections | ae92f87, corrections 742077b | mends, not signed off (release_4_0, banked_c) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, with the corrections through its spare cells | ae92f87, corrections 742077b, spares COMMIT | mends_spares (release_4_0, banked_c) |
 
 ## Open points
 
 - [Release 1.0](doc/releases/release_1_0.rst#open-points) and every later release
-  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run, in each of run release_4_0's seven sign-offs and in run mends too), neither a failing check, besides release 4.0's two misses below.
+  - `signoff/pending` keeps macro-power (the macros' power counted twice) and flush-mutant (bit 27 of FLUSHES survives every bench run, in each of run release_4_0's seven sign-offs and in runs mends and mends_spares too), neither a failing check.
   - SRAM timing and power rest on typical-only models, and the macro cells in the GDS are empty.
   - The hclk test mux's tester rules are given but not simulated.
 - Releases 1.0 to 2.0 keep three defects that revision 3's sources correct, since their layouts
@@ -118,9 +119,9 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
   - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
-- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (run mends), not from a fresh clone, though a fresh clone rebuilt their final layouts bit for bit.
+- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (runs mends and mends_spares), not from a fresh clone.
 - [Release 4.0](doc/releases/release_4_0.rst#open-points)
-  - With revision 3's corrections its new layout misses the power goal (105.67 against 105.6 mW) and the capture insertion delay (352.6 against 350 ps), both open in `signoff/pending`; its first layout met both (105.54 mW, 348.3 ps, run banked_c).
+  - The corrected final netlist is proved equal to the corrected synthesis by the sign-off alone; the project's own equivalence run compares only the placed netlist, before the corrections.
   - The power goal was corrected after the first sign-off for the banks' leakage.
   - The bank bit drives its mux selects through twelve repair inverters (run banked_c), and the congestion map does not outline the banks.
   - The stall test cannot show from the ports which pipeline stage each stall reached.
@@ -152,7 +153,8 @@ took 198 minutes 28 seconds for the seven releases (run release_4_0).
     make compact-final   # release 2.0's in build/compact/pnr, from its own synthesis
     make metal1-final    # release 2.1's in build/metal1/pnr, from release 2.0's
     make fast-final      # release 3.0's in build/fast/pnr, from its own synthesis at 833 ps
-    make banked-final    # release 4.0's in build/banked/pnr, from its own synthesis
+    make banked-final    # release 4.0's in build/banked/pnr, from its own synthesis before the
+                         # corrections, which its spare cells then take
 
 `signoff run signoff/caph_fxs.toml`, `caph_fxs_eco1.toml`, `caph_fxs_power1.toml`,
 `caph_fxs_compact.toml`, `caph_fxs_metal1.toml`, `caph_fxs_fast.toml` and `caph_fxs_banked.toml` judge one release each. The release documents
@@ -175,6 +177,13 @@ list the other targets.
 
 Make `build/` a link to a folder with room (for example under `/var/cache`) before the first run.
 Stages rerun when the content of their inputs changes.
+
+Release 4.0's new layout with the corrections (run mends), which its final layout no longer
+needs, took a power recovery stage, `flow/power_recovery.tcl`, which stays in the tree outside the
+build and CI, and three settings that its settings file no longer holds: `plan(place_sizing) 0`
+for the placement, and `plan(clock_pin_upsize_slew) 86` and `plan(clock_late_limit) 318` for the
+clock-pin stage, which release 3.0 still runs with its own slew setting and no late limit. They
+run at commit 8b2c04c with `make banked-final`.
 
 ## Documents
 
