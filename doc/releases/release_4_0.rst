@@ -56,8 +56,8 @@ with the banks' leakage (105.6 mW; 103.3 mW in the first budget), 10 ps of setup
 every mode and corner, and revision 3's faults. Run banked_c records the first layout and its
 sign-off, and run mends_spares the corrections through the spare cells.
 
-With the corrections, ``signoff run signoff/caph_fxs_banked.toml --record`` gave SIGNOFF PASS in the
-working build (30 checks passed), and every own check passed with its bad case failing (run
+With the corrections through the spare cells (commit d99b5ae), ``signoff run
+signoff/caph_fxs_banked.toml --record`` gave SIGNOFF PASS in the working build (30 checks passed), and every own check passed with its bad case failing (run
 mends_spares). The corrections change no figure of the first layout's sign-off: setup, hold, power,
 drop, skew and insertion are those of run banked_c.
 

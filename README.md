@@ -82,7 +82,7 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
 | [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections 742077b | mends (release_2_1, metal1) |
 | [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections 742077b | mends (release_3_0, fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, with the corrections through its spare cells | ae92f87, corrections 742077b, spares COMMIT | mends_spares (release_4_0, banked_c) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, with the corrections through its spare cells | ae92f87, corrections 742077b, spares d99b5ae | mends_spares (release_4_0, banked_c) |
 
 ## Open points
 
