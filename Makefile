@@ -1427,7 +1427,8 @@ signoff: $(PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/7_final.odb $(ECO_PNR_DIR)/frozen
 		$(COMPACT_PNR_DIR)/7_final.odb $(COMPACT_PNR_DIR)/power_feed.toml $(COMPACT_PNR_DIR)/scan_chains.json \
 		$(METAL_PNR_DIR)/7_final.odb $(METAL_PNR_DIR)/scan_chains.json $(METAL_SYNTH_DIR)/$(TOP).v \
 		$(FAST_PNR_DIR)/7_final.odb $(FAST_PNR_DIR)/power_feed.toml $(FAST_PNR_DIR)/scan_chains.json \
-		$(BANKED_PNR_DIR)/7_final.odb $(BANKED_PNR_DIR)/power_feed.toml $(BANKED_PNR_DIR)/scan_chains.json views
+		$(BANKED_PNR_DIR)/7_final.odb $(BANKED_PNR_DIR)/power_feed.toml $(BANKED_PNR_DIR)/scan_chains.json \
+		$(BANKED_SYNTH_DIR)/$(TOP).v views
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; open=""; \
 	for release in 1.0 1.1 1.2 2.0 2.1 3.0 4.0; do \
