@@ -332,6 +332,9 @@ scripts with a copy of its settings file that differs in the line that the row n
 Records
 -------
 
+* release_mends.rst: the release run of the seven releases with revision 3's corrections, a
+  clean-clone sign-off of commit 5ac3720 with every own check and the views of all seven read back.
+
 * mends_spares.rst: revision 3's corrections in release 4.0 through 12 spare cells on the layout of
   its first sign-off, the change list and the stage shared with release 2.1, and the sign-off.
 

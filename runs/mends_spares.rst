@@ -111,8 +111,12 @@ signoff`` runs them): floorplan and its spare and scan items on the final layout
 chain, resets, scan-enable arrival (1,037.1 ps against 2.0 ns) and the unit's own power (59.34 mW
 against 72.2 mW).
 
-Not run
--------
+Continuous integration
+----------------------
 
-No release run from a fresh clone was made of this state here; the sign-off above ran in the
-working build. CI was not run on it here.
+``.ci/run`` on a clean clone of commit bc2681c, with an empty HOME and an empty build folder,
+passed in 908 s with nothing else running. Release 4.0's flow there synthesizes the sources before
+the corrections and compares the placed netlist with them; the five configurations' lock, design,
+bench, coverage and mutant checks run on the corrected sources.
+
+The release run of this state from a fresh clone is run release_mends.

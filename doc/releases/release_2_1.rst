@@ -43,7 +43,9 @@ corrections.
 
 With the corrections, ``signoff run signoff/caph_fxs_metal1.toml --record`` passed in the working
 build with 30 checks, release 2.0 rebuilt bit for bit beneath it, and every own check passed with its
-bad case failing, the mask list included (run mends). The release as first signed off is commit
+bad case failing, the mask list included (run mends). A fresh clone of commit 5ac3720 rebuilt it bit
+for bit and gave SIGNOFF PASS with its record check and every own check again (run release_mends).
+The release as first signed off is commit
 6649d5a, whose fresh clone passed ``make signoff`` with five releases and ``signoff run --release``
 (run release_2_1).
 
@@ -148,8 +150,8 @@ Open points
 * The offset tests and the search test run without pad groups, apart from the two cases of a pad
   group right after the deciding group of a loss, so a pad group that moves the restart of the search
   is not covered.
-* Revision 3's corrections were signed off in the working build (run mends), not in a release run
-  from a fresh clone.
+* The release run with revision 3's corrections (run release_mends) gave the lock check as not
+  applicable in its clone, and the release bars (``signoff run --release``) were not run on them.
 * The mask list compares the layers' shapes, and the macros are empty cells in the GDS, so it would
   not see a moved macro. The sign-off's frozen check of the base layers would.
 * Release 2.1's power (95.86 mW) is 0.36 mW below release 2.0's because revision 3's bench sequence

@@ -45,8 +45,9 @@ Release 3.0 with revision 3's corrections is laid out anew from them (run mends)
 followed by ``flow/clock_pins.tcl``, which gives an SLVT clock cell that still drives a clock pin
 over the plan's 86 ps at SS the next size, since the sign-off holds clock pins to 60 ps at TT. Its
 sign-off ``signoff run signoff/caph_fxs_fast.toml --record`` passed in the working build with 30
-checks, and every own check passed on the final layout with its bad case failing. The release as
-first signed off is commit f8a8536, whose fresh clone passed ``make signoff`` with six releases
+checks, and every own check passed on the final layout with its bad case failing. A fresh clone of
+commit 5ac3720 rebuilt it bit for bit and gave SIGNOFF PASS with its record check and every own
+check again (run release_mends). The release as first signed off is commit f8a8536, whose fresh clone passed ``make signoff`` with six releases
 (run release_3_0).
 
 .. list-table::
@@ -214,8 +215,8 @@ Open points
   to [7] and skid_count[0], and hold10836 skid_count[0] alone. Every one of those endpoints had 31
   to 49 ps of hold slack at FF against the ECO stage's 14 ps, so both cells were more than hold
   needed. The layout with revision 3's corrections was not analysed in the same way.
-* Revision 3's corrections were signed off in the working build (run mends), not in a release run
-  from a fresh clone.
+* The release run with revision 3's corrections (run release_mends) gave the lock check as not
+  applicable in its clone, and the release bars (``signoff run --release``) were not run on them.
 * The scan-enable check holds every load to the core clock's window, including phy_clk's loads, which
   have 3.84 ns.
 * Under the release bars two OCC mutants survive the design's own testbench (the core OCC's

@@ -59,7 +59,9 @@ sign-off, and run mends_spares the corrections through the spare cells.
 With the corrections through the spare cells (commit d99b5ae), ``signoff run
 signoff/caph_fxs_banked.toml --record`` gave SIGNOFF PASS in the working build (30 checks passed), and every own check passed with its bad case failing (run
 mends_spares). The corrections change no figure of the first layout's sign-off: setup, hold, power,
-drop, skew and insertion are those of run banked_c.
+drop, skew and insertion are those of run banked_c. A fresh clone of commit 5ac3720 rebuilt it bit
+for bit and gave SIGNOFF PASS with its record check and every own check again (run
+release_mends).
 
 Before the corrections, release 4.0's layout was that of commit 0a8e956, signed off at commit
 60fa933. Its layout and first sign-off are run banked_c, which passed
@@ -223,8 +225,8 @@ Open points
 * The capture insertion delay at SS, 348.3 ps, is 1.7 ps inside 350 ps.
 * The power goal was corrected after the first sign-off, because the budget derived before layout
   left out the 64-word macro's leakage (2.32 mW).
-* Revision 3's corrections were signed off in the working build (run mends_spares), not in a
-  release run from a fresh clone.
+* The release run with revision 3's corrections (run release_mends) gave the lock check as not
+  applicable in its clone, and the release bars (``signoff run --release``) were not run on them.
 * The bank bit reaches its 64 mux selects through twelve inverters of the repairs, at +237 ps, which
   a single delay cell ahead of a small tree could replace (run banked_c).
 * The congestion map draws no outline of the 64-word macros (run banked_c).

@@ -59,10 +59,12 @@ corrections (the earliest of two frame-start groups, the loss rule in 400G mode,
 response after a reset). Release 2.1 takes them through nine more spares in its metal layers, on
 release 2.0's unchanged base layers, and release 3.0 is laid out anew (both run mends). Release 4.0
 takes them through 12 spares in the metal layers of its own layout as first signed off, which make
-builds from revision 3's RTL before the corrections (run mends_spares). Each of the three gave
-SIGNOFF PASS in the working build of the commit that the table names, and every own check passed
-on it. Before the corrections, each release was rebuilt from a fresh clone of its commit with an
-empty build folder and signed off in the run named in parentheses. The clone of release 4.0's
+builds from revision 3's RTL before the corrections (run mends_spares). A fresh clone of commit
+5ac3720 with an empty build folder rebuilt all seven releases, each bit for bit as signed off
+before, and `make -j2 signoff THREADS=8` gave each SIGNOFF PASS with its record check, every own
+check passing and every bad case failing (run release_mends). In that clone each sign-off gave the
+lock check as not applicable; `signoff lock` in the working checkout of the same commit passed. Before the corrections, each release was rebuilt from a fresh clone of
+its commit with an empty build folder and signed off in the run named in parentheses. The clone of release 4.0's
 commit rebuilt releases 1.0 to 3.0 bit for bit as well and signed all seven off with the grown
 testbench, every own check passing and every bad case failing, and release 4.0 passed the release
 bars there (run release_4_0). Release 4.0's first sign-off (run banked_c) missed only the power goal
@@ -80,9 +82,9 @@ placement (design review rows 50 to 66 and 67 to 79).
 | [1.1](doc/releases/release_1_1.rst) | Register revision 2 (IRQ_STATUS), an ECO on release 1.0's routed database | 968edb1 | release_1_1 (eco1) |
 | [1.2](doc/releases/release_1_2.rst) | Standard-cell power recovery on release 1.1's routed database | 6025f68 | release_1_2 (power1) |
 | [2.0](doc/releases/release_2_0.rst) | Revision 2 laid out anew on a compact outline with spare cells | 1a4932a | release_2_0 (compact_c) |
-| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections 742077b | mends (release_2_1, metal1) |
-| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections 742077b | mends (release_3_0, fast_b) |
-| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, with the corrections through its spare cells | ae92f87, corrections 742077b, spares d99b5ae | mends_spares (release_4_0, banked_c) |
+| [2.1](doc/releases/release_2_1.rst) | Register revision 3 made through release 2.0's spare cells in its metal layers, with revision 3's corrections | 6649d5a, corrections 742077b | release_mends (mends, release_2_1, metal1) |
+| [3.0](doc/releases/release_3_0.rst) | The 1.2 GHz speed grade of revision 3, laid out anew on its own outline, again with the corrections | f8a8536, corrections 742077b | release_mends (mends, release_3_0, fast_b) |
+| [4.0](doc/releases/release_4_0.rst) | Revision 3 with eighteen 64-word register files in gated banks, laid out anew on its own outline, with the corrections through its spare cells | ae92f87, corrections 742077b, spares d99b5ae | release_mends (mends_spares, release_4_0, banked_c) |
 
 ## Open points
 
@@ -119,7 +121,7 @@ placement (design review rows 50 to 66 and 67 to 79).
   - The Gray pointers' bound ignores the launching skew, as in every release, with no skew report of their bits.
   - The worst core_clk path carries two delay cells of the hold repair from cli_ready, now analysed as more than hold needs, and the scan-enable check holds phy_clk's loads to core_clk's window.
   - Under its release bars two OCC mutants survived the design's own testbench, which now catches both.
-- Releases 2.1, 3.0 and 4.0 with revision 3's corrections were signed off in the working build (runs mends and mends_spares), not from a fresh clone.
+- Run release_mends gave the lock check as not applicable in its clone, and ran no release bars (`signoff run --release`) on the corrected releases.
 - [Release 4.0](doc/releases/release_4_0.rst#open-points)
   - The corrected final netlist is proved equal to the corrected synthesis by the sign-off alone; the project's own equivalence run compares only the placed netlist, before the corrections.
   - The power goal was corrected after the first sign-off for the banks' leakage.
@@ -138,14 +140,14 @@ It runs the sign-off's lock, design, bench, coverage and mutant checks of releas
 3's synthesis and its equivalence with its RTL, the floorplan check's bad cases, and then the flows of
 releases 1.0, 2.0, 3.0 and 4.0 side by side, each through placement with its floorplan and scan
 check, the placed netlist's equivalence with its RTL and the sign-off's early checks on the placed
-design. On a clean checkout of commit 7773664, with an empty HOME and an empty build folder,
-`.ci/run` passed in 14 minutes 20 seconds at the default 8 threads a flow, with nothing else running
-(run mends).
+design. On a clean checkout of commit bc2681c, with an empty HOME and an empty build folder,
+`.ci/run` passed in 15 minutes 8 seconds at the default 8 threads a flow, with nothing else running
+(run mends_spares).
 
 `make signoff` runs outside CI. It rebuilds the seven releases to GDS and runs `signoff` on each
 routed design in func, shift and capture at SS, TT and FF, with every project check on each layout.
-From a fresh clone of release 4.0's commit with an empty build folder, `make -j2 signoff THREADS=8`
-took 198 minutes 28 seconds for the seven releases (run release_4_0).
+From a fresh clone of commit 5ac3720 with an empty build folder, `make -j2 signoff THREADS=8` took
+161 minutes 0 seconds for the seven releases (run release_mends).
 
     make final           # release 1.0's final design in build/pnr
     make eco1-final      # release 1.1's in build/eco1/pnr, from release 1.0's
